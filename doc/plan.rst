@@ -1,0 +1,413 @@
+Mataura-IMD plan
+================
+
+Mataura-IMD is the inter mode decision engine of an 8K AVS2 broadcast
+encoder. Four engines share a picture, and each must decide a 16x16 luma CU
+every 565 cycles of its 1.1 GHz clock (498 Mpixel/s at 256 pixels a CU). We
+plan 512 cycles a CU and keep the rest for CU-boundary bubbles, so the
+sustained figure must stay at or below 563 cycles a CU. The block is one flat
+level, ``mataura_imd``, in ASAP7. The ports, registers and stream formats are
+in the interface document (Mataura-IMD interface).
+
+Algorithm
+---------
+
+This section fixes the arithmetic bit for bit. The reference model and the
+RTL both follow it.
+
+Window coordinates
+~~~~~~~~~~~~~~~~~~
+
+A CU's window has 128 columns and 64 rows, with the CU at column 64 and row
+24 (section "Window fill" of the interface). Columns 0 to 15 are being
+refilled for the next CU, so the usable window is columns 16 to 127 and rows
+0 to 63.
+
+For a vector (vx, vy) in quarter-pel, the integer part is ix = vx >>> 2 and
+iy = vy >>> 2 (arithmetic shift, so -1 gives -1), and the phase is
+fx = vx & 3, fy = vy & 3. The footprint is the 23x23 block of window pixels
+with its top-left corner at column 61 + ix and row 21 + iy. A direction is
+inside when its footprint lies in the usable window, which is
+-45 <= ix <= 44 and -21 <= iy <= 20. Every phase uses the whole footprint.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The 8-tap luma filters of AVS2, indexed by phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Taps 0 to 7
+   * - 0
+     - 0, 0, 0, 64, 0, 0, 0, 0
+   * - 1
+     - -1, 4, -10, 57, 19, -7, 3, -1
+   * - 2
+     - -1, 4, -11, 40, 40, -11, 4, -1
+   * - 3
+     - -1, 3, -7, 19, 57, -10, 4, -1
+
+With W the window and F the table, the prediction at CU pixel (x, y), both 0
+to 15, is::
+
+    acc = sum over i, j in 0..7 of F[fy][i] * F[fx][j] * W[21 + iy + y + i][61 + ix + x + j]
+    P(x, y) = clip((acc + 2048) >>> 12, 0, 255)
+
+The sum is exact (no rounding between the two passes), so it can be computed
+vertically first on raw 8-bit rows, as the RTL does, or horizontally first.
+Phase 0 in both directions gives the integer pixel, and phase 0 in one
+direction gives the usual one-dimensional (sum + 32) >>> 6. A vertically
+filtered sample lies in -6,120 to 22,440 (16 bits signed), and acc needs 23
+bits signed.
+
+A bi-predicted or symmetric candidate averages its two predictions:
+B(x, y) = (P0(x, y) + P1(x, y) + 1) >> 1.
+
+Distortion
+~~~~~~~~~~
+
+The residual is D = S - B, with S the source pixel (9 bits signed). Each 4x4
+block of D is transformed by the Hadamard matrix H::
+
+    H = [[1,  1,  1,  1],
+         [1, -1,  1, -1],
+         [1,  1, -1, -1],
+         [1, -1, -1,  1]]
+    T = H * D4 * H
+    satd4 = (sum of |T| over its 16 entries + 1) >> 1
+
+The CU has 16 blocks, block (bx, by) covering columns 4bx to 4bx+3 and rows
+4by to 4by+3. satd4 needs 15 bits.
+
+Partition parts
+~~~~~~~~~~~~~~~
+
+Thirteen parts cover the seven partitions. A part's SATD is the sum of satd4
+over its blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Partition, PU
+     - Blocks
+   * - 0
+     - 2Nx2N
+     - all
+   * - 1, 2
+     - 2NxN, PU 0 and 1
+     - by in 0..1, by in 2..3
+   * - 3, 4
+     - Nx2N, PU 0 and 1
+     - bx in 0..1, bx in 2..3
+   * - 5, 6
+     - 2NxnU, PU 0 and 1
+     - by = 0, by in 1..3
+   * - 7, 8
+     - 2NxnD, PU 0 and 1
+     - by in 0..2, by = 3
+   * - 9, 10
+     - nLx2N, PU 0 and 1
+     - bx = 0, bx in 1..3
+   * - 11, 12
+     - nRx2N, PU 0 and 1
+     - bx in 0..2, bx = 3
+
+Rate
+~~~~
+
+Each candidate has a bit estimate n. For a vector difference d, the signed
+Exp-Golomb length is se(d) = 2 floor(log2(k + 1)) + 1 with k = 2d - 1 for
+d > 0 and k = -2d otherwise. With mvp_f and mvp_b the record's predictors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate kind
+     - n
+   * - forward
+     - 2 + se(vf.x - mvp_f.x) + se(vf.y - mvp_f.y)
+   * - backward
+     - 2 + se(vb.x - mvp_b.x) + se(vb.y - mvp_b.y)
+   * - bi
+     - 2 + the four se terms of both vectors
+   * - symmetric
+     - 2 + se(vf.x - mvp_f.x) + se(vf.y - mvp_f.y)
+   * - skip, direct
+     - 1
+
+The rate is R = (lambda * n + 8) >> 4, and the candidate's cost in part p is
+C(p) = SATD(p) + R. Differences are taken in 17 bits, so se() is at most 35
+and n at most 72.
+
+Vector scaling
+~~~~~~~~~~~~~~
+
+Distances scale vectors through a reciprocal table, recip(d) =
+floor((16384 + floor(d / 2)) / d) for d in 1 to 255. A distance of 0 is taken
+as 1. Each component v is scaled by::
+
+    scale(v, num, den) = sign(v) * ((|v| * num * recip(den) + 8192) >> 14)
+
+and then clipped to -32,768 to 32,767. The product needs 38 bits.
+
+Candidates
+~~~~~~~~~~
+
+A CU evaluates 2 x LANES candidates, 16 at LANES = 8, in slots of
+ceil(256 / LANES) cycles. Even slots take the independent candidates in list
+order, and odd slots take the steps of the symmetric refinement. At LANES = L
+the first L entries of the independent list are used, and the refinement has
+L steps.
+
+.. list-table:: Independent candidates
+   :header-rows: 1
+   :widths: 6 12 8 74
+
+   * - Index
+     - Name
+     - Mode
+     - Vectors and conditions
+   * - 0
+     - FWD
+     - 0
+     - forward only, the motion estimator's forward vector; ENABLE[0]
+   * - 1
+     - BWD
+     - 1
+     - backward only, the motion estimator's backward vector; ENABLE[1]
+   * - 2
+     - BI
+     - 2
+     - both motion estimator vectors; ENABLE[2]
+   * - 3
+     - SKIP_L
+     - 4
+     - the left neighbor's vectors and directions; ENABLE[4], and not the
+       first CU of a stripe
+   * - 4
+     - SKIP_T
+     - 4
+     - the top neighbor's vectors and directions; ENABLE[4]
+   * - 5
+     - SKIP_TR
+     - 4
+     - the top-right neighbor's vectors and directions; ENABLE[4]
+   * - 6
+     - DIRECT
+     - 5
+     - bi, forward scale(col, d_fwd, d_col), backward
+       -scale(col, d_bwd, d_col) per component; ENABLE[5] and co-located
+       present
+   * - 7
+     - SKIP_MED
+     - 4
+     - per direction, used when the left, top and top-right neighbors all
+       have it, with the per-component median of their three vectors;
+       ENABLE[4], and not the first CU of a stripe
+
+The left neighbor is the previous CU's decision, taken from its PU 1 when its
+partition is Nx2N, nLx2N or nRx2N, and from its PU 0 otherwise. Its
+directions are that beat's used bits, so a left CU of mode none gives no
+direction. A skip candidate with no direction is invalid.
+
+The symmetric refinement keeps a center, starting at the motion estimator's
+forward vector, and a best cost, starting empty. Step s evaluates the point
+pt = center + offset(s), forward vector pt and backward vector
+-scale(pt, d_bwd, d_fwd) per component, as a bi prediction of mode 3.
+ENABLE[3] must be set. The offsets in quarter-pel are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - offset
+     - (0, 0)
+     - (2, 0)
+     - (-2, 0)
+     - (0, 2)
+     - (0, -2)
+     - (1, 0)
+     - (-1, 0)
+     - (0, 1)
+
+After step s is costed, if it is valid and its 2Nx2N cost C(0) is below the
+best cost, the best cost becomes C(0) and the center becomes pt. This compare
+and the choice of the next point happen in one cycle. Vector sums are taken
+in 16 bits and wrap.
+
+A candidate is valid when its enable and conditions hold, it uses at least one
+direction, and every direction that it uses is inside. An invalid candidate
+still takes its slot, but it is not interpolated and changes no best.
+
+Decision
+~~~~~~~~
+
+For each of the 13 parts the decision keeps the best valid candidate so far.
+A candidate replaces it only when its C(p) is strictly lower, so ties keep the
+earlier slot. Once every slot is costed, each partition gets the total::
+
+    total = sum of its parts' best costs + ((lambda * nb + 8) >> 4)
+
+with nb = 1 for 2Nx2N, 3 for 2NxN and Nx2N, and 5 for the asymmetric
+partitions. 2NxN and Nx2N take part only when ENABLE[6] is set, the
+asymmetric ones only when ENABLE[7] is set. The partition with the least total
+wins, the lower number on a tie. Each of its PUs gives a decision beat with
+the mode, directions and vectors of its part's best candidate and that
+part's cost. If no candidate of the CU was valid, the decision is mode 7
+(interface section "Decision beats"). Costs are kept to 24 bits inside the
+engine and saturated only in the beat.
+
+The engine's parameter set (lambda, distances, enables) is the one that the
+CU started with (interface section "Picture start and the parameter set").
+
+Unit interfaces
+---------------
+
+The core has three groups of units. The front end (``u_seq``, the two
+``imd_fetch`` and the two ``imd_interp`` instances) starts CUs, schedules the
+window reads and fill writes, and turns window rows into predictions. The
+candidate side (``u_vec``, ``u_src``, ``u_cand``, ``u_regs``) holds the
+records, the source and the parameters, and derives candidates. The back end
+(``u_cost``, ``u_decide``) costs predictions and decides. All signals below
+are on clk and active high unless stated. A CU's tag is the parity of its
+start count since reset, and at most two CUs (one of each tag) are in flight.
+
+CU start
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - rec_hdr_valid, rec_hdr_stripe
+     - u_vec, u_seq
+     - pulse when beat 0 of a record is taken; stripe is the record's stripe
+       start or picture start, forced to 1 for the first record after reset
+   * - rec_done
+     - u_vec, u_seq
+     - pulse when beat 7 of a record is taken
+   * - src_avail
+     - u_src, u_seq
+     - the source of the next CU to start is complete
+   * - param_pending
+     - u_regs, u_seq
+     - a committed parameter set is pending
+   * - queue_room
+     - u_decide, u_seq
+     - queued decisions plus CUs in flight leave an entry free
+   * - cu_start, cu_tag, cu_picture, cu_stripe
+     - u_seq, all
+     - pulse when a CU begins, with its tag and the picture start and stripe
+       start as taken (both set for the first CU after reset)
+   * - param_lambda[tag], param_enable[tag], param_dist_fwd[tag],
+       param_dist_bwd[tag], param_dist_fwd2[tag]
+     - u_regs, all
+     - the set that the CU of each tag started with; it changes only at that
+       tag's cu_start
+
+Slots run back to back across CU boundaries, so a CU's first preload reads
+fall in the odd cycles of the previous CU's last slot. u_seq decides to start
+a CU in time for its first read, when a record is complete, its source is in,
+its fill set is written, queue_room is high, and param_pending is high if the
+CU is a picture start. If a condition is not met then, the slot sequence
+waits, which shows as a bubble between CUs. The picture start of a CU comes
+from u_seq's own queue of rec_hdr flags, in record order.
+
+Candidates
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - cand_req, cand_slot
+     - u_seq, u_cand
+     - held high until answered; asks for the descriptor of slot cand_slot
+       of the newest started CU
+   * - cand_rsp
+     - u_cand, u_seq
+     - one-cycle answer with cand_use_fwd, cand_use_bwd (both low for an
+       invalid candidate), cand_mv_fwd and cand_mv_bwd (32 bits, x low)
+   * - desc_valid and the descriptor
+     - u_cand, u_cost
+     - in the cycle of cand_rsp: tag, slot, valid, mode, use bits, vectors,
+       rate R (20 bits), symmetric flag
+   * - sym_done, sym_center
+     - u_decide, u_cand
+     - pulse after the compare of a symmetric step, with the center after it
+   * - left_valid, left_use_fwd, left_use_bwd, left_mv_fwd, left_mv_bwd
+     - u_decide, u_cand
+     - pulse when a CU's partition is chosen, with its left-neighbor PU
+       (section "Candidates" above)
+
+u_cand answers a symmetric step only after sym_done of the step before it in
+the same CU, and SKIP_L or SKIP_MED only after left_valid of the previous CU
+(unless the CU is a stripe start). The answer is otherwise due within three
+cycles.
+
+Predictions
+~~~~~~~~~~~
+
+For every slot, valid or not, the front end sends exactly ceil(256 / LANES)
+beats to u_cost. Beat b holds the CU pixels of raster index LANES x b to
+LANES x b + LANES - 1 (raster index 16y + x). Pixels past 255 in the last beat
+are ignored, and so are the pixels of a direction that the slot does not use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - pred_valid, pred_last
+     - u_interp, u_cost
+     - a beat, and the last beat of its slot
+   * - pred_fwd, pred_bwd
+     - u_interp, u_cost
+     - LANES pixels of each direction, lowest byte first
+   * - pred_use_fwd, pred_use_bwd
+     - u_seq, u_cost
+     - the slot's use bits, aligned with pred_valid
+   * - src_rd_en, src_rd_addr, src_rd_data
+     - u_cost, u_src
+     - source read; the word of address 32 x tag + beat comes one cycle
+       later
+   * - src_release
+     - u_cost, u_src
+     - pulse with the tag after the last source read of a CU
+   * - rec_release
+     - u_cand, u_vec
+     - pulse when u_cand has copied a record into its registers
+
+The back end takes the descriptors in slot order, one for each slot, and
+matches them with the slots' beats in order.
+
+Latency
+~~~~~~~
+
+The symmetric loop sets the budget. From the last window read of a slot to
+the end of its compare takes at most 16 cycles, split as 7 in the front end
+(bank read, align, vertical filter, horizontal filter) and 7 in the back end
+(bi-average and residual, Hadamard rows, columns and absolute values, block
+sum, rate and part sums, compare). sym_done to cand_rsp takes at most 3 cycles
+(offset, mirror scaling), and cand_rsp to the first read of the next step at
+most 2. With 32-cycle slots the next step's first read is due 51 cycles after
+the start of the step before, which leaves about 4 cycles spare.
