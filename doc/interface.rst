@@ -167,7 +167,8 @@ motion estimator can run up to 15 CUs ahead of the CU being evaluated.
 
 Each 32-bit vector field holds x in its lower 16 bits and y in its upper 16.
 Unlisted bits and beats 6 and 7 are reserved. They are written as zero and
-ignored. The left neighbor is not in the record: the engine takes it from its
+ignored. A neighbor or co-located vector whose flag is clear may hold any
+value and is ignored. The left neighbor is not in the record: the engine takes it from its
 own decision for the previous CU of the stripe.
 
 Source pixels
@@ -221,7 +222,8 @@ beat is empty. dec_data is zero while dec_valid is low.
    * - [3]
      - PU index
    * - [4]
-     - empty: the second beat of 2Nx2N, with bits [2:0], [8:6] and [95:9] zero
+     - empty: the second beat of 2Nx2N, which has PU index 1, bit [5] as the
+       first beat, and every other bit zero
    * - [5]
      - picture start as the engine took it: the record's flag, or 1 for the
        first CU after a core reset

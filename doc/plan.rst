@@ -9,6 +9,121 @@ sustained figure must stay at or below 563 cycles a CU. The block is one flat
 level, ``mataura_imd``, in ASAP7. The ports, registers and stream formats are
 in the interface document (Mataura-IMD interface).
 
+Operation
+---------
+
+Inside its CTU rows the engine walks 16-row CU stripes from left to right, so
+each reference window slides by 16 columns a CU. For every CU it takes 32
+source beats, one 8-beat vector record and a fill set of 128 beats (the new
+16-column strip of the forward window, then of the backward window). At the
+first CU of a stripe the whole window is loaded instead, 1,024 beats.
+
+Each CU evaluates 2 x LANES candidates, one a slot. A slot interpolates one
+candidate at quarter-pel in both directions, averages the two predictions
+where the mode needs both, and costs the result against the source. Even
+slots take independent candidates, odd slots take the steps of the symmetric
+refinement, whose next point is chosen by the compare of the step before. The
+candidates that use only the motion estimator's vectors come first, because
+the skip candidates need the left CU's decision, which is known about 30
+cycles into the next CU.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Four engines share a picture at 60 frames a second. A 7680 x 4320 picture
+holds 129,600 CUs, so each engine decides 1,944,000 CUs a second, one every
+565.8 cycles at 1.1 GHz. The specification's sustained limit is 563 cycles a
+CU. When each engine takes a contiguous quarter of the 64-row CTU rows
+(design review S1), a quarter is 17 CTU rows, or 68 stripes of 480 CUs once
+the picture is padded to 4,352 rows, and the limit becomes 561.7 cycles. The
+whole-window load at each stripe start costs about 1,030 cycles, or 2.1
+cycles a CU over a stripe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Candidates
+     - Slot (cycles)
+     - CU (cycles)
+   * - 6
+     - 12
+     - 43
+     - 516
+   * - 7
+     - 14
+     - 37
+     - 518
+   * - 8
+     - 16
+     - 32
+     - 512
+
+Window banks and fill
+~~~~~~~~~~~~~~~~~~~~~
+
+Each direction has four 256 x 64 banks of 8 pixels a word. A window column c
+of the CU with stripe index j lies in physical column (c + 16j) mod 128, so a
+16-column strip keeps its physical place while the window slides. Physical
+group g (8 columns) lies in bank g mod 4 at word 4 x row + g / 4. A footprint
+row of 23 pixels always lies within 4 consecutive groups, one in each bank, so
+every bank reads one word for it, and the aligner picks the 23 pixels from the
+32.
+
+A candidate reads 23 rows a direction in its 32-cycle slot. With LANES = 8
+the vertical filter gives output row r in cycles 2r and 2r+1 of the slot and
+needs window rows r to r+7, so rows 0 to 6 are read in the odd cycles before
+the slot and rows 7 to 22 in its even cycles. Each bank is then free in 9
+cycles a slot, 144 a CU, against the 64 fill beats that each direction
+needs. Reads have priority, and a fill beat waits for a cycle in which both
+banks that it writes are free.
+
+Because the next candidate's first seven rows arrive while the current one
+still needs its last eight, the vertical filter has two sets of seven history
+rows that alternate by candidate (design review R2). Filtering vertically
+first on raw 8-bit rows gives the same result as the reverse order, because
+the plan keeps full precision between the passes, and it needs half the
+history bits.
+
+Symmetric loop
+~~~~~~~~~~~~~~
+
+The best-so-far compare and the choice of the next symmetric point are one
+cycle. From a symmetric step's last window read to its compare we allow 16
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - bank read into the channel register
+     - 1
+   * - align
+     - 1
+   * - vertical filter
+     - 2
+   * - horizontal filter, both half rows
+     - 3
+   * - bi-average and residual
+     - 1
+   * - Hadamard rows
+     - 1
+   * - Hadamard columns and absolute value
+     - 2
+   * - 4x4 sum, rate and part add
+     - 2
+   * - compare
+     - 1
+   * - total (limit 16)
+     - 14
+
+A step's last read is at cycle 30 of its slot and its compare at 44. The
+offset, mirror scaling and addressing take 3 more cycles, so the next step
+could read from cycle 47. Its slot is two slots later, and its first read is
+due at 64 - 13 = 51, which leaves 4 cycles spare. A stage added to the table
+comes out of that margin.
+
 Algorithm
 ---------
 
@@ -78,7 +193,8 @@ block of D is transformed by the Hadamard matrix H::
     T = H * D4 * H
     satd4 = (sum of |T| over its 16 entries + 1) >> 1
 
-The CU has 16 blocks, block (bx, by) covering columns 4bx to 4bx+3 and rows
+All 16 entries of T have the parity of the block's sum, so the sum of |T| is
+even and the rounding term never changes satd4. The CU has 16 blocks, block (bx, by) covering columns 4bx to 4bx+3 and rows
 4by to 4by+3. satd4 needs 15 bits.
 
 Partition parts
@@ -139,8 +255,9 @@ d > 0 and k = -2d otherwise. With mvp_f and mvp_b the record's predictors:
      - 1
 
 The rate is R = (lambda * n + 8) >> 4, and the candidate's cost in part p is
-C(p) = SATD(p) + R. Differences are taken in 17 bits, so se() is at most 35
-and n at most 72.
+C(p) = SATD(p) + R. Differences are taken in 17 bits, so se() is at most 33,
+n is at most 68 for one vector and 134 for bi (8 bits), and R is at most
+548,856 (20 bits).
 
 Vector scaling
 ~~~~~~~~~~~~~~
@@ -151,7 +268,10 @@ as 1. Each component v is scaled by::
 
     scale(v, num, den) = sign(v) * ((|v| * num * recip(den) + 8192) >> 14)
 
-and then clipped to -32,768 to 32,767. The product needs 38 bits.
+and then clipped to -32,768 to 32,767. The product needs 38 bits. Where the
+result is negated (the direct backward vector and the symmetric mirror), the
+negation is clipped again, so -(-32,768) gives 32,767. Such a vector is never
+inside the window.
 
 Candidates
 ~~~~~~~~~~

@@ -1,0 +1,179 @@
+Mataura-IMD design review
+=========================
+
+The plan was reviewed twice by reading it against the requirements, working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. Bench runs
+are named by their plusargs (``test=workload`` and so on), and own scripts by
+their make target.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 28 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Above 8 lanes a candidate's 23 single-port bank reads no longer fit
+       its slot (24 candidates need 552 read cycles a CU at 12 lanes), the
+       symmetric loop margin turns negative, and the source port gives only
+       8 pixels a cycle.
+     - LANES is legal from 6 to 8, and the top rejects other values at
+       elaboration.
+     - ``make lanes-check`` (LANES = 9 must fail to elaborate, 6 to 8 must
+       pass); ``test=workload`` gives cycles_per_cu at the chosen value.
+   * - R2
+     - high
+     - One set of seven history rows is overwritten by the next candidate's
+       preload while the current candidate still needs its last eight rows.
+     - Two alternating history sets, filtering vertically first on raw
+       8-bit rows.
+     - ``test=workload`` and ``test=edges`` (back-to-back candidates at every
+       fractional phase, every beat compared with the model).
+   * - R3
+     - high
+     - Gating a whole uni-predicted slot starves the next symmetric step's
+       preload and blocks fill writes, and registers behind a closed gate
+       miss their synchronous reset.
+     - Gates follow a per-row valid bit, fill and control stay on the
+       ungated clock, and every enable is forced on in reset.
+     - ``test=workload`` (alternating uni and symmetric slots); ``make
+       xcheck`` (four-state run, no unknown control output after reset).
+   * - R4
+     - high
+     - One parameter snapshot cannot serve two overlapping CUs, and a
+       picture switch with queued CUs applies new parameters to the old
+       picture.
+     - Shadow registers committed by one write, taken at the CU flagged as
+       picture start, and carried by each CU.
+     - ``test=pictures`` (parameters change between pictures with the
+       vector store full).
+   * - R5
+     - high
+     - A beat offered as rst_n falls is counted upstream and dropped, and a
+       synchronized hresetn loses the first AHB write after reset.
+     - Ready and valid outputs forced low through the reset and the
+       synchronizer tail; hresetn used directly as a synchronous reset.
+     - ``test=core_reset`` and ``test=ahb_reset`` (each reset alone in
+       mid-traffic, and a transfer in the first cycle after it ends).
+   * - R6
+     - high
+     - Supply pins on M6 under M7 signal routing cannot be reached from
+       above.
+     - Straps on M5, M6 and M7, with the M7 straps as the supply pins.
+     - The LEF abstract and IR drop at sign-off (first full pass).
+   * - R7
+     - high
+     - An outline sized at first synthesis grows from 44% to over 50% with
+       scan, repair buffers and the tree.
+     - First floorplan at synthesized area x 1.25; the frozen outline is set
+       from the routed base at RTL freeze.
+     - ``make check-floorplan`` on the placed base, later on the routed base
+       and the second revision.
+   * - R8
+     - medium
+     - The cells of each bank group need 61 to 77% of the strip under the
+       banks.
+     - Die of about 330 x 83 um; the interpolator may spill toward the
+       center.
+     - Density and congestion pictures per group at placement.
+   * - R9
+     - medium
+     - Pin channels of 12 um leave rows too short for taps.
+     - Channels 20 um wide.
+     - The tap rule of the early sign-off run on the placed database, in CI.
+   * - R10
+     - medium
+     - Sign-off's utilisation counts macros and reads well above the plan's
+       44%.
+     - The plan's utilization is standard cells over the core less the
+       macros; the project's script reports both.
+     - ``make check-floorplan`` (and its bad-input run).
+   * - R11
+     - medium
+     - Spatial skip and direct for the next CU need the left CU's decision,
+       known about 30 cycles into the next CU.
+     - Candidates that use only the motion estimator's vectors go first.
+     - ``test=workload`` (the left neighbor decides SKIP_L and SKIP_MED).
+   * - R12
+     - medium
+     - dec_ready held low for more than about 30 cycles lets the next CU
+       overwrite undelivered best-so-far state.
+     - A two-CU decision queue, and the sequencer holds the next CU at its
+       boundary.
+     - ``test=stalls`` (dec_ready low for 2,000 cycles mid-stripe).
+   * - R13
+     - medium
+     - The next CU's read-ahead can start before its strip's fill beats
+       have arrived.
+     - A CU's first read waits for its whole fill set.
+     - ``test=stalls`` (window fill starved mid-stripe).
+   * - R14
+     - medium
+     - Chains that mix clk and hclk flops see about 200 ps of insertion
+       difference in shift mode.
+     - Chains are kept within one clock domain.
+     - Scan shift simulation through every chain, and shift-mode hold at
+       sign-off (first full pass).
+   * - R15
+     - low
+     - The block takes the whole 3% IR budget and leaves none to the grid
+       above it.
+     - None: 3% a rail is the block's own specification.
+     - IR drop at sign-off (first full pass).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 28 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - With every fourth CTU row per engine, the first stripe of a CTU row
+       waits for the last stripe of the row above on another engine, so
+       each engine idles about two thirds of the time (about 22 frames a
+       second).
+     - Each engine takes a contiguous quarter of the CTU rows, coded as its
+       own slice, so that no spatial neighbor belongs to another engine.
+       This is a system change; the block already marks unavailable
+       neighbors in the record. With 64-row CTUs a quarter is 17 CTU rows
+       (1,088 rows) of 480 CUs a stripe, which allows 561 cycles a CU at
+       1.1 GHz and 60 frames a second.
+     - ``test=workload`` (cycles_per_cu against both 561 and the
+       specification's 563); the integration notes.
+   * - S2
+     - high
+     - A two-entry queue that checks only for a full queue at a CU boundary
+       overflows when a stall lasts more than about two CUs.
+     - A CU reserves its entry when it starts, and starts only while queued
+       decisions plus CUs in flight leave one free.
+     - ``test=stalls`` (dec_ready low for 2,000 cycles).
+   * - S3
+     - high
+     - An AHB write or hresetn shortly after a commit changes the registers
+       that the core is copying, so it can take a mixture of two sets.
+     - The commit copies the shadows into a held set that no write or AHB
+       reset changes until the core acknowledges; a second commit stalls.
+     - ``test=pictures`` (a write right after each commit) and
+       ``test=ahb_reset`` (hresetn during a commit).
+   * - S4
+     - medium
+     - After a core reset alone, the partners resume mid-CU and the source
+       and fill streams stay misaligned.
+     - All four stream partners restart with the core reset, and the first
+       CU after it is taken as a picture start and a stripe start.
+     - ``test=core_reset``.
