@@ -1,0 +1,97 @@
+# Testbench runs in Poppy and Verilator, the four-state check and the LANES check
+
+SIM_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+SIM_RTL     := rtl/imd_pkg.sv $(filter-out rtl/imd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS  := $(sort $(wildcard models/*.v))
+SIM_BENCH   := tb/imd_tb_pkg.sv tb/imd_tb_stream.sv tb/imd_tb_monitor.sv tb/imd_tb_ahb.sv tb/mataura_imd_tb.sv
+SIM_TOP     := mataura_imd_tb
+SIM_PERIOD  ?= 0.909
+SIM_THREADS ?= 4
+SIM_BUILD   ?= build/bench
+# A run is named by its plusargs, joined with commas
+SIM_RUNS    ?= test=workload test=stalls test=pictures test=core_reset test=ahb_reset test=regs test=edges \
+               test=mixed,seed=1 test=mixed,seed=2
+
+# A run passes when its last line of its own is BENCH PASS. Verilator's
+# closing report lines start with "- " and are skipped.
+define sim_judge
+if [ $$rc -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then result=PASS; \
+else result=FAIL; status=1; fi; \
+figure=$$(grep '^FIGURE cycles_per_cu' $$log | cut -d' ' -f3); \
+printf '%-22s %s %7.2f s %s\n' $$run $$result $$(awk "BEGIN { print $$end - $$start }") "$${figure:+cycles_per_cu $$figure}"; \
+if [ $$result = FAIL ]; then grep -m 3 -A 2 'BENCH FAIL' $$log | sed 's/^/    /'; fi
+endef
+
+# Verilator
+SIM_VERILATOR_DIR := $(SIM_BUILD)/verilator
+SIM_VERILATOR_BIN := $(SIM_VERILATOR_DIR)/V$(SIM_TOP)
+
+$(SIM_VERILATOR_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	mkdir -p $(SIM_VERILATOR_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(SIM_TOP) -Mdir $(SIM_VERILATOR_DIR) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	  > $(SIM_VERILATOR_DIR)/build.log 2>&1 || (tail -n 30 $(SIM_VERILATOR_DIR)/build.log; exit 1)
+
+.PHONY: sim-verilator-build sim-verilator sim sim-xcheck sim-lanes
+
+sim-verilator-build: $(SIM_VERILATOR_BIN)
+
+sim-verilator: $(SIM_VERILATOR_BIN)
+	@status=0; total_start=$$(date +%s.%N); \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_VERILATOR_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_VERILATOR_BIN) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
+	  end=$$(date +%s.%N); \
+	  $(sim_judge); \
+	done; \
+	printf 'all runs %.2f s\n' $$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }"); \
+	exit $$status
+
+# Poppy compiles and runs each run, in four states
+SIM_POPPY_DIR := $(SIM_BUILD)/poppy
+SIM_POPPY     := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
+                 --cache $(SIM_POPPY_DIR)/cache --top $(SIM_TOP) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+
+sim:
+	@mkdir -p $(SIM_POPPY_DIR); status=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_POPPY_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_POPPY) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
+	  end=$$(date +%s.%N); \
+	  $(sim_judge); \
+	done; \
+	exit $$status
+
+# No control output may be X or Z once each reset has acted. The bench
+# checks every ready, dec_valid, hreadyout and hresp at each clock edge.
+sim-xcheck:
+	@mkdir -p $(SIM_POPPY_DIR); status=0; run=xcheck; log=$(SIM_POPPY_DIR)/xcheck.log; \
+	start=$$(date +%s.%N); \
+	$(SIM_POPPY) +test=smoke +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
+	end=$$(date +%s.%N); \
+	$(sim_judge); \
+	exit $$status
+
+# LANES from 6 to 8 elaborate, 9 must be refused
+SIM_LANES_DIR := $(SIM_BUILD)/lanes
+
+sim-lanes:
+	@mkdir -p $(SIM_LANES_DIR); status=0; \
+	for lanes in 6 7 8 9; do \
+	  log=$(SIM_LANES_DIR)/lanes$$lanes.log; \
+	  poppy sim --threads 1 --timescale 1ns/1ps --top mataura_imd -G LANES=$$lanes \
+	    $(SIM_RTL) $(SIM_MODELS) > $$log 2>&1; rc=$$?; \
+	  if [ $$lanes -le 8 ]; then want=0; else want=1; fi; \
+	  if { [ $$want -eq 0 ] && [ $$rc -eq 0 ]; } || { [ $$want -eq 1 ] && [ $$rc -ne 0 ]; }; then \
+	    echo "LANES=$$lanes $$( [ $$rc -eq 0 ] && echo accepted || echo refused ) as expected"; \
+	  else \
+	    echo "LANES=$$lanes $$( [ $$rc -eq 0 ] && echo accepted || echo refused ), which is wrong"; \
+	    tail -n 5 $$log | sed 's/^/    /'; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.DEFAULT_GOAL := $(SIM_SAVED_GOAL)

@@ -1,0 +1,46 @@
+# Tool commands behind the flow's steps. Only this folder names the tools.
+
+THREADS ?= 8
+comma := ,
+
+# Synthesis: $(call synthesize,top,result folder,constraints,sources)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4)
+
+# Layout: $(call layout,script)
+layout = laypnr -threads $(THREADS) -no_splash -exit $(1)
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real build
+# folder with its inputs one level down. Scan is held off, and the scan outputs leave both designs.
+EQUIVALENCE_DIR = $(BUILD)/eqcheck
+EQUIVALENCE_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*)) \
+    $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+.PHONY: eqcheck
+eqcheck: $(PLACED) $(NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+	    -o $(EQUIVALENCE_DIR)/in/ref.v --findings $(EQUIVALENCE_DIR)/findings.txt $(RTL_INCLUDES) $(RTL_FILES) \
+	    > $(LOGS)/eqcheck_ref.log 2>&1
+	EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/placed.v $(call layout,flow/netlist.tcl) > $(LOGS)/eqcheck_netlist.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -5 run.log; exit $$status
