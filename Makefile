@@ -1,0 +1,102 @@
+# mataura_imd: synthesis to global placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+TOP := mataura_imd
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+export RESULTS_DIR := $(BUILD)/layout
+export REPORTS_DIR := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS ?= 8
+
+# Sources: the list of design.json once it exists
+RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv; fi)
+RTL_INCLUDES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join("+incdir+" + d for d in json.load(open("design.json")).get("inc") or []))'; fi)
+
+FLOW_SETUP := flow/setup.tcl flow/config.tcl
+export NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED := $(RESULTS_DIR)/8_place.odb
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place timing congestion check-floorplan check-floorplan-bad picture clean FORCE
+all: place
+
+# Content stamps
+# A stage runs again when the content of its inputs changes, not their dates. The stamp of a stage holds
+# the sums of its input files and words, and is rewritten only when these change.
+$(STAMPS)/%.sha: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*); echo '$(WORDS_$*)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+INPUTS_synth := tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+WORDS_synth := $(TOP) $(RTL_INCLUDES) $(RTL_FILES)
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(TOP),$(SYNTH_DIR),constraints/func.sdc,$(RTL_INCLUDES) $(RTL_FILES)) > $(LOGS)/1_synth.log 2>&1
+	tools/synth_summary.sh $(SYNTH_DIR) | tee $(REPORTS_DIR)/synth.rpt
+
+# Layout stages, each from the database of the one before
+define stage
+INPUTS_$(2) := flow/$(2).tcl $(FLOW_SETUP) $(3)
+$(RESULTS_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).sha
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
+	$$(call layout,flow/$(2).tcl) > $(LOGS)/$(1)_$(2).log 2>&1
+endef
+$(eval $(call stage,2,floorplan,$(NETLIST) constraints/func.sdc))
+$(eval $(call stage,3,scan,$(RESULTS_DIR)/2_floorplan.odb))
+$(eval $(call stage,4,macros,$(RESULTS_DIR)/3_scan.odb))
+$(eval $(call stage,5,pins,$(RESULTS_DIR)/4_macros.odb))
+$(eval $(call stage,6,grid,$(RESULTS_DIR)/5_pins.odb))
+$(eval $(call stage,7,stitch,$(RESULTS_DIR)/6_grid.odb))
+$(eval $(call stage,8,place,$(RESULTS_DIR)/7_stitch.odb constraints/func.sdc))
+
+floorplan: $(RESULTS_DIR)/6_grid.odb
+
+# Placed timing
+INPUTS_timing := flow/timing.tcl $(FLOW_SETUP) $(PLACED) constraints/func.sdc
+timing: $(REPORTS_DIR)/placed_timing.rpt
+$(REPORTS_DIR)/placed_timing.rpt: $(STAMPS)/timing.sha
+	$(call layout,flow/timing.tcl) > $(LOGS)/9_timing.log 2>&1
+	head -4 $@
+
+# Trial global route for congestion
+INPUTS_congestion := flow/congestion.tcl $(FLOW_SETUP) $(PLACED)
+congestion: $(LOGS)/10_congestion.log
+$(LOGS)/10_congestion.log: $(STAMPS)/congestion.sha
+	$(call layout,flow/congestion.tcl) > $@.new 2>&1
+	mv $@.new $@
+	grep -E 'GRT-9011|Total  ' $@
+
+place: $(PLACED) $(REPORTS_DIR)/placed_timing.rpt $(LOGS)/10_congestion.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED)
+	CHECK_LAYOUT=$(PLACED) $(call layout,scripts/check_floorplan.tcl) 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(ok|note|FAIL|FLOORPLAN)'
+
+# The same check on the placed design spoiled by tests/cases/spoiled_floorplan.tcl must fail.
+check-floorplan-bad: $(PLACED)
+	if CHECK_LAYOUT=$(PLACED) CHECK_EDIT=tests/cases/spoiled_floorplan.tcl $(call layout,scripts/check_floorplan.tcl) \
+	    > $(LOGS)/check_floorplan_bad.log 2>&1; then echo "the check passed a spoiled layout"; exit 1; fi
+	grep -E '^(FAIL|FLOORPLAN)' $(LOGS)/check_floorplan_bad.log
+
+# Picture of the placed design
+picture: $(BUILD)/pictures/mataura_imd.png
+$(BUILD)/pictures/mataura_imd.png: $(RESULTS_DIR)/8_place.def scripts/layout_picture.py
+	scripts/layout_picture.py $< $@ > $(LOGS)/picture.log 2>&1
+	grep -E 'bytes|highlight' $(LOGS)/picture.log
+
+$(RESULTS_DIR)/8_place.def: $(PLACED)
+
+clean:
+	rm -rf $(BUILD)/*

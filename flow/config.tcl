@@ -1,0 +1,47 @@
+# Flow settings by stage
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set vt_flavors {R L SL}
+set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Floorplan
+# outline is fixed (the rows and sites below) or sized (from the synthesized area). 303 rows and 6092 sites
+# with a 0.54 um margin give a die of 330.048 x 82.89 um.
+set outline sized
+set core_rows 303
+set core_sites 6092
+set core_margin 0.54
+set target_utilization 0.44
+set cell_growth 1.25
+set aspect_ratio 4.0
+
+# Macros
+set macro_halo 2.0
+set pin_channel 20.0
+set west_end 12.0
+set center_macro_offset 25.5
+
+# Pins
+set edge_pin_layer M5
+set west_pin_layer M4
+set edge_pin_pitch 0.24
+set west_pin_pitch 0.384
+set pin_group_gap 2.0
+
+# Grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Placement
+set place_density 0.55
+set signal_layers M2-M7
+set clock_layers M4-M7
+set scan_chains 16
+
+# Checks
+# The ceiling for both revisions at placement; the base aims at 44% once routed.
+set utilization_limit 0.48

@@ -1,0 +1,82 @@
+# Macro placement from the floorplan table
+source flow/setup.tcl
+read_db $results/3_scan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set die_middle [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+
+# Macros by master, and window banks by direction and bank number
+set banks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    switch $master {
+        fakeram_256x64 {
+            if {![regexp {fetch_(fwd|bwd)} $name -> direction] || ![regexp {bank\D{0,4}(\d)} $name -> number]} {
+                error "window bank $name names no direction and bank number"
+            }
+            dict set banks $direction$number $inst
+        }
+        fakeregfile_64x64 { set source_buffer $inst }
+        fakeram7_128x64 { set vector_store $inst }
+    }
+}
+if {[dict size $banks] != 8 || ![info exists source_buffer] || ![info exists vector_store]} {
+    error "expected 8 window banks, the source buffer and the vector store; found banks [dict keys $banks]"
+}
+
+# place_macro puts the pins on tracks, which can lift a macro a few nm over the core; one M4 pitch down
+# keeps the pins on track and the macro inside.
+proc place {inst x y orientation} {
+    set block [$inst getBlock]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set over [expr {[[$inst getBBox] yMax] - [[$block getCoreArea] yMax]}]
+    if {$over > 0} {
+        lassign [$inst getLocation] lower_x lower_y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $lower_x [expr {$lower_y - 48 * (($over + 47) / 48)}]
+    }
+    $inst setPlacementStatus LOCKED
+}
+
+# Window banks
+# Each group is two pairs whose pins face across a pin channel; the pairs stand back to back, one halo apart.
+# The backward group mirrors the forward one about the middle of the die.
+set bank_width [expr {[[[dict get $banks fwd0] getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[[dict get $banks fwd0] getMaster] getHeight] / double($dbu)}]
+set bank_y [expr {$core_top - $bank_height}]
+set x [expr {$core_left + $west_end}]
+foreach number {0 1 2 3} orientation {MY R0 MY R0} gap [list $pin_channel [expr {2 * $macro_halo}] $pin_channel 0] {
+    place [dict get $banks fwd$number] $x $bank_y $orientation
+    set mirrored [expr {2 * $die_middle - $x - $bank_width}]
+    place [dict get $banks bwd$number] $mirrored $bank_y [expr {$orientation eq "MY" ? "R0" : "MY"}]
+    set x [expr {$x + $bank_width + $gap}]
+}
+
+# Source buffer and vector store under their input pins, pins facing the middle
+foreach inst [list $source_buffer $vector_store] side {-1 1} orientation {MY R0} {
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set x [expr {$die_middle + $side * $center_macro_offset - $width / 2.0}]
+    place $inst $x [expr {$core_top - $height}] $orientation
+}
+
+# Halos
+# The placer does not read halos, so each halo is also a placement blockage.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+write_db $results/4_macros.odb
+write_def $results/4_macros.def
