@@ -477,6 +477,14 @@ Candidates
      - pulse when a CU's partition is chosen, with its left-neighbor PU
        (section "Candidates" above)
 
+A symmetric step's descriptor carries its point as the forward vector
+whether or not the step is valid, because step 0's point starts the center.
+sym_done pulses for every symmetric step, valid or not. The refinement keeps
+its own best cost, separate from part 0's best and empty at the start of
+every CU. A CU counts against the decision queue from its cu_start until its
+second beat is transferred, and a slot's descriptor reaches the cost unit at
+least four cycles before the slot's first prediction beat.
+
 u_cand answers a symmetric step only after sym_done of the step before it in
 the same CU, and SKIP_L or SKIP_MED only after left_valid of the previous CU
 (unless the CU is a stripe start). The answer is otherwise due within three

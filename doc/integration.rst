@@ -1,0 +1,69 @@
+Mataura-IMD integration notes
+=============================
+
+These notes are for the team that places four Mataura-IMD engines in the
+encoder. The ports and registers are specified in the interface document
+(Mataura-IMD interface), and the plan (Mataura-IMD plan) explains the design.
+
+Picture split between engines
+-----------------------------
+
+Each engine must take a contiguous quarter of the CTU rows, coded as its own
+slice. The skip and direct candidates use the top and top-right neighbors,
+and with every fourth CTU row on one engine the first stripe of a CTU row
+would wait for another engine's last stripe of the row above. The engines
+would then idle about two thirds of the time (design review S1). With its own
+slice an engine never waits for another, and the motion estimator clears the
+neighbor flags of a record on the slice's first row.
+
+With 64-row CTUs a quarter of a 4,320-row picture is 17 CTU rows, or 68
+stripes of 480 CUs once the picture is padded to 4,352 rows. At 60 frames a
+second and 1.1 GHz this leaves 561.7 cycles a CU, including the whole-window
+load at each stripe start (about 2 cycles a CU).
+
+Streams
+-------
+
+The four streams are independent valid/ready channels. The motion estimator
+may run up to 15 CUs ahead, and the source and window-fill senders one CU
+ahead. A window fill set must follow the record it belongs to, because the
+record says whether the set is a whole window (stripe start) or one strip.
+
+A core reset (rst_n) discards everything buffered. The partners of all four
+streams must be reset with it, and they restart at a picture start with a
+whole-window fill. The engine takes the first CU after a core reset as a
+picture start and stripe start whatever its record says. The ready and
+valid outputs are low while rst_n is low and for two clk cycles after it
+rises.
+
+Software
+--------
+
+For every picture, software writes LAMBDA, DIST and ENABLE and then writes 1
+to CTRL.COMMIT. The engine does not start the picture's first CU until that
+commit has arrived, so a commit is needed even when nothing changed. A
+commit while STATUS.COMMIT_BUSY is set stalls the bus until the engine has
+acknowledged the one before, which takes at most a few clk cycles while the
+core is running. During a core reset the stall lasts until the reset ends, so
+software should poll COMMIT_BUSY instead of committing twice.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - clk
+     - core clock, 909 ps
+   * - hclk
+     - AHB clock, 2.5 ns, asynchronous to clk
+   * - rst_n
+     - core reset, asserted asynchronously, released inside through two
+       flops
+   * - hresetn
+     - AHB reset, synchronous to hclk, timed with the AHB input budget
+   * - scan_en
+     - scan shift enable; in shift mode both clock ports carry the scan
+       clock

@@ -1,0 +1,68 @@
+# Sign-off of mataura_imd, the base revision
+include = "signoff/mataura_imd.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/mataura_imd.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan is stitched at layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after the floorplan"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the chains run with the core reset released, and the synchronizer is outside the chains"
+
+# Commit handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "commit request from the AHB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "commit acknowledge from the core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_lambda", "u_regs.held_dist", "u_regs.held_enable"]
+reason = "the held set is stable while the request is high, and the core copies it only after the synchronized request"
+
+[power]
+workload = "test=workload"
