@@ -9,6 +9,9 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4)
 # Layout: $(call layout,script)
 layout = laypnr -threads $(THREADS) -no_splash -exit $(1)
 
+# Gate-level simulation without delays: $(call gate_simulate,top,sources and plusargs)
+gate_simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify --top $(1) $(2)
+
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real build
 # folder with its inputs one level down. Scan is held off, and the scan outputs leave both designs.
