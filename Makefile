@@ -26,6 +26,7 @@ PLACED := $(RESULTS_DIR)/8_place.odb
 include tools/tools.mk
 
 .PHONY: all synth floorplan place timing congestion check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: scan-sim scan-sim-bad vt-share vt-share-bad
 all: place
 
 # Content stamps
@@ -89,6 +90,51 @@ check-floorplan-bad: $(PLACED)
 	if CHECK_LAYOUT=$(PLACED) CHECK_EDIT=tests/cases/spoiled_floorplan.tcl $(call layout,scripts/check_floorplan.tcl) \
 	    > $(LOGS)/check_floorplan_bad.log 2>&1; then echo "the check passed a spoiled layout"; exit 1; fi
 	grep -E '^(FAIL|FLOORPLAN)' $(LOGS)/check_floorplan_bad.log
+
+# Placed netlist
+PLACED_NETLIST := $(RESULTS_DIR)/8_place.v
+$(PLACED_NETLIST): $(PLACED) flow/placed_netlist.tcl
+	$(call layout,flow/placed_netlist.tcl) > $(LOGS)/8_place_netlist.log 2>&1
+
+# Scan shift simulation of the placed netlist
+# The kit models RVT cells only. The other flavors have the same functions, so the simulated copy of the
+# netlist names every cell RVT.
+SCAN_SIM := $(BUILD)/scan_sim
+SCAN_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+    models/fakeram_256x64.v models/fakeregfile_64x64.v models/fakeram7_128x64.v scripts/scan_shift_tb.sv
+SCAN_CHAINS := +chains=$(REPORTS_DIR)/scan_chains.rpt
+
+$(SCAN_SIM)/netlist.v: $(PLACED_NETLIST)
+	@mkdir -p $(@D)
+	sed -E 's/(_ASAP7_75t_)S?L /\1R /' $< > $@
+
+scan-sim: $(SCAN_SIM)/netlist.v $(SCAN_SOURCES)
+	status=0; $(call gate_simulate,scan_shift_tb,$(SCAN_SOURCES) $< $(SCAN_CHAINS)) > $(LOGS)/scan_sim.log 2>&1 || status=$$?; \
+	grep -E '^chain |SCAN (PASS|FAIL)' $(LOGS)/scan_sim.log || tail -n 5 $(LOGS)/scan_sim.log; \
+	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(LOGS)/scan_sim.log
+
+# The same simulation with chain 7 fed from scan_in[8] must fail.
+$(SCAN_SIM)/netlist_bad.v: $(SCAN_SIM)/netlist.v
+	sed 's/\.SI(scan_in\[7\])/.SI(scan_in[8])/' $< > $@
+	if cmp -s $< $@; then echo "scan_in[7] drives no SI pin, so nothing was broken"; rm $@; exit 1; fi
+
+scan-sim-bad: $(SCAN_SIM)/netlist_bad.v $(SCAN_SOURCES)
+	if $(call gate_simulate,scan_shift_tb,$(SCAN_SOURCES) $< $(SCAN_CHAINS)) > $(LOGS)/scan_sim_bad.log 2>&1; then \
+	    echo "the check passed a broken chain"; exit 1; fi
+	grep -E '^chain .*FAIL|SCAN FAIL' $(LOGS)/scan_sim_bad.log
+
+# SLVT share of the standard cells
+VT_LAYOUT ?= $(RESULTS_DIR)/8_place.def
+vt-share: $(VT_LAYOUT)
+	scripts/vt_share.tcl $(VT_LAYOUT)
+
+# The placed design with every RVT cell made SLVT must fail.
+vt-share-bad: $(VT_LAYOUT)
+	@mkdir -p $(BUILD)/vt_share
+	sed -E 's/(_ASAP7_75t_)R /\1SL /' $(VT_LAYOUT) > $(BUILD)/vt_share/all_slvt.def
+	if scripts/vt_share.tcl $(BUILD)/vt_share/all_slvt.def > $(LOGS)/vt_share_bad.log; then \
+	    echo "the check passed a layout with its RVT cells made SLVT"; exit 1; fi
+	tail -n 1 $(LOGS)/vt_share_bad.log
 
 # Picture of the placed design
 picture: $(BUILD)/pictures/mataura_imd.png

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner with
+5% OCV and 27 ps setup uncertainty, hold at the fast corner with 8 ps. Area
+is standard-cell area. The commit is the one the run was made from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - 5cd18f6
+     - global placement
+     - -97.6
+     - -12.68
+     - -9.5
+     - 11 edges (trial route)
+     - not routed
+     - 11,382 (synthesized)
