@@ -10,17 +10,17 @@ SIM_PERIOD  ?= 0.909
 SIM_THREADS ?= 4
 SIM_BUILD   ?= build/bench
 # A run is named by its plusargs, joined with commas
-SIM_RUNS    ?= test=workload test=stalls test=pictures test=core_reset test=ahb_reset test=regs test=edges \
-               test=mixed,seed=1 test=mixed,seed=2
+SIM_RUNS    ?= test=workload test=stalls test=stalls,seed=2 test=pictures test=core_reset test=ahb_reset test=regs \
+               test=edges test=mixed,seed=1 test=mixed,seed=2 test=mixed,seed=3
 
 # A run passes when its last line of its own is BENCH PASS. Verilator's
 # closing report lines start with "- " and are skipped.
 define sim_judge
 if [ $$rc -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then result=PASS; \
 else result=FAIL; status=1; fi; \
-figure=$$(grep '^FIGURE cycles_per_cu' $$log | cut -d' ' -f3); \
+figure=$$(grep '^FIGURE cycles_per_cu' $$log | cut -d' ' -f3 || true); \
 printf '%-22s %s %7.2f s %s\n' $$run $$result $$(awk "BEGIN { print $$end - $$start }") "$${figure:+cycles_per_cu $$figure}"; \
-if [ $$result = FAIL ]; then grep -m 3 -A 2 'BENCH FAIL' $$log | sed 's/^/    /'; fi
+if [ $$result = FAIL ]; then grep -m 3 -A 2 'BENCH FAIL' $$log | sed 's/^/    /' || true; fi
 endef
 
 # Verilator
@@ -42,7 +42,7 @@ sim-verilator: $(SIM_VERILATOR_BIN)
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_VERILATOR_DIR)/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_VERILATOR_BIN) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
+	  rc=0; $(SIM_VERILATOR_BIN) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1 || rc=$$?; \
 	  end=$$(date +%s.%N); \
 	  $(sim_judge); \
 	done; \
@@ -59,7 +59,7 @@ sim:
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_POPPY_DIR)/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_POPPY) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
+	  rc=0; $(SIM_POPPY) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1 || rc=$$?; \
 	  end=$$(date +%s.%N); \
 	  $(sim_judge); \
 	done; \
@@ -70,7 +70,7 @@ sim:
 sim-xcheck:
 	@mkdir -p $(SIM_POPPY_DIR); status=0; run=xcheck; log=$(SIM_POPPY_DIR)/xcheck.log; \
 	start=$$(date +%s.%N); \
-	$(SIM_POPPY) +test=smoke +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
+	rc=0; $(SIM_POPPY) +test=smoke +period_ns=$(SIM_PERIOD) > $$log 2>&1 || rc=$$?; \
 	end=$$(date +%s.%N); \
 	$(sim_judge); \
 	exit $$status
@@ -82,8 +82,8 @@ sim-lanes:
 	@mkdir -p $(SIM_LANES_DIR); status=0; \
 	for lanes in 6 7 8 9; do \
 	  log=$(SIM_LANES_DIR)/lanes$$lanes.log; \
-	  poppy sim --threads 1 --timescale 1ns/1ps --top mataura_imd -G LANES=$$lanes \
-	    $(SIM_RTL) $(SIM_MODELS) > $$log 2>&1; rc=$$?; \
+	  rc=0; poppy sim --threads 1 --timescale 1ns/1ps --top mataura_imd -G LANES=$$lanes \
+	    $(SIM_RTL) $(SIM_MODELS) > $$log 2>&1 || rc=$$?; \
 	  if [ $$lanes -le 8 ]; then want=0; else want=1; fi; \
 	  if { [ $$want -eq 0 ] && [ $$rc -eq 0 ]; } || { [ $$want -eq 1 ] && [ $$rc -ne 0 ]; }; then \
 	    echo "LANES=$$lanes $$( [ $$rc -eq 0 ] && echo accepted || echo refused ) as expected"; \
