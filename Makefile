@@ -24,6 +24,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED := $(RESULTS_DIR)/8_place.odb
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all synth floorplan place timing congestion check-floorplan check-floorplan-bad picture clean FORCE
 .PHONY: scan-sim scan-sim-bad vt-share vt-share-bad

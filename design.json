@@ -63,7 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=stalls +seed=2",
+      "+test=pictures",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=regs",
+      "+test=edges",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

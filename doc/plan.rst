@@ -539,3 +539,125 @@ sum, rate and part sums, compare). sym_done to cand_rsp takes at most 3 cycles
 (offset, mirror scaling), and cand_rsp to the first read of the next step at
 most 2. With 32-cycle slots the next step's first read is due 51 cycles after
 the start of the step before, which leaves about 4 cycles spare.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Purpose
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - window banks
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42.0
+     - four a direction, one row read a cycle
+   * - source buffer
+     - fakeregfile_64x64
+     - 1
+     - 8.36 x 28.0
+     - two-port, two CU halves of 32 words, both ports on clk
+   * - vector store
+     - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6
+     - single port, a ring of 16 records of 8 beats
+
+All three have 218 ps access and a typical view only, so the constraints
+derate them by 10% instead of 5%, and figures that rest on them are
+estimates. Each sits behind a wrapper (``imd_ram_bank``, ``imd_ram_src``,
+``imd_ram_vec``, macro instance ``u_ram``). The kit's model of the register
+file has the wrong pins and the 128 x 64 memory has none, so models/ holds
+our own models of all three. A read returns the word one cycle after the
+address, and the single-port memories hold their output while not read.
+
+Clocks, resets and modes
+------------------------
+
+clk (909 ps) runs everything but the AHB slave, which runs on hclk (2.5 ns).
+The two are asynchronous. The only crossings are the commit request and
+acknowledge, each through a two-flop synchronizer, and the held parameter set,
+which is stable while the request is up. Their paths are bounded by one core
+period.
+
+rst_n is asserted asynchronously and released through the two flops of
+``imd_reset_sync``, the only flops with an asynchronous reset and the only
+ones outside the scan chains. Every other core flop resets synchronously,
+because ASAP7's scan flops have no asynchronous reset. hresetn is used
+directly as a synchronous reset in the hclk domain, so an AHB transfer in
+the first cycle after it is taken.
+
+The modes are ``func`` and ``shift``. In shift mode both clock ports carry
+the 10 ns scan clock and scan_en is 1. Full scan uses muxed scan flops in 16
+chains: chains 0 to 14 on clk and chain 15 on hclk, so no chain crosses
+between the trees (design review R14). Clock gates are ICG cells behind
+``imd_icg``, whose test enable is scan_en. A gate's enable follows the valid
+bit of its stage and is forced on during reset (design review R3).
+
+Floorplan
+---------
+
+Utilization in this project is placed standard-cell area (taps in, fill and
+decap out) over the core area less the macros. Sign-off's own utilisation
+counts the macros too and reads higher, so the floorplan check reports both.
+
+The first synthesis gave 11,382 um2 of cells (run r01). At 1.25 times that
+for scan, repair buffers and the tree, 44% needs a core of 392.7 x 98.2 um at
+4:1, so the die is 393.768 x 99.360 um. The plan's 330 x 83 um would have put
+the synthesized cells at 55% and the grown ones at 69%. The outline is frozen
+at RTL freeze from the routed base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Contents
+   * - west end
+     - AHB slave, register file, synchronizers, clock entry, scan ports
+   * - forward group
+     - banks F0 to F3 flush with the north edge in two facing pairs (F0
+       MY, 20 um pin channel, F1 R0, then F2 MY, channel, F3 R0), forward
+       fetch and interpolator below
+   * - center
+     - source buffer and vector store flush with the north edge, candidate
+       generator, sequencer, cost and decision
+   * - backward group
+     - banks B0 to B3 mirrored, backward fetch and interpolator
+
+Each group's 256 bits of bank data a cycle stay under its own banks. Only the
+bank addresses, the fill data and the two predictions travel between a group
+and the center. Pin channels are 20 um wide, so their rows are long enough
+for taps (design review R9), and every macro keeps a 2 um halo.
+
+Data input pins sit on the north edge over the center, wfill in the middle
+and src and mvin on either side, on M5. The decision pins sit on the south
+edge at the center, on M5. AHB, clocks, resets and scan pins sit on the west
+edge, on M4. A script places every pin from the port lists alone, so both
+revisions get the same positions. Signals route on M2 to M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, straps on M5 (5.4 um pitch), M6 (5.4 um) and
+M7 (10.8 um), and macro grids that join the SRAMs' M4 supply pins to the M5
+straps. The M7 straps are the supply pins, which the top level joins from M8
+(design review R6). The static IR limit is 3% a rail, with 4 mW for each
+window bank and 2 mW for each other SRAM.
+
+Verification
+------------
+
+The Python reference model (model/imd_model.py) follows the Algorithm
+section and the interface. model/gen_cases.py writes the stimulus and
+expected decision beats of each case into tests/cases/. The self-checking
+testbench (tb/) was written from this specification, apart from the RTL. It
+compares every decision beat and register read, and one of its runs is the
+sustained workload, which prints ``FIGURE cycles_per_cu`` and gives the
+activity for power. Own scripts cover what sign-off does not: the scan shift
+simulation through every chain, the four-state check that no control output
+is unknown after reset, the SLVT share, the floorplan rules and the lane
+check (design review R1).
