@@ -47,3 +47,6 @@ eqcheck: $(PLACED) $(NETLIST)
 	  echo "log_file: eqcheck.log"; } > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; exit $$status
+
+# Warnings of the layout tool's timer for an SDC name that matches nothing
+sdc_unmatched = grep -E '^\[WARNING STA-0366\]' $(1)
