@@ -167,64 +167,57 @@ module imd_decide
   end
 
   // Decision of a CU, from the cycle after its last compare
-  logic decide_start;
-  logic decide_tag;
-  logic decide_write;
+  // The CU's lambda and partition enables are taken with its last compare, so the overheads are formed
+  // from a register of this unit.
+  logic        decide_start;
+  logic        decide_tag;
+  logic        decide_write;
+  logic [15:0] lambda;
+  logic        rect_enable;
+  logic        amp_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       decide_start <= 1'b0;
       decide_tag <= 1'b0;
+      lambda <= '0;
+      rect_enable <= 1'b0;
+      amp_enable <= 1'b0;
     end else begin
       decide_start <= cost_valid && slot_last;
       if (cost_valid && slot_last) begin
         decide_tag <= cost_tag;
+        lambda <= param_lambda[16*cost_tag +: 16];
+        rect_enable <= param_enable[9*cost_tag + EN_RECT];
+        amp_enable <= param_enable[9*cost_tag + EN_AMP];
       end
     end
   end
 
-  // Signalling overhead (lambda * nb + 8) >> 4 and the partition enables
-  logic [15:0] lambda;
-  logic [8:0]  enable;
+  // Signalling overhead (lambda * nb + 8) >> 4
   logic [14:0] over_one;
   logic [14:0] over_three;
   logic [14:0] over_five;
-  logic [14:0] overhead [3];
-  logic        rect_enable;
-  logic        amp_enable;
 
-  assign lambda = param_lambda[16*decide_tag +: 16];
-  assign enable = param_enable[9*decide_tag +: 9];
   assign over_one = 15'((19'(lambda) + 19'd8) >> 4);
   assign over_three = 15'((19'(lambda) + {2'b0, lambda, 1'b0} + 19'd8) >> 4);
   assign over_five = 15'((19'(lambda) + {1'b0, lambda, 2'b0} + 19'd8) >> 4);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      overhead[0] <= '0;
-      overhead[1] <= '0;
-      overhead[2] <= '0;
-      rect_enable <= 1'b0;
-      amp_enable <= 1'b0;
-    end else if (decide_start) begin
-      overhead[0] <= over_one;
-      overhead[1] <= over_three;
-      overhead[2] <= over_five;
-      rect_enable <= enable[EN_RECT];
-      amp_enable <= enable[EN_AMP];
-    end
-  end
-
   // Partition scan
-  // One partition a cycle: its total is formed in one cycle and ranked against the least so far in the
-  // next. Only a strictly lower total of an allowed partition replaces the least, so ties keep the lower
-  // partition number.
+  // One partition a cycle: its operands and overhead are picked in the cycle before, its total is formed
+  // in one cycle and ranked against the least so far in the next. Only a strictly lower total of an
+  // allowed partition replaces the least, so ties keep the lower partition number.
   logic                 scan_active;
   logic [2:0]           scan_index;
+  logic                 scan_allowed;
+  logic [2:0]           pick_index;
+  logic [COST_BITS-1:0] pick_first;
+  logic [COST_BITS-1:0] pick_second;
+  logic [14:0]          pick_overhead;
   logic [COST_BITS-1:0] scan_first;
   logic [COST_BITS-1:0] scan_second;
   logic [14:0]          scan_overhead;
-  logic                 scan_allowed;
+  logic                 pick_clk;
   logic [COST_BITS-1:0] total;
   logic [2:0]           total_index;
   logic                 total_allowed;
@@ -233,22 +226,24 @@ module imd_decide
   logic [COST_BITS-1:0] least;
   logic [2:0]           partition;
 
+  // Index 7 is picked after the last partition and reads the zero parts.
+  assign pick_index = decide_start ? 3'd0 : scan_index + 3'd1;
+
   always_comb begin
-    if (scan_index == 3'd0) begin
-      scan_first = best_cost[0];
-      scan_second = '0;
+    if (pick_index == 3'd0) begin
+      pick_first = best_cost[0];
+      pick_second = '0;
+      pick_overhead = over_one;
     end else begin
-      scan_first = best_cost[{scan_index, 1'b0} - 4'd1];
-      scan_second = best_cost[{scan_index, 1'b0}];
+      pick_first = best_cost[{pick_index, 1'b0} - 4'd1];
+      pick_second = best_cost[{pick_index, 1'b0}];
+      pick_overhead = pick_index < 3'd3 ? over_three : over_five;
     end
     if (scan_index == 3'd0) begin
-      scan_overhead = overhead[0];
       scan_allowed = 1'b1;
     end else if (scan_index < 3'd3) begin
-      scan_overhead = overhead[1];
       scan_allowed = rect_enable;
     end else begin
-      scan_overhead = overhead[2];
       scan_allowed = amp_enable;
     end
   end
@@ -264,6 +259,19 @@ module imd_decide
       scan_active <= scan_index != 3'd6;
       scan_index <= scan_index + 3'd1;
     end
+  end
+
+  imd_icg u_pick_gate (
+    .clk         (clk),
+    .enable      (decide_start | scan_active | reset),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    scan_first <= pick_first;
+    scan_second <= pick_second;
+    scan_overhead <= pick_overhead;
   end
 
   imd_icg u_total_gate (

@@ -5,7 +5,8 @@
 // the eight-row window in one step. From then on every row shifts the window
 // by one. Each output row is taken in two halves of eight pixels: the vertical
 // filter runs on the raw window columns of the half, the horizontal filter on
-// its 15 vertical samples, and the result is rounded and clipped.
+// its 15 vertical samples, and the result is rounded and clipped. Both filters
+// end in carry-save words, which the stage after them adds.
 module imd_interp #(
   parameter int LANES = 8
 ) (
@@ -32,6 +33,9 @@ module imd_interp #(
   localparam int ROW_BITS = 23 * 8;
 
   // Preload buffer
+  // Every other history row is held inverted (rows 1, 3 and 5 of the buffer,
+  // rows 0, 2, 4 and 6 of the window). The flops have only an inverted output,
+  // so the shifts and the load of the window then need no inverters.
   logic                     buffer_clk;
   logic [6:0][ROW_BITS-1:0] buffer_rows;
 
@@ -43,12 +47,13 @@ module imd_interp #(
   );
 
   always_ff @(posedge buffer_clk) begin
-    buffer_rows <= {row_pixels, buffer_rows[6:1]};
+    buffer_rows <= {row_pixels, ~buffer_rows[6:1]};
   end
 
   // Filter window
   logic                     window_clk;
   logic [7:0][ROW_BITS-1:0] window_rows;
+  logic [7:0][22:0][7:0]    window_pixels;
 
   imd_icg u_gate_window (
     .clk         (clk),
@@ -59,59 +64,98 @@ module imd_interp #(
 
   always_ff @(posedge window_clk) begin
     if (row_first)
-      window_rows <= {row_pixels, buffer_rows};
+      window_rows <= {row_pixels, ~buffer_rows};
     else
-      window_rows <= {row_pixels, window_rows[7:1]};
+      window_rows <= {row_pixels, ~window_rows[7:1]};
   end
 
-  // Stage valid bits, half and phases
-  // The half and the phases come a cycle ahead of filter_valid, so that their
-  // wide fanout starts from a register in this unit.
-  logic       vertical_valid;
-  logic       sample_valid;
-  logic       horizontal_valid;
-  logic       vertical_half;
-  logic [3:0] vertical_select;
-  logic [1:0] early_phase_x;
-  logic [1:0] vertical_phase_x;
-  logic [3:0] horizontal_select;
+  always_comb begin
+    for (int tap = 0; tap < 8; tap++)
+      window_pixels[tap] = (tap % 2 == 1) ? window_rows[tap] : ~window_rows[tap];
+  end
+
+  // Stage valid bits
+  logic vertical_valid;
+  logic sample_valid;
+  logic horizontal_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      vertical_valid    <= 1'b0;
-      sample_valid      <= 1'b0;
-      horizontal_valid  <= 1'b0;
-      vertical_half     <= 1'b0;
-      vertical_select   <= 4'b0001;
-      early_phase_x     <= '0;
-      vertical_phase_x  <= '0;
-      horizontal_select <= 4'b0001;
+      vertical_valid   <= 1'b0;
+      sample_valid     <= 1'b0;
+      horizontal_valid <= 1'b0;
     end else begin
       vertical_valid   <= filter_valid;
       sample_valid     <= vertical_valid;
       horizontal_valid <= sample_valid;
+    end
+  end
+
+  // Half and phases, staged with the half-row
+  // The half and the phases come a cycle ahead of filter_valid. The selects are
+  // copied, two for each vertical column and horizontal lane, because one
+  // register would drive close to a thousand multiplexers.
+  logic                  vertical_half;
+  logic [1:0]            vertical_phase_x;
+  logic [1:0]            sample_phase_x;
+  logic [2:0]            low_select;
+  logic [2:0]            high_select;
+  logic                  lane_mirror;
+  logic                  output_mirror;
+  logic [15:0]           column_half;
+  logic [14:0][1:0][3:0] column_phase;
+  logic [7:0][1:0][2:0]  lane_phase;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vertical_half    <= 1'b0;
+      vertical_phase_x <= '0;
+      sample_phase_x   <= '0;
+      low_select       <= 3'b001;
+      high_select      <= 3'b001;
+      lane_mirror      <= 1'b0;
+      output_mirror    <= 1'b0;
+      column_half      <= '0;
+      column_phase     <= {30{4'b0001}};
+      lane_phase       <= {16{3'b001}};
+    end else begin
       vertical_half    <= filter_half;
-      vertical_select  <= 4'b0001 << filter_phase_y;
-      early_phase_x    <= filter_phase_x;
-      if (filter_valid)
-        vertical_phase_x <= early_phase_x;
-      if (vertical_valid)
-        horizontal_select <= 4'b0001 << vertical_phase_x;
+      vertical_phase_x <= filter_phase_x;
+      sample_phase_x   <= vertical_phase_x;
+      low_select       <= {vertical_phase_x == 2'd3, vertical_phase_x != 2'd3 && vertical_half,
+                           vertical_phase_x != 2'd3 && !vertical_half};
+      high_select      <= {vertical_phase_x == 2'd3 && vertical_half, vertical_phase_x == 2'd3 && !vertical_half,
+                           vertical_phase_x != 2'd3};
+      lane_mirror      <= sample_phase_x == 2'd3;
+      output_mirror    <= lane_mirror;
+      column_half      <= {16{filter_half}};
+      column_phase     <= {30{4'b0001 << filter_phase_y}};
+      lane_phase       <= {16{3'b001 << (sample_phase_x == 2'd3 ? 2'd1 : sample_phase_x)}};
     end
   end
 
   // Vertical filter, first stage
+  // Every vertical sample carries an extra 32, which the horizontal weights,
+  // summing to 64, turn into the rounding constant of 2048. Columns 8 to 14
+  // serve both halves, so the second half takes their samples from the first,
+  // and only the filters of columns 7 to 14 move on to columns 15 to 22.
   logic                   vertical_clk;
-  logic [14:0][15:0]      vertical_outer;
-  logic [14:0][15:0]      vertical_middle;
-  logic [14:0][15:0]      vertical_outer_next;
-  logic [14:0][15:0]      vertical_middle_next;
+  logic [14:0][15:0]      vertical_sum;
+  logic [14:0][15:1]      vertical_carry;
+  logic [14:0][15:0]      vertical_sum_next;
+  logic [14:0][15:1]      vertical_carry_next;
+  logic [14:0][15:0]      filter_sum;
+  logic [14:0][1:0][15:1] filter_carries;
   logic [14:0][7:0][7:0]  column_samples;
 
   always_comb begin
-    for (int column = 0; column < 15; column++)
-      for (int tap = 0; tap < 8; tap++)
-        column_samples[column][tap] = window_rows[tap][8 * (column + 8 * vertical_half) +: 8];
+    for (int tap = 0; tap < 8; tap++) begin
+      for (int column = 0; column < 7; column++)
+        column_samples[column][tap] = window_pixels[tap][column];
+      for (int column = 7; column < 15; column++)
+        column_samples[column][tap] = column_half[2 * (column - 7) + tap / 4] ? window_pixels[tap][column + 8]
+                                                                              : window_pixels[tap][column];
+    end
   end
 
   for (genvar column = 0; column < 15; column++) begin : g_vertical
@@ -119,13 +163,26 @@ module imd_interp #(
       .IN_WIDTH     (8),
       .SIGNED_INPUT (1'b0),
       .SUM_WIDTH    (16),
-      .BIAS         (0)
+      .BIAS         (32)
     ) u_filter (
-      .phase_select (vertical_select),
+      .phase_select (column_phase[column]),
       .samples      (column_samples[column]),
-      .sum_outer    (vertical_outer_next[column]),
-      .sum_middle   (vertical_middle_next[column])
+      .sum          (filter_sum[column]),
+      .carries      (filter_carries[column])
     );
+  end
+
+  // Three words to two
+  always_comb begin
+    for (int column = 0; column < 15; column++) begin
+      logic [15:0] first;
+      logic [15:0] second;
+      first                       = {filter_carries[column][0], 1'b0};
+      second                      = {filter_carries[column][1], 1'b0};
+      vertical_sum_next[column]   = filter_sum[column] ^ first ^ second;
+      vertical_carry_next[column] = (filter_sum[column][14:0] & first[14:0]) | (filter_sum[column][14:0] & second[14:0])
+                                  | (first[14:0] & second[14:0]);
+    end
   end
 
   imd_icg u_gate_vertical (
@@ -136,13 +193,26 @@ module imd_interp #(
   );
 
   always_ff @(posedge vertical_clk) begin
-    vertical_outer  <= vertical_outer_next;
-    vertical_middle <= vertical_middle_next;
+    vertical_sum   <= vertical_sum_next;
+    vertical_carry <= vertical_carry_next;
   end
 
   // Vertical filter, second stage
+  // Phase 3 of the horizontal filter is phase 1 on the samples in reverse
+  // order, with the lanes reversed at the output. Sample k then holds column
+  // 14 - k of the half (22 - k in the second half). Positions 0 to 6 and 8 to
+  // 14 choose among the new column, the mirrored one and the sample kept from
+  // the first half. Samples are held as the complement of their offset binary
+  // form, which the inverted outputs of the flops hand to the horizontal adders
+  // as it is.
   logic              sample_clk;
-  logic [14:0][15:0] samples;
+  logic [14:0][15:0] column_codes;
+  logic [14:0][15:0] sample_codes;
+
+  always_comb begin
+    for (int column = 0; column < 15; column++)
+      column_codes[column] = ~((vertical_sum[column] + {vertical_carry[column], 1'b0}) ^ 16'h8000);
+  end
 
   imd_icg u_gate_sample (
     .clk         (clk),
@@ -152,22 +222,29 @@ module imd_interp #(
   );
 
   always_ff @(posedge sample_clk) begin
-    for (int column = 0; column < 15; column++)
-      samples[column] <= vertical_outer[column] + vertical_middle[column];
+    for (int position = 0; position < 7; position++)
+      sample_codes[position] <= ({16{low_select[0]}} & column_codes[position])
+                              | ({16{low_select[1]}} & sample_codes[position + 8])
+                              | ({16{low_select[2]}} & column_codes[14 - position]);
+    sample_codes[7] <= column_codes[7];
+    for (int position = 8; position < 15; position++)
+      sample_codes[position] <= ({16{high_select[0]}} & column_codes[position])
+                              | ({16{high_select[1]}} & column_codes[14 - position])
+                              | ({16{high_select[2]}} & sample_codes[position - 8]);
   end
 
-  // Horizontal filter, first stage, with the rounding constant in the middle sum
+  // Horizontal filter, first stage, ending in a sum word and two carry words
   logic                  horizontal_clk;
-  logic [7:0][22:0]      horizontal_outer;
-  logic [7:0][22:0]      horizontal_middle;
-  logic [7:0][22:0]      horizontal_outer_next;
-  logic [7:0][22:0]      horizontal_middle_next;
+  logic [7:0][22:0]      horizontal_sum;
+  logic [7:0][1:0][22:1] horizontal_carries;
+  logic [7:0][22:0]      horizontal_sum_next;
+  logic [7:0][1:0][22:1] horizontal_carries_next;
   logic [7:0][7:0][15:0] lane_samples;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++)
       for (int tap = 0; tap < 8; tap++)
-        lane_samples[lane][tap] = samples[lane + tap];
+        lane_samples[lane][tap] = ~sample_codes[lane + tap] ^ 16'h8000;
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_horizontal
@@ -175,12 +252,12 @@ module imd_interp #(
       .IN_WIDTH     (16),
       .SIGNED_INPUT (1'b1),
       .SUM_WIDTH    (23),
-      .BIAS         (2048)
+      .BIAS         (0)
     ) u_filter (
-      .phase_select (horizontal_select),
+      .phase_select ({{1'b0, lane_phase[lane][1]}, {1'b0, lane_phase[lane][0]}}),
       .samples      (lane_samples[lane]),
-      .sum_outer    (horizontal_outer_next[lane]),
-      .sum_middle   (horizontal_middle_next[lane])
+      .sum          (horizontal_sum_next[lane]),
+      .carries      (horizontal_carries_next[lane])
     );
   end
 
@@ -192,26 +269,30 @@ module imd_interp #(
   );
 
   always_ff @(posedge horizontal_clk) begin
-    horizontal_outer  <= horizontal_outer_next;
-    horizontal_middle <= horizontal_middle_next;
+    horizontal_sum     <= horizontal_sum_next;
+    horizontal_carries <= horizontal_carries_next;
   end
 
-  // Horizontal filter, second stage: sum, shift and clip
+  // Horizontal filter, second stage: sum, shift, clip and lane order
   logic [7:0][22:0] totals;
+  logic [7:0][7:0]  lane_pixels;
   logic [7:0][7:0]  half_row;
   logic [7:0][11:0] unused_fraction;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      totals[lane]          = horizontal_outer[lane] + horizontal_middle[lane];
+      totals[lane]          = horizontal_sum[lane] + {horizontal_carries[lane][0], 1'b0}
+                            + {horizontal_carries[lane][1], 1'b0};
       unused_fraction[lane] = totals[lane][11:0];
       if (totals[lane][22])
-        half_row[lane] = 8'd0;
+        lane_pixels[lane] = 8'd0;
       else if (totals[lane][21:20] != 2'b00)
-        half_row[lane] = 8'd255;
+        lane_pixels[lane] = 8'd255;
       else
-        half_row[lane] = totals[lane][19:12];
+        lane_pixels[lane] = totals[lane][19:12];
     end
+    for (int lane = 0; lane < 8; lane++)
+      half_row[lane] = output_mirror ? lane_pixels[7 - lane] : lane_pixels[lane];
   end
 
   logic output_clk;
