@@ -26,7 +26,7 @@ PLACED := $(RESULTS_DIR)/8_place.odb
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place timing congestion check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: all synth floorplan place timing congestion check-floorplan check-floorplan-bad check-placed check-placed-bad picture clean FORCE
 .PHONY: scan-sim scan-sim-bad vt-share vt-share-bad
 all: place
 
@@ -136,6 +136,47 @@ vt-share-bad: $(VT_LAYOUT)
 	if scripts/vt_share.tcl $(BUILD)/vt_share/all_slvt.def > $(LOGS)/vt_share_bad.log; then \
 	    echo "the check passed a layout with its RVT cells made SLVT"; exit 1; fi
 	tail -n 1 $(LOGS)/vt_share_bad.log
+
+# Placed design: unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies
+check-placed: $(PLACED)
+	CHECK_SDC=constraints/func.sdc $(call layout,scripts/check_placed.tcl) > $(LOGS)/check_placed.log 2>&1 || { grep FAIL $(LOGS)/check_placed.log; exit 1; }
+	if $(call sdc_unmatched,$(LOGS)/check_placed.log); then echo "FAIL SDC names that match nothing"; exit 1; fi
+	grep 'PLACED CHECK' $(LOGS)/check_placed.log
+
+# The same check must fail with a constraint on a port that does not exist.
+check-placed-bad: $(PLACED)
+	sed 's/get_ports wfill_ready\]/get_ports wfill_readiness]/' constraints/func.sdc > $(BUILD)/spoiled.sdc
+	grep -q wfill_readiness $(BUILD)/spoiled.sdc
+	if CHECK_SDC=$(BUILD)/spoiled.sdc $(call layout,scripts/check_placed.tcl) > $(LOGS)/check_placed_bad.log 2>&1 \
+	    && ! $(call sdc_unmatched,$(LOGS)/check_placed_bad.log); then echo "the check passed a spoiled SDC"; exit 1; fi
+	echo "check-placed fails on the spoiled SDC, as it must"
+
+# What CI runs: the function checks, the flow through global placement with its checks, equivalence, the early
+# sign-off run and the own scripts. Each step prints one line, and the last line counts them.
+SIGNOFF_CORES ?= 8
+CI_STEPS := model-test function place check-placed check-placed-bad check-floorplan check-floorplan-bad eqcheck \
+            early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes
+
+.PHONY: ci model-test function early $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(LOGS); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(LOGS)/ci_$$step.log 2>&1; then \
+	        echo "ok    $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$step (build/logs/ci_$$step.log)"; tail -n 15 $(LOGS)/ci_$$step.log | sed 's/^/      /'; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+model-test:
+	python3 -m pytest -q model
+
+function:
+	signoff run signoff/mataura_imd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
+
+early: $(PLACED)
+	signoff run signoff/mataura_imd.toml --early $(RESULTS_DIR)/8_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
 # Picture of the placed design
 picture: $(BUILD)/pictures/mataura_imd.png
