@@ -26,3 +26,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 11 edges (trial route)
      - not routed
      - 11,382 (synthesized)
+   * - r02
+     - 19c4bf5
+     - global placement
+     - +3.6
+     - 0.00
+     - -8.0 (ideal clocks)
+     - 9 edges (trial route)
+     - not routed
+     - 11,077 (synthesized)

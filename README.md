@@ -11,7 +11,7 @@ its modes, vectors and costs. It is one flat block, `mataura_imd`, in ASAP7 at
 ![Placed layout: forward interpolator west, backward east, cost, decision and candidates in the center, window banks along the north edge](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.py) from the
-placed DEF of run r01.
+placed DEF of run r02.
 
 ## Targets and results
 
@@ -21,12 +21,12 @@ commit that made it.
 
 | Target | Specification | Result | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, WNS >= 0 | WNS -97.6 ps at placement | r01, 5cd18f6 | open |
+| Core clock, setup at SS with 5% OCV | 909 ps, WNS >= 0 | WNS +3.6 ps at placement | r02, 19c4bf5 | open until routed and signed off |
 | Hold at FF | WNS >= 0, 8 ps uncertainty | not measured (no clock tree yet) | | open |
-| Sustained throughput | at most 563 cycles a CU | see testbench | | open |
-| Size | about 48,000 cells (base) | 80,488 cells synthesized | r01, 5cd18f6 | planned size corrected, see doc/plan.rst |
-| Utilization (plan's definition) | 44% base | 40.3% placed, die 393.8 x 99.4 um | r01, 5cd18f6 | open until routed |
-| SLVT share | at most 35% of cells | 16.6% placed | r01 flow, b546a14 | met at placement |
+| Sustained throughput | at most 563 cycles a CU | 512 cycles a CU (test=workload) | 19c4bf5 | met in the RTL testbench |
+| Size | about 48,000 cells (base) | 72,688 cells synthesized | r02, 19c4bf5 | planned size corrected, see doc/plan.rst |
+| Utilization (plan's definition) | 44% base | 40.3% placed, die 389.3 x 98.3 um | r02, 19c4bf5 | open until routed |
+| SLVT share | at most 35% of cells | 5.5% placed | r02, 19c4bf5 | met at placement |
 | Static IR drop | at most 3% a rail | not run | | open |
 | Routing layers | M1 to M7 | signals set to M2 to M7 | | open until routed |
 | Sign-off | SIGNOFF PASS | not run | | open |
