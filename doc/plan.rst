@@ -540,6 +540,48 @@ sum, rate and part sums, compare). sym_done to cand_rsp takes at most 3 cycles
 most 2. With 32-cycle slots the next step's first read is due 51 cycles after
 the start of the step before, which leaves about 4 cycles spare.
 
+Sizes
+-----
+
+The plan estimated about 48,000 cells for the base. The first synthesis
+counted 80,488 (run r01), and after the timing fixes of run r02 the base has
+72,688 cells, 16,334 flops and 11,077 um2 of cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized (r02)
+   * - u_interp_fwd, u_interp_bwd
+     - 12,000 each
+     - 21,931 and 21,975
+   * - u_cost
+     - 6,000
+     - 10,048
+   * - u_cand
+     - 6,000
+     - 8,613
+   * - u_decide
+     - 4,000
+     - 4,625
+   * - u_seq
+     - 2,000
+     - 2,410
+   * - u_regs, u_vec, u_src, u_fetch_fwd, u_fetch_bwd, top
+     - 5,000
+     - 3,083
+
+The interpolators set the size. Each keeps two sets of seven raw history rows
+and a preload buffer (about 2,760 flops), and evaluates 15 vertical and 8
+horizontal 8-tap filters a cycle. The ASAP7 flops have only an inverted
+output, so many registers cost an inverter too. LANES cannot bring the count
+toward 48,000, because the filters stay 8 wide at 6 and 7 lanes and only the
+output beats are cut. We therefore keep LANES = 8, which also gives the best
+throughput (512 cycles a CU), and correct the planned size to about 73,000
+cells for the base and about 79,000 after the late drop. The specification's
+ceiling for the sign-off's size check is 104,000 cells.
+
 Memories
 --------
 
