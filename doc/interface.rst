@@ -256,7 +256,7 @@ Registers
 ---------
 
 The AHB-Lite slave decodes haddr[11:0]. It never inserts wait states except
-on a commit (below), and hresp is always OKAY. Writes of a byte or halfword
+on a CTRL write while a commit is open (below), and hresp is always OKAY. Writes of a byte or halfword
 change only the addressed bytes. Reads of unmapped addresses return zero,
 and writes to them are ignored. hrdata is zero outside the data phase of a
 read.
@@ -309,9 +309,10 @@ writes CTRL.COMMIT. The commit copies them into a held set in the hclk domain
 and passes it to the core by a request and acknowledge through two-flop
 synchronizers. The held set does not change until the core has acknowledged,
 so a write to a shadow register right after a commit, or an AHB reset, never
-reaches the set that the core copies. A second commit while COMMIT_BUSY is
+reaches the set that the core copies. A write to CTRL while COMMIT_BUSY is
 set is stalled with hreadyout low until the acknowledge has returned, and
-then takes effect.
+then takes effect (a commit if bit 0 is 1). The stall does not look at the
+write data, so hreadyout has no path from hwdata.
 
 Picture start and the parameter set
 -----------------------------------
@@ -380,7 +381,7 @@ Where requests meet
    * - commit against a CU in flight
      - the CU keeps the set that it started with (section "Picture start and
        the parameter set").
-   * - commit while COMMIT_BUSY is set
+   * - CTRL write while COMMIT_BUSY is set
      - stalled, then taken; the last commit before a picture start wins.
    * - AHB access while the core is in reset
      - see "Resets".

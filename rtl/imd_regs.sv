@@ -104,9 +104,11 @@ module imd_regs (
 
   assign write_phase  = phase_valid && phase_write;
   assign read_phase   = phase_valid && !phase_write;
-  assign commit_write = write_phase && phase_select[SEL_CTRL] && phase_lanes[0] && hwdata[0];
+  // Any CTRL write waits while a handshake is open, whatever its data, so that
+  // hreadyout never depends on hwdata and has no path from an input port.
+  assign commit_write = write_phase && phase_select[SEL_CTRL] && phase_lanes[0];
   assign commit_stall = commit_write && (handshake != IDLE);
-  assign commit_take  = commit_write && (handshake == IDLE);
+  assign commit_take  = commit_write && hwdata[0] && (handshake == IDLE);
   assign write_mask   = {{8{phase_lanes[2]}}, {8{phase_lanes[1]}}, {8{phase_lanes[0]}}};
 
   // No register has bits 31:24, and SEQ and NONSEQ are handled alike

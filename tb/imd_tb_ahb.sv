@@ -64,10 +64,15 @@ module imd_tb_ahb (
   endfunction
 
   function automatic bit is_commit(input ahb_transfer_t op);
+    return is_ctrl_write(op) && op.wdata[0];
+  endfunction
+
+  // A write to CTRL's low byte may wait while COMMIT_BUSY is set, whatever its data.
+  function automatic bit is_ctrl_write(input ahb_transfer_t op);
     logic [31:0] lanes;
     lanes = lane_mask(op.address, op.size);
     return op.select && op.write && op.trans == TRANS_NONSEQ && op.address[11:2] == REG_CTRL[11:2]
-           && lanes[0] && op.wdata[0];
+           && lanes[0];
   endfunction
 
   task automatic drive_address(input bit active, input ahb_transfer_t op);
@@ -89,7 +94,7 @@ module imd_tb_ahb (
     taken = active && op.trans == TRANS_NONSEQ;
     hwdata = (active && op.write) ? op.wdata : 32'h0;
     data_read = taken && op.select && !op.write;
-    data_commit = taken && is_commit(op);
+    data_commit = taken && is_ctrl_write(op);
     data_foreign = taken && !op.select;
     foreign_ready = !(taken && !op.select && op.foreign_wait > 0);
   endtask
@@ -178,7 +183,7 @@ module imd_tb_ahb (
   endtask
 
   function automatic void finish_data(input ahb_transfer_t op, input int stalls, input logic [31:0] rdata);
-    if (is_commit(op))
+    if (is_ctrl_write(op))
       last_wait_states = stalls;
     if (op.select && !op.write) begin
       read_data.push_back(rdata);
@@ -278,7 +283,7 @@ module imd_tb_ahb (
       if (hresp !== 1'b0)
         fail("hresp is not OKAY");
       if (hreadyout !== 1'b1 && !data_commit)
-        fail("wait state outside a commit");
+        fail("wait state outside a CTRL write");
       if (hrdata !== 32'h0 && !data_read)
         fail($sformatf("hrdata %h outside the data phase of a read", hrdata));
     end

@@ -851,8 +851,9 @@ module mataura_imd_tb;
     u_ahb.run(ops);
 
     // Two commits with the core in reset: the first stays busy, a zero
-    // write to CTRL passes, and the second stalls until the first is
-    // acknowledged after the reset. The CUs must use the second set.
+    // write to CTRL stalls until the first is acknowledged after the reset
+    // and commits nothing, and the second then commits at once. The CUs
+    // must use the second set.
     @(negedge clk);
     #(0.1);
     rst_n = 1'b0;
@@ -866,7 +867,6 @@ module mataura_imd_tb;
     u_ahb.run(ops);
     u_ahb.idle(20);
     ops.delete();
-    ops.push_back(registers.write(REG_CTRL, 32'h0));
     ops.push_back(registers.read_expect(REG_STATUS, 32'h1));
     ops.push_back(registers.write(REG_LAMBDA, pics[1]));
     ops.push_back(registers.write(REG_DIST, pics[2]));
@@ -883,10 +883,14 @@ module mataura_imd_tb;
         rst_n = 1'b1;
       end
     join_none
-    u_ahb.write(REG_CTRL, 32'h1);
-    $display("second commit waited %0d hclk cycles", u_ahb.last_wait_states);
+    u_ahb.write(REG_CTRL, 32'h0);
+    $display("CTRL write waited %0d hclk cycles", u_ahb.last_wait_states);
     if (u_ahb.last_wait_states < 20)
-      fail($sformatf("commit while COMMIT_BUSY was stalled only %0d cycles", u_ahb.last_wait_states));
+      fail($sformatf("CTRL write while COMMIT_BUSY was stalled only %0d cycles", u_ahb.last_wait_states));
+    u_ahb.read_check(REG_STATUS, 32'h0);
+    u_ahb.write(REG_CTRL, 32'h1);
+    if (u_ahb.last_wait_states != 0)
+      fail($sformatf("commit with no handshake open waited %0d cycles", u_ahb.last_wait_states));
     u_ahb.read_check(REG_STATUS, 32'h1);
     wait_commit_acknowledged();
     check_registers(1'b0);
