@@ -11,7 +11,7 @@ SIM_THREADS ?= 4
 SIM_BUILD   ?= build/bench
 # A run is named by its plusargs, joined with commas
 SIM_RUNS    ?= test=workload test=stalls test=stalls,seed=2 test=pictures test=core_reset test=ahb_reset test=regs \
-               test=edges test=mixed,seed=1 test=mixed,seed=2 test=mixed,seed=3
+               test=edges test=mixed,seed=1 test=mixed,seed=2 test=mixed,seed=3 test=release
 
 # A run passes when its last line of its own is BENCH PASS. Verilator's
 # closing report lines start with "- " and are skipped.
