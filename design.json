@@ -66,6 +66,7 @@
       "+test=workload",
       "+test=stalls",
       "+test=stalls +seed=2",
+      "+test=release",
       "+test=pictures",
       "+test=core_reset",
       "+test=ahb_reset",

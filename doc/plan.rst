@@ -270,8 +270,9 @@ as 1. Each component v is scaled by::
 
 and then clipped to -32,768 to 32,767. The product needs 38 bits. Where the
 result is negated (the direct backward vector and the symmetric mirror), the
-negation is clipped again, so -(-32,768) gives 32,767. Such a vector is never
-inside the window.
+negation of -32,768 can give 32,767 or -32,768. Such a vector is never inside
+the window, so the choice never shows, and the model and the RTL need not
+agree on it.
 
 Candidates
 ~~~~~~~~~~

@@ -513,6 +513,20 @@ def workload_case():
     return builder
 
 
+def release_case():
+    """A long stripe of mixed content, for the runs that hold decisions back by a different time each CU."""
+    builder = CaseBuilder("release", SEED + 5)
+    rng = builder.rng
+    count = 96
+    builder.picture(textured_scene(rng, 16 * count, 96, lam=20, distance_register=0x010201, motion=(-10, 6)))
+    builder.stripe(0, 32)
+    names = list(SCENARIOS)
+    for index in range(count):
+        builder.scene.motion = (-10 + int(6 * np.sin(index / 9)), 6 + int(3 * np.cos(index / 6)))
+        builder.add(str(rng.choice(names)))
+    return builder
+
+
 PICTURE_SETTINGS = (
     dict(lam=16, distance_register=0x010101, enable=0x0FF),
     dict(lam=40, distance_register=0x030102, enable=0x1BB),
@@ -624,6 +638,14 @@ def edges_case():
     builder.picture(banded_scene(rng))
     builder.stripe(64, 32)
     builder.add(partition_tie)
+
+    # SKIP_MED with the top-right flag clear in one direction and a tempting field
+    builder.picture(textured_scene(rng, 224, 96, lam=16, motion=(10, -4)))
+    builder.stripe(64, 32)
+    builder.add("forward")
+    builder.add(skip_median_partial, direction=0)
+    builder.add("backward")
+    builder.add(skip_median_partial, direction=1)
     return builder
 
 
@@ -641,6 +663,39 @@ def junk_fields(context, kind):
     if not record.colocated_present:
         record.colocated = (9, -9)
     return record, source
+
+
+def skip_median_partial(context, direction):
+    """A median that the top-right neighbor's stale field would complete, though its flag is clear.
+
+    The left and top neighbors have the direction and the top-right one has not, so SKIP_MED gets no vector of
+    it. Its field holds the vector that would make the median match the source, so an engine that read it
+    would choose that median.
+    """
+    left = context.left
+    used = (left.use_forward, left.use_backward)[direction] if left is not None else False
+    if not used:
+        return forward_motion(context) if direction == 0 else backward_motion(context)
+    neighbor = (left.forward, left.backward)[direction]
+    truth = (neighbor[0] + 6, neighbor[1] - 5)
+    if not model.inside(truth):
+        truth = (neighbor[0] - 6, neighbor[1] + 5)
+    top, top_right = median_components(neighbor, truth)
+    record = context.base_record(context.away(truth, 12, 20), context.away(truth, 12, 20))
+    record.top_has_forward = record.top_has_backward = False
+    record.top_right_has_forward = record.top_right_has_backward = False
+    record.colocated_present = False
+    if direction == 0:
+        record.top_has_forward = True
+        record.top_right_has_backward = left.use_backward
+        record.top_forward, record.top_right_forward = top, top_right
+        prediction = context.prediction(forward=truth)
+    else:
+        record.top_has_backward = True
+        record.top_right_has_forward = left.use_forward
+        record.top_backward, record.top_right_backward = top, top_right
+        prediction = context.prediction(backward=truth)
+    return record, context.source(prediction, noise=1.0)
 
 
 def mirror_limit(context):
@@ -767,6 +822,7 @@ CASE_BUILDERS = {
     "workload": workload_case,
     "pictures": pictures_case,
     "edges": edges_case,
+    "release": release_case,
     "lanes6": lambda: lanes_case(6),
     "lanes7": lambda: lanes_case(7),
 }

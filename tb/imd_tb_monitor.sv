@@ -34,6 +34,7 @@ module imd_tb_monitor #(
   bit  expect_inputs_ahead = 1'b0;
   int  stall_percent = 0;
   bit  hold_ready_low = 1'b0;
+  int  first_beat_hold [MAX_CU] = '{default: 0};
 
   // Positions, as absolute indices into the case
   int  epoch_first_cu = 0;
@@ -64,6 +65,8 @@ module imd_tb_monitor #(
   logic [95:0] dec_pending_data = '0;
 
   logic ready_next = 1'b0;
+  longint offered_since = -1;
+  bit     first_held = 1'b0;
   imd_tb_random random = new(7);
 
   initial
@@ -276,7 +279,16 @@ module imd_tb_monitor #(
     if (!rst_n)
       reset_acted = 1'b1;
 
-    if (hold_ready_low)
+    // A CU's first beat can be held back for a set number of cycles from
+    // when it is offered, so ready stays low while it is awaited.
+    if (dec_valid !== 1'b1 || (dec_valid && dec_ready) || in_reset || dec_next % 2 != 0)
+      offered_since = -1;
+    else if (offered_since < 0)
+      offered_since = cycle;
+    first_held = dec_next % 2 == 0 && dec_next / 2 < MAX_CU && first_beat_hold[dec_next / 2] > 0
+                 && (offered_since < 0 || cycle - offered_since < first_beat_hold[dec_next / 2]);
+
+    if (hold_ready_low || first_held)
       ready_next = 1'b0;
     else if (stall_percent > 0)
       ready_next = !random.chance(stall_percent);

@@ -10,6 +10,8 @@ module mataura_imd_tb;
   localparam longint WATCH_LIMIT = 4000;
   localparam int ACK_POLL_LIMIT = 400;
   localparam longint CYCLES_PER_CU_LIMIT = 563;
+  localparam int RELEASE_HOLD_SHORTEST = 440;
+  localparam int RELEASE_HOLD_STEPS = 48;
 
   // Run options
   string       test = "workload";
@@ -199,6 +201,7 @@ module mataura_imd_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     case (test)
       "workload", "stalls": case_name = "workload";
+      "release":            case_name = "release";
       "regs", "smoke":      case_name = "smoke";
       "edges":              case_name = "edges";
       default:              case_name = "pictures";
@@ -633,6 +636,18 @@ module mataura_imd_tb;
     wait_decisions(2 * cu_count);
   endtask
 
+  // Each CU's first decision beat is held back longer than the one two CUs
+  // before, by one cycle. The queue entry that it frees lets the CU after
+  // next start, so over the case that start meets every cycle near the end
+  // of the CU in between, where the back end holds the most descriptors.
+  task automatic test_release();
+    for (int cu = 0; cu < cu_count; cu++)
+      u_monitor.first_beat_hold[cu] = RELEASE_HOLD_SHORTEST + (cu / 2) % RELEASE_HOLD_STEPS;
+    power_on(1'b1);
+    release_streams();
+    wait_decisions(2 * cu_count);
+  endtask
+
   task automatic test_pictures();
     junk_after_commit = 1'b1;
     delayed_picture = picture_count > 2 ? picture_count - 2 : -1;
@@ -1018,6 +1033,7 @@ module mataura_imd_tb;
       "workload":   test_workload();
       "stalls":     test_stalls();
       "pictures":   test_pictures();
+      "release":    test_release();
       "core_reset": test_core_reset();
       "ahb_reset":  test_ahb_reset();
       "regs":       test_registers();
