@@ -7,7 +7,12 @@ comma := ,
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4)
 
 # Layout: $(call layout,script)
-layout = laypnr -threads $(THREADS) -no_splash -exit $(1)
+# The hook file adds the router's own options to the OpenROAD commands of the layout scripts.
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit $(1)
+
+# GDS merge in KLayout's Python module: $(call merge_gds,layout.def,layout.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+merge_gds = $(KLAYOUT_PYTHON) scripts/merge_gds.py $(1) $(2)
 
 # Gate-level simulation without delays: $(call gate_simulate,top,sources and plusargs)
 gate_simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify --top $(1) $(2)
@@ -19,8 +24,8 @@ EQUIVALENCE_DIR = $(BUILD)/eqcheck
 EQUIVALENCE_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*)) \
     $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-.PHONY: eqcheck
-eqcheck: $(PLACED) $(NETLIST)
+.PHONY: equivalence
+equivalence: $(PLACED) $(NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \

@@ -1,0 +1,17 @@
+# Options of the router's own, added to OpenROAD's commands by the layout scripts. The values are the flow's
+# settings; another tool gets none of these.
+
+proc tool_options {step} {
+    switch $step {
+        clock_tree_synthesis { return [list -max_skew $::clock_max_skew] }
+        default { return {} }
+    }
+}
+
+# Steps of the router's own after a flow step
+proc tool_step {step} {
+    switch $step {
+        after_tracks { align_tracks }
+        default {}
+    }
+}
