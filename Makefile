@@ -1,4 +1,4 @@
-# mataura_imd: synthesis to global placement
+# mataura_imd: synthesis to GDS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -154,7 +154,7 @@ check-placed-bad: $(PLACED)
 # What CI runs: the function checks, the flow through global placement with its checks, equivalence, the early
 # sign-off run and the own scripts. Each step prints one line, and the last line counts them.
 SIGNOFF_CORES ?= 8
-CI_STEPS := model-test function place check-placed check-placed-bad check-floorplan check-floorplan-bad eqcheck \
+CI_STEPS := model-test function place check-placed check-placed-bad check-floorplan check-floorplan-bad equivalence \
             early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes
 
 .PHONY: ci model-test function early $(addprefix ci-,$(CI_STEPS))
@@ -185,6 +185,41 @@ $(BUILD)/pictures/mataura_imd.png: $(RESULTS_DIR)/8_place.def scripts/layout_pic
 	grep -E 'bytes|highlight' $(LOGS)/picture.log
 
 $(RESULTS_DIR)/8_place.def: $(PLACED)
+
+# Clock trees and routing
+.PHONY: cts route finish gds layout clock-report
+CORNERS_SETUP := flow/corners.tcl flow/config.tcl tools/layout_hooks.tcl
+$(eval $(call stage,9,cts,$(CORNERS_SETUP) $(PLACED) constraints/func.sdc))
+$(eval $(call stage,10,route,$(CORNERS_SETUP) $(RESULTS_DIR)/9_cts.odb constraints/func.sdc))
+cts: $(RESULTS_DIR)/9_cts.odb
+route: $(RESULTS_DIR)/10_route.odb
+
+# Fill and the final database, DEF, netlist and parasitics
+FINAL := $(RESULTS_DIR)/final.odb
+INPUTS_finish := flow/finish.tcl $(CORNERS_SETUP) $(RESULTS_DIR)/10_route.odb constraints/func.sdc
+finish: $(FINAL)
+$(FINAL): $(STAMPS)/finish.sha
+	$(call layout,flow/finish.tcl) > $(LOGS)/11_finish.log 2>&1
+	grep -E 'check_drc:|ANT-0002' $(LOGS)/11_finish.log
+$(RESULTS_DIR)/final.def: $(FINAL)
+
+# GDS with the kit's cell layouts
+INPUTS_gds := scripts/merge_gds.py $(RESULTS_DIR)/final.def
+gds: $(RESULTS_DIR)/final.gds
+$(RESULTS_DIR)/final.gds: $(STAMPS)/gds.sha
+	$(call merge_gds,$(RESULTS_DIR)/final.def,$@) > $(LOGS)/12_gds.log 2>&1
+	tail -1 $(LOGS)/12_gds.log
+
+layout: gds
+
+# Clock arrivals at the registers, port registers and SRAMs; CLOCK_LAYOUT may name a later database.
+CLOCK_LAYOUT ?= $(RESULTS_DIR)/9_cts.odb
+INPUTS_clock_report := scripts/clock_report.tcl $(CORNERS_SETUP) $(CLOCK_LAYOUT) constraints/func.sdc
+WORDS_clock_report := $(CLOCK_LAYOUT)
+clock-report: $(REPORTS_DIR)/clock.rpt
+$(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
+	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(call layout,scripts/clock_report.tcl) > $(LOGS)/clock_report.log 2>&1
+	cat $@
 
 clean:
 	rm -rf $(BUILD)/*

@@ -45,3 +45,28 @@ set scan_chains 16
 # Checks
 # The ceiling for both revisions at placement; the base aims at 44% once routed.
 set utilization_limit 0.48
+
+# Clock trees
+# The clk trunk runs from the west pin to the centre of the die, with a repeater every trunk_spacing um.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set trunk_spacing 100.0
+set clock_max_skew 30
+set hold_margin 10
+
+# Routing
+# Global routing keeps back part of each layer for pin access and detailed routing, most on M2 and M3. M6 keeps
+# less, because the mvin and vector store wires turn on it at the vector store's upper corners.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
+
+# Finish
+# Gaps in the rows take decap cells where they fit and plain fillers elsewhere, largest first. The placer
+# fills beside each cell with the same threshold flavour, so every flavour's cells are listed.
+set fill_cells {}
+foreach vt $vt_flavors {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

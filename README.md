@@ -37,7 +37,7 @@ commit that made it.
     make check-floorplan  # utilization, keep-outs, pins, macro orientation, chains
     make scan-sim         # shift a pattern through all 16 chains
     make vt-share         # SLVT share of cells
-    make eqcheck          # placed netlist against the RTL
+    make equivalence      # placed netlist against the RTL
     bash .ci/run          # what CI runs
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
