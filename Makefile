@@ -221,5 +221,19 @@ $(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
 	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(call layout,scripts/clock_report.tcl) > $(LOGS)/clock_report.log 2>&1
 	cat $@
 
+# Sign-off: the layout to GDS from this checkout, the sign-off command on it, then the own scripts. Every step
+# runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff
+signoff: layout
+	@mkdir -p $(LOGS); status=0; \
+	signoff run signoff/mataura_imd.toml -j $(SIGNOFF_CORES) || status=1; \
+	for step in check-floorplan scan-sim scan-sim-bad sim-xcheck sim-lanes clock-report; do \
+	    $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1 && echo "ok    $$step" \
+	        || { echo "FAIL  $$step (build/logs/signoff_$$step.log)"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(RESULTS_DIR)/final.def > $(LOGS)/signoff_vt-share.log 2>&1 \
+	    && echo "ok    vt-share" || { echo "FAIL  vt-share (build/logs/signoff_vt-share.log)"; status=1; }; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/*
