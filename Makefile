@@ -19,7 +19,7 @@ export THREADS ?= 8
 RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv; fi)
 RTL_INCLUDES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join("+incdir+" + d for d in json.load(open("design.json")).get("inc") or []))'; fi)
 
-FLOW_SETUP := flow/setup.tcl flow/config.tcl
+FLOW_SETUP := flow/setup.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED := $(RESULTS_DIR)/8_place.odb
 
@@ -188,7 +188,7 @@ $(RESULTS_DIR)/8_place.def: $(PLACED)
 
 # Clock trees and routing
 .PHONY: cts route finish gds layout clock-report
-CORNERS_SETUP := flow/corners.tcl flow/config.tcl tools/layout_hooks.tcl
+CORNERS_SETUP := flow/corners.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
 $(eval $(call stage,9,cts,$(CORNERS_SETUP) $(PLACED) constraints/func.sdc))
 $(eval $(call stage,10,route,$(CORNERS_SETUP) $(RESULTS_DIR)/9_cts.odb constraints/func.sdc))
 cts: $(RESULTS_DIR)/9_cts.odb

@@ -1,5 +1,6 @@
 # Kit views at the slow and fast corners
 source flow/config.tcl
+source flow/hooks.tcl
 set_thread_count $threads
 
 define_corners slow fast

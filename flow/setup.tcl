@@ -23,10 +23,4 @@ foreach macro $macro_masters {
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-# Options and steps of the tool's own, where the make include names a file of them
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-    source $::env(LAYOUT_HOOKS)
-} else {
-    proc tool_options {step} { return {} }
-    proc tool_step {step} {}
-}
+source flow/hooks.tcl

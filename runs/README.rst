@@ -35,3 +35,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 9 edges (trial route)
      - not routed
      - 11,077 (synthesized)
+   * - r03
+     - 28cbf2f
+     - GDS, whole sign-off
+     - +45.5 (setup, func, SS)
+     - 0.00
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 13,336 (placed)
