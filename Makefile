@@ -173,7 +173,7 @@ model-test:
 	python3 -m pytest -q model
 
 function:
-	signoff run signoff/mataura_imd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
+	signoff run signoff/mataura_imd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
 
 early: $(PLACED)
 	signoff run signoff/mataura_imd.toml --early $(RESULTS_DIR)/8_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)

@@ -649,10 +649,21 @@ decap out) over the core area less the macros. Sign-off's own utilisation
 counts the macros too and reads higher, so the floorplan check reports both.
 
 The first synthesis gave 11,382 um2 of cells (run r01). At 1.25 times that
-for scan, repair buffers and the tree, 44% needs a core of 392.7 x 98.2 um at
-4:1, so the die is 393.768 x 99.360 um. The plan's 330 x 83 um would have put
-the synthesized cells at 55% and the grown ones at 69%. The outline is frozen
-at RTL freeze from the routed base.
+for scan, repair buffers and the tree, 44% needed a core of 392.7 x 98.2 um at
+4:1. The plan's 330 x 83 um would have put the synthesized cells at 55% and
+the grown ones at 69%.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit 70b941f on. The routed base of run r03 has
+13,480 um2 of standard cells and taps (13,336 um2 without the taps), which
+fill 44% of a core of 383.4 x 96.12 um (356 rows of 7,100 sites) less the
+macros. With a 0.54 um margin the die is 384.48 x 97.2 um, and this outline,
+the macro places and the pin positions are frozen for both revisions. Routed
+in it, the base reads 43.9% by our definition and 53.4% by sign-off's. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and coverage is part of every CI run.
 
 .. list-table::
    :header-rows: 1

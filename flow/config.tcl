@@ -9,11 +9,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Floorplan
-# outline is fixed (the rows and sites below) or sized (from the synthesized area). 303 rows and 6092 sites
-# with a 0.54 um margin give a die of 330.048 x 82.89 um.
-set outline sized
-set core_rows 303
-set core_sites 6092
+# outline is fixed (the rows and sites below) or sized (from the synthesized area). The outline is frozen
+# from the routed base of run r03: its 13,480 um2 of cells and taps fill 44% of a core of 356 rows and 7100
+# sites less the macros, and a 0.54 um margin gives a die of 384.48 x 97.2 um.
+set outline fixed
+set core_rows 356
+set core_sites 7100
 set core_margin 0.54
 set target_utilization 0.44
 set cell_growth 1.25

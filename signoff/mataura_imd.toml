@@ -35,6 +35,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after the floorplan"
 
+# Ports that the register map leaves fixed
+[[allow]]
+what = "constant_output"
+names = ["hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]", "hresp"]
+reason = "no register has bits 31:25 (the ID's revision byte is 1 in the base), and the slave always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are handled alike, and no writable register has bits 31:24"
+
 # Core reset
 [[crossing]]
 scheme = "reset"
