@@ -44,3 +44,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - 13,336 (placed)
+   * - r04
+     - ff05d0e
+     - GDS, whole sign-off, frozen outline
+     - +17.9 (setup, func, SS)
+     - 0.00
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 13,308 (placed)

@@ -11,29 +11,37 @@ its modes, vectors and costs. It is one flat block, `mataura_imd`, in ASAP7 at
 ![Placed layout: forward interpolator west, backward east, cost, decision and candidates in the center, window banks along the north edge](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.py) from the
-placed DEF of run r02.
+placed DEF of run r02 (the outline has since been frozen at 384.48 x 97.2 um).
 
 ## Targets and results
 
-The design is **not signed off**. The table gives each target of the
-specification against the latest measured figure, with the run (runs/) and
-commit that made it.
+The table gives each target of the specification against the latest
+measured figure, with the run (runs/) and commit that made it. Sign-off
+figures come from the whole sign-off run named.
 
 | Target | Specification | Result | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, WNS >= 0 | WNS +3.6 ps at placement | r02, 19c4bf5 | open until routed and signed off |
-| Hold at FF | WNS >= 0, 8 ps uncertainty | not measured (no clock tree yet) | | open |
-| Sustained throughput | at most 563 cycles a CU | 512 cycles a CU (test=workload) | 19c4bf5 | met in the RTL testbench |
-| Size | about 48,000 cells (base) | 72,688 cells synthesized | r02, 19c4bf5 | planned size corrected, see doc/plan.rst |
-| Utilization (plan's definition) | 44% base | 40.3% placed, die 389.3 x 98.3 um | r02, 19c4bf5 | open until routed |
-| SLVT share | at most 35% of cells | 5.5% placed | r02, 19c4bf5 | met at placement |
-| Static IR drop | at most 3% a rail | not run | | open |
-| Routing layers | M1 to M7 | signals set to M2 to M7 | | open until routed |
-| Sign-off | SIGNOFF PASS | not run | | open |
+| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +17.9 ps (func, SS) | r04, ff05d0e | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.8 ps (func and shift) | r04, ff05d0e | met |
+| Scan shift, 10 ns | slack >= 0 | setup +251 ps, hold +5.8 ps | r04, ff05d0e | met |
+| Port budgets and port-register skew | as the specification | sdc and clocks checks pass, port skew 8.2 ps | r04, ff05d0e | met |
+| Sustained throughput | at most 563 cycles a CU | 512 cycles a CU (test=workload) | r04, ff05d0e | met |
+| Size | about 48,000 cells (base) | 72,523 synthesized, 84,886 placed | r04, ff05d0e | planned size corrected (doc/plan.rst, Sizes) |
+| Utilization, plan's definition | 44% base | 43.9% routed, die 384.48 x 97.2 um (frozen) | r04, ff05d0e | met |
+| SLVT share | at most 35% of cells | 7.8% routed (make vt-share on the r04 layout) | r04, ff05d0e | met |
+| Static IR drop | at most 3% a rail | VDD 1.76%, VSS 1.69% (estimate) | r04, ff05d0e | met |
+| Signal layers | M1 to M7 | routed on M2 to M7, 0 DRC | r04, ff05d0e | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on rtl alone (r04); rerun with the lanes listed is r05 | r04, ff05d0e | open |
+
+The dual-hypothesis revision is not built yet, so the second revision's
+targets are all open. Power and IR drop rest on typical-only SRAM views and
+are estimates.
 
 ## Building
 
     make place            # synthesis through global placement, build/
+    make layout           # on to clock trees, routing, fill and GDS
+    make signoff          # layout, the sign-off command and the own scripts
     make check-floorplan  # utilization, keep-outs, pins, macro orientation, chains
     make scan-sim         # shift a pattern through all 16 chains
     make vt-share         # SLVT share of cells
