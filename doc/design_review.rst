@@ -27,8 +27,11 @@ First review
        8 pixels a cycle.
      - LANES is legal from 6 to 8, and the top rejects other values at
        elaboration.
-     - ``make lanes-check`` (LANES = 9 must fail to elaborate, 6 to 8 must
-       pass); ``test=workload`` gives cycles_per_cu at the chosen value.
+     - ``make sim-lanes`` (LANES = 9 must fail to elaborate, 6 to 8 must
+       pass); ``test=workload`` gives 512 cycles a CU at LANES = 8. The
+       testbench cannot override parameters, so runs at 6 and 7 lanes
+       (cases lanes6 and lanes7, 516 and 518 cycles) were made only with the
+       units' own benches and are not part of CI.
    * - R2
      - high
      - One set of seven history rows is overwritten by the next candidate's
@@ -45,7 +48,7 @@ First review
      - Gates follow a per-row valid bit, fill and control stay on the
        ungated clock, and every enable is forced on in reset.
      - ``test=workload`` (alternating uni and symmetric slots); ``make
-       xcheck`` (four-state run, no unknown control output after reset).
+       sim-xcheck`` (four-state run, no unknown control output after reset).
    * - R4
      - high
      - One parameter snapshot cannot serve two overlapping CUs, and a
@@ -68,27 +71,30 @@ First review
      - Supply pins on M6 under M7 signal routing cannot be reached from
        above.
      - Straps on M5, M6 and M7, with the M7 straps as the supply pins.
-     - The LEF abstract and IR drop at sign-off (first full pass).
+     - IR drop at sign-off, fed over the M7 supply pins: 1.76% (run r04).
+       The LEF abstract is not written yet.
    * - R7
      - high
      - An outline sized at first synthesis grows from 44% to over 50% with
        scan, repair buffers and the tree.
      - First floorplan at synthesized area x 1.25; the frozen outline is set
        from the routed base at RTL freeze.
-     - ``make check-floorplan`` on the placed base, later on the routed base
-       and the second revision.
+     - ``make check-floorplan``; the routed base reads 43.9% in the frozen
+       outline (run r04). The second revision is not built yet.
    * - R8
      - medium
      - The cells of each bank group need 61 to 77% of the strip under the
        banks.
      - Die of about 330 x 83 um; the interpolator may spill toward the
        center.
-     - Density and congestion pictures per group at placement.
+     - Density and congestion pictures per group from ``make picture``
+       (runs r01 and r02).
    * - R9
      - medium
      - Pin channels of 12 um leave rows too short for taps.
      - Channels 20 um wide.
-     - The tap rule of the early sign-off run on the placed database, in CI.
+     - The tap rule of the early sign-off run on the placed database, in CI,
+       and sign-off's placement check on the routed base (run r04).
    * - R10
      - medium
      - Sign-off's utilisation counts macros and reads well above the plan's
@@ -120,14 +126,14 @@ First review
      - Chains that mix clk and hclk flops see about 200 ps of insertion
        difference in shift mode.
      - Chains are kept within one clock domain.
-     - Scan shift simulation through every chain, and shift-mode hold at
-       sign-off (first full pass).
+     - ``make scan-sim`` through all 16 chains, and shift-mode hold at
+       sign-off (+5.8 ps, run r04).
    * - R15
      - low
      - The block takes the whole 3% IR budget and leaves none to the grid
        above it.
      - None: 3% a rail is the block's own specification.
-     - IR drop at sign-off (first full pass).
+     - IR drop at sign-off (1.76% a rail, run r04).
 
 Second review
 -------------
