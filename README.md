@@ -26,7 +26,7 @@ figures come from the whole sign-off run named.
 | Scan shift, 10 ns | slack >= 0 | setup +251 ps, hold +5.8 ps | r04, ff05d0e | met |
 | Port budgets and port-register skew | as the specification | sdc and clocks checks pass, port skew 8.2 ps | r04, ff05d0e | met |
 | Sustained throughput | at most 563 cycles a CU | 512 cycles a CU (test=workload) | r04, ff05d0e | met |
-| Size | about 48,000 cells (base) | 72,523 synthesized, 84,886 placed | r04, ff05d0e | planned size corrected (doc/plan.rst, Sizes) |
+| Size | about 48,000 cells (base) | 72,523 synthesized, 84,886 placed | r04, ff05d0e | planned size corrected (Mataura-IMD plan, section Sizes) |
 | Utilization, plan's definition | 44% base | 43.9% routed, die 384.48 x 97.2 um (frozen) | r04, ff05d0e | met |
 | SLVT share | at most 35% of cells | 7.8% routed (make vt-share on the r04 layout) | r04, ff05d0e | met |
 | Static IR drop | at most 3% a rail | VDD 1.76%, VSS 1.69% (estimate) | r04, ff05d0e | met |
