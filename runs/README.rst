@@ -53,3 +53,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - 13,308 (placed)
+   * - r05
+     - 0be6226
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +17.9 (setup, func, SS)
+     - 0.00
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 13,308 (placed)

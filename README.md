@@ -31,11 +31,14 @@ figures come from the whole sign-off run named.
 | SLVT share | at most 35% of cells | 7.8% routed (make vt-share on the r04 layout) | r04, ff05d0e | met |
 | Static IR drop | at most 3% a rail | VDD 1.76%, VSS 1.69% (estimate) | r04, ff05d0e | met |
 | Signal layers | M1 to M7 | routed on M2 to M7, 0 DRC | r04, ff05d0e | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on rtl alone (r04); rerun with the lanes listed is r05 | r04, ff05d0e | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (base) | r05, 0be6226 | met for the base |
 
-The dual-hypothesis revision is not built yet, so the second revision's
-targets are all open. Power and IR drop rest on typical-only SRAM views and
-are estimates.
+The base is signed off by the sign-off command (run r05). Still open: the
+hand-off views (LEF abstract and Liberty model), which the flow does not
+write yet, and the dual-hypothesis revision, which is not built yet, so the
+second revision's targets are all open. Power and IR drop rest on
+typical-only SRAM views and are estimates. The RTL is frozen (Mataura-IMD
+plan, section RTL freeze).
 
 ## Building
 
