@@ -11,7 +11,7 @@ its modes, vectors and costs. It is one flat block, `mataura_imd`, in ASAP7 at
 ![Placed layout: forward interpolator west, backward east, cost, decision and candidates in the center, window banks along the north edge](doc/layout.png)
 
 The picture is made by `make picture` (scripts/layout_picture.py) from the
-placed DEF of run r02 (the outline has since been frozen at 384.48 x 97.2 um).
+placed DEF of run r04, in the frozen outline of 384.48 x 97.2 um.
 
 ## Targets and results
 
