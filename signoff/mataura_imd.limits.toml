@@ -86,3 +86,8 @@ macro_mw.fakeram7_128x64 = 2.0
 [[goal]]
 figure = "bench_cycles_per_cu"
 max = 563
+
+# Outline: the routed base at 44% utilization gives a die of 384.48 x 97.2 um, which both revisions keep
+[[goal]]
+figure = "die_area_um2"
+max = 37372
