@@ -46,7 +46,15 @@ set_keep_registers
 # Units kept apart in the names, not in the logic
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$sources
+# Parameters of the top, such as LANES=6, from the environment
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+
+read_rtl -top $top {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
