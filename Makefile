@@ -6,7 +6,19 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := mataura_imd
+
+# Revisions: the base, and the dual-hypothesis revision built from the base RTL and the patch in eco/
+REVISION ?= base
+ifeq ($(REVISION),base)
 BUILD := build
+DESIGN := design.json
+SIGNOFF_CONFIG := signoff/mataura_imd.toml
+else
+BUILD := build/$(REVISION)
+DESIGN := design_$(REVISION).json
+SIGNOFF_CONFIG := signoff/mataura_imd_$(REVISION).toml
+endif
+export REVISION
 SYNTH_DIR := $(BUILD)/synth
 export RESULTS_DIR := $(BUILD)/layout
 export REPORTS_DIR := $(BUILD)/reports
@@ -16,8 +28,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
 
 # Sources: the list of design.json once it exists
-RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv; fi)
-RTL_INCLUDES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join("+incdir+" + d for d in json.load(open("design.json")).get("inc") or []))'; fi)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join("+incdir+" + d for d in json.load(open("$(DESIGN)")).get("inc") or []))')
 
 FLOW_SETUP := flow/setup.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -47,6 +59,17 @@ $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
 	$(call synthesize,$(TOP),$(SYNTH_DIR),constraints/func.sdc,$(RTL_INCLUDES) $(RTL_FILES)) > $(LOGS)/1_synth.log 2>&1
 	tools/synth_summary.sh $(SYNTH_DIR) | tee $(REPORTS_DIR)/synth.rpt
+
+# Synthesis at other lane counts, with the same script and settings, for the plan's table of sizes
+LANES_SYNTH := 6 7
+.PHONY: synth-lanes
+synth-lanes: $(foreach lanes,$(LANES_SYNTH),$(BUILD)/lanes$(lanes)/synth/$(TOP).v)
+$(BUILD)/lanes%/synth/$(TOP).v: $(STAMPS)/synth.sha
+	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
+	rm -rf $(@D)/stages
+	SYNTH_PARAMETERS=LANES=$* $(call synthesize,$(TOP),$(@D),constraints/func.sdc,$(RTL_INCLUDES) $(RTL_FILES)) \
+	    > $(LOGS)/1_synth_lanes$*.log 2>&1
+	tools/synth_summary.sh $(@D) | tee $(REPORTS_DIR)/synth_lanes$*.rpt
 
 # Layout stages, each from the database of the one before
 define stage
@@ -173,10 +196,10 @@ model-test:
 	python3 -m pytest -q model
 
 function:
-	signoff run signoff/mataura_imd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function-$(REVISION) -j $(SIGNOFF_CORES)
 
 early: $(PLACED)
-	signoff run signoff/mataura_imd.toml --early $(RESULTS_DIR)/8_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/8_place.def --out build/signoff/early-$(REVISION) -j $(SIGNOFF_CORES)
 
 # Picture of the placed design
 picture: $(BUILD)/pictures/mataura_imd.png
@@ -226,7 +249,7 @@ $(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
 .PHONY: signoff
 signoff: layout
 	@mkdir -p $(LOGS); status=0; \
-	signoff run signoff/mataura_imd.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	for step in check-floorplan scan-sim scan-sim-bad sim-xcheck sim-lanes clock-report; do \
 	    $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1 && echo "ok    $$step" \
 	        || { echo "FAIL  $$step (build/logs/signoff_$$step.log)"; status=1; }; \
