@@ -89,8 +89,8 @@ module imd_satd_lane (
   // ready early. It inverts the stored word and adds one in the free carry bit. After row 3 the entry is
   // H[i][3] T, which has the magnitude of T. Row 0 starts from zero. The low bits are final in this stage,
   // the high bits leave as a sum word, a carry word and the low adder's carry.
-  logic [ACC_LOW-1:0]  column_low [2][4][4];
-  logic [ACC_HIGH-1:0] column_high [2][4][4];
+  logic [3:0][3:0][ACC_LOW-1:0]  column_low [2];
+  logic [3:0][3:0][ACC_HIGH-1:0] column_high [2];
   logic [ACC_LOW:0]    low_next [4][4];
   logic [ACC_HIGH-1:0] upper_sum_next [4][4];
   logic [ACC_HIGH-1:0] upper_carry_next [4][4];
@@ -117,9 +117,10 @@ module imd_satd_lane (
     end
   end
 
-  logic [ACC_HIGH-1:0] upper_sum [4][4];
-  logic [ACC_HIGH-1:0] upper_carry [4][4];
-  logic                low_carry [4][4];
+  // The stored arrays are packed, so that every reader names their bits alike.
+  logic [3:0][3:0][ACC_HIGH-1:0] upper_sum;
+  logic [3:0][3:0][ACC_HIGH-1:0] upper_carry;
+  logic [3:0][3:0]               low_carry;
   logic                row_valid;
   logic [1:0]          row_index;
   logic                row_column;
@@ -193,8 +194,8 @@ module imd_satd_lane (
       .gated_clk   (high_clk)
     );
 
-    logic [ACC_LOW-1:0]  low [4][4];
-    logic [ACC_HIGH-1:0] high [4][4];
+    logic [3:0][3:0][ACC_LOW-1:0]  low;
+    logic [3:0][3:0][ACC_HIGH-1:0] high;
 
     always_ff @(posedge low_clk) begin
       for (int i = 0; i < 4; i++) begin
@@ -205,7 +206,11 @@ module imd_satd_lane (
     end
 
     always_ff @(posedge high_clk) begin
-      high <= upper;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          high[i][j] <= upper[i][j];
+        end
+      end
     end
 
     assign column_low[c] = low;
