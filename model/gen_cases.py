@@ -1,4 +1,7 @@
-"""Writes the seeded decision test cases into tests/cases."""
+"""Writes the seeded decision test cases into tests/cases.
+
+Run from the repository root as ``python3 model/gen_cases.py [CASE ...]``; with no case named it writes them all.
+"""
 
 import argparse
 import shutil
@@ -62,6 +65,10 @@ class Scene:
     def parameters(self):
         return model.Parameters.from_registers(self.lam, self.distance_register, self.enable)
 
+    def second(self, vector):
+        parameters = self.parameters
+        return model.scale_vector(vector, parameters.distance_forward2, parameters.distance_forward)
+
     def reference(self, direction):
         return self.forward if direction == 0 else self.backward
 
@@ -121,6 +128,9 @@ class Context:
     def mirror(self, vector):
         parameters = self.parameters
         return model.mirror_vector(vector, parameters.distance_backward, parameters.distance_forward)
+
+    def second(self, vector):
+        return self.scene.second(vector)
 
     def base_record(self, forward_truth, backward_truth):
         """A record whose vectors lie near the given motion without matching it."""
@@ -348,14 +358,96 @@ for _partition in FIRST_UNIT:
         lambda context, partition=_partition: split_motion(context, partition))
 
 
+# dual-hypothesis scenarios, whose backward window holds the second forward reference
+
+# points that the refinement reaches from an integer start in one or two moves
+DUAL_REACH = ((0, 0), (2, 0), (-2, 0), (0, 2), (0, -2), (1, 0), (-1, 0), (0, 1), (2, 2), (-2, -2), (2, 1), (-2, 1))
+
+
+def dual_truth(context, spread=12):
+    """An integer start near the picture's motion and a point a few steps from it, with its second vector."""
+    rng = context.rng
+    for _ in range(20):
+        start = to_integer(context.jitter(context.scene.motion, spread))
+        offset = DUAL_REACH[int(rng.integers(len(DUAL_REACH)))]
+        truth = (start[0] + offset[0], start[1] + offset[1])
+        second = context.second(truth)
+        if inside_both(truth, second):
+            return start, truth, second
+    return None
+
+
+def dual_motion(context):
+    found = dual_truth(context)
+    if found is None:
+        return forward_motion(context)
+    start, truth, second = found
+    record = context.base_record(truth, second)
+    record.me_forward = start
+    record.predictor_forward = context.jitter(truth, 4)
+    return record, context.source(context.prediction(truth, second))
+
+
+def dual_split(context, partition):
+    """A dual-hypothesis PU beside a forward one, the dual PU taken at random from the two."""
+    found = dual_truth(context)
+    if found is None:
+        return split_motion(context, partition)
+    start, truth, second = found
+    other = context.away(truth, 8, 20)
+    record = context.base_record(truth, second)
+    record.me_forward = start
+    record.predictor_forward = context.jitter(truth, 4)
+    record.top_has_forward, record.top_has_backward = True, False
+    record.top_forward = other
+    dual = context.prediction(truth, second)
+    single = context.prediction(forward=other)
+    rows, columns = FIRST_UNIT[partition]
+    if context.rng.random() < 0.5:
+        prediction = single.copy()
+        prediction[rows, columns] = dual[rows, columns]
+    else:
+        prediction = dual.copy()
+        prediction[rows, columns] = single[rows, columns]
+    return record, context.source(prediction)
+
+
+def dual_edge(context, point):
+    """A dual step at the motion estimator's vector, with the source at that step and no neighbors."""
+    second = context.second(point)
+    record = context.base_record(point, second)
+    record.me_forward = point
+    record.predictor_forward = context.jitter(point, 4)
+    record.top_has_forward = record.top_has_backward = False
+    record.top_right_has_forward = record.top_right_has_backward = False
+    record.colocated_present = False
+    return record, context.source(context.prediction(point, second))
+
+
+def dual_clip(context, point):
+    """A point whose second vector clips, with the source at the point in the forward reference alone."""
+    record = context.base_record(point, context.mirror(point))
+    record.me_forward = point
+    record.predictor_forward = context.jitter(point, 4)
+    record.colocated_present = False
+    return record, context.source(context.prediction(forward=point))
+
+
+DUAL_SCENARIOS = {"dual": dual_motion}
+for _partition in FIRST_UNIT:
+    DUAL_SCENARIOS[f"dual_split_{model.PARTITION_NAMES[_partition]}"] = (
+        lambda context, partition=_partition: dual_split(context, partition))
+
+
 class CaseBuilder:
     """Collects the stimulus of one case and runs the model CU by CU as it goes."""
 
-    def __init__(self, name, seed, lanes=8, throughput=False):
+    def __init__(self, name, seed, lanes=8, throughput=False, revision=model.BASE_REVISION):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.engine = model.Engine(lanes)
+        self.engine = model.Engine(lanes, revision)
         self.lanes = lanes
+        self.revision = revision
         self.throughput = throughput
         self.mvin, self.src, self.wfill, self.dec, self.pics, self.cu = [], [], [], [], [], []
         self.modes = Counter()
@@ -365,17 +457,20 @@ class CaseBuilder:
         self.picture_pending = False
         self.stripe_pending = False
         self.stripe_flag = True
+        self.forward_only = False
         self.origin = (0, 0)
         self.position = 0
         self.listing = []
+        self.labels = []
 
     @property
     def count(self):
         return len(self.cu)
 
-    def picture(self, scene, stripe_flag=True):
+    def picture(self, scene, stripe_flag=True, forward_only=False):
         self.scene = scene
         self.stripe_flag = stripe_flag
+        self.forward_only = forward_only
         self.pics += [self.count, scene.lam, scene.distance_register, scene.enable]
         self.engine.commit(scene.lam, scene.distance_register, scene.enable)
         self.picture_pending = True
@@ -395,7 +490,7 @@ class CaseBuilder:
         context = self.context()
         if isinstance(scenario, str):
             label = scenario
-            record, source = SCENARIOS[scenario](context, **options)
+            record, source = {**SCENARIOS, **DUAL_SCENARIOS}[scenario](context, **options)
         else:
             label = scenario.__name__
             record, source = scenario(context, **options)
@@ -404,7 +499,8 @@ class CaseBuilder:
     def add_record(self, context, record, source, label=""):
         # a picture start may leave its own stripe flag clear, and still is a stripe start
         stripe_flag = self.stripe_flag if self.picture_pending else self.stripe_pending
-        record = replace(record, picture_start=self.picture_pending, stripe_start=stripe_flag)
+        record = replace(record, picture_start=self.picture_pending, stripe_start=stripe_flag,
+                         forward_only=self.forward_only)
         whole = record.picture_start or record.stripe_start
         windows = tuple(self.scene.window(direction, context.column, context.row) for direction in range(2))
         fill = model.pack_fill(windows, whole)
@@ -424,28 +520,45 @@ class CaseBuilder:
                 raise AssertionError(f"{self.name}: CU {self.count - 1} window {direction} differs from its picture")
 
         self.dec += result.beats()
-        decision = result.decision
+        self.labels.append(label)
+        self.tally(result.decision, label)
+        self.previous = result.decision.left_neighbor()
+        self.picture_pending = False
+        self.stripe_pending = False
+        self.position += 1
+        return result
+
+    def tally(self, decision, label):
         self.partitions[model.PARTITION_NAMES[decision.partition] if not decision.none else "none"] += 1
         if decision.none:
             self.modes["none"] += 1
         for candidate, _ in decision.units:
             self.modes[model.MODE_NAMES[candidate.mode]] += 1
-        self.listing.append(f"{self.count - 1:3d} {label:18s} {describe(decision)}")
-        self.previous = decision.left_neighbor()
-        self.picture_pending = False
-        self.stripe_pending = False
-        self.position += 1
-        return result
+        self.listing.append(f"{len(self.listing):3d} {label:18s} {describe(decision)}")
+
+    def meta(self):
+        # word 8 is 0 when both revisions give the same decisions
+        pictures = len(self.pics) // 4
+        revision = 0 if self.revision == model.BASE_REVISION else self.revision
+        return [self.count, pictures, len(self.mvin), len(self.src), len(self.wfill), len(self.dec),
+                self.lanes, int(self.throughput), revision] + [0] * 7
+
+    def relane(self, lanes):
+        """Recomputes the decisions of the same stimulus at another LANES."""
+        self.lanes = lanes
+        case = {"meta": self.meta(), "pics": self.pics, "mvin": self.mvin, "src": self.src, "wfill": self.wfill,
+                "cu": self.cu}
+        self.dec, results = model.run_case(case)
+        self.modes, self.partitions, self.listing = Counter(), Counter(), []
+        for result, label in zip(results, self.labels):
+            self.tally(result.decision, label)
 
     def write(self, folder):
         folder = Path(folder)
         if folder.exists():
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
-        pictures = len(self.pics) // 4
-        meta = [self.count, pictures, len(self.mvin), len(self.src), len(self.wfill), len(self.dec),
-                self.lanes, int(self.throughput)] + [0] * 8
-        model.write_hex(folder / "meta.hex", meta, 32)
+        model.write_hex(folder / "meta.hex", self.meta(), 32)
         model.write_hex(folder / "pics.hex", self.pics, 32)
         model.write_hex(folder / "mvin.hex", self.mvin, 64)
         model.write_hex(folder / "src.hex", self.src, 64)
@@ -817,6 +930,145 @@ def lanes_case(lanes):
     return builder
 
 
+# forward-only pictures: the estimator's vector refined by dual steps, spatial skips and splits
+DUAL_WORKLOAD_ORDER = (
+    "dual", "forward", "skip_left", "dual_split_2NxN", "skip_top", "dual_split_Nx2N", "skip_median",
+    "forward_quarter", "dual_split_2NxnU", "skip_top_right", "dual_split_nRx2N", "split_2NxnD", "dual_split_nLx2N",
+    "dual_split_2NxnD",
+)
+DUAL_WORKLOAD_WEIGHTS = {"dual": 6.0, "skip_left": 2.0, "skip_median": 1.5, "forward": 1.0, "forward_quarter": 0.5,
+                         "skip_top": 1.0, "skip_top_right": 0.5, "dual_split_2NxN": 0.5, "dual_split_Nx2N": 0.5,
+                         "dual_split_2NxnU": 0.3, "dual_split_2NxnD": 0.3, "dual_split_nLx2N": 0.3,
+                         "dual_split_nRx2N": 0.3, "split_2NxnD": 0.3}
+
+# software's usual set for forward-only pictures: backward, bi and direct off
+DUAL_ENABLE = 0x1D9
+
+
+def dual_workload_case():
+    builder = CaseBuilder("dual_workload", SEED + 20, throughput=True, revision=model.DUAL_REVISION)
+    rng = builder.rng
+    count = 48
+    builder.picture(textured_scene(rng, 16 * count, 96, lam=24, distance_register=0x020101, enable=DUAL_ENABLE,
+                                   motion=(14, -5)), forward_only=True)
+    builder.stripe(0, 32)
+    order = list(DUAL_WORKLOAD_ORDER)
+    rng.shuffle(order)
+    names = list(DUAL_WORKLOAD_WEIGHTS)
+    weights = np.array(list(DUAL_WORKLOAD_WEIGHTS.values()))
+    order += list(rng.choice(names, size=count - len(order), p=weights / weights.sum()))
+    for index in range(count):
+        builder.scene.motion = (14 + int(8 * np.sin(index / 7)), -5 + int(4 * np.cos(index / 5)))
+        builder.add(str(order[index]))
+    return builder
+
+
+# (settings, forward-only records)
+DUAL_PICTURE_SETTINGS = (
+    (dict(lam=16, distance_register=0x020101, enable=DUAL_ENABLE), True),
+    (dict(lam=24, distance_register=0x050102, enable=0x1FF), True),
+    (dict(lam=12, distance_register=0x030201, enable=0x1FF), False),
+    (dict(lam=20, distance_register=0x040101, enable=0x0FF), True),
+    (dict(lam=8, distance_register=0x000203, enable=0x1DD), True),
+)
+
+
+def dual_pictures_case():
+    """Pictures that turn the dual mode on and off: on at ratios 2, 5/2 and 1/3, on in a picture that is not
+    forward-only, and off in a forward-only picture."""
+    builder = CaseBuilder("dual_pictures", SEED + 21, revision=model.DUAL_REVISION)
+    rng = builder.rng
+    names = list(SCENARIOS) + list(DUAL_SCENARIOS) + ["dual"] * 6
+    for settings, forward_only in DUAL_PICTURE_SETTINGS:
+        builder.picture(textured_scene(rng, 192, 128, motion=random_motion(rng, 16), **settings),
+                        forward_only=forward_only)
+        for row in (32, 64):
+            builder.stripe(32, row)
+            builder.add(stripe_trap, previous=builder.previous)
+            for scenario in rng.choice(names, size=5):
+                builder.add(str(scenario))
+    return builder
+
+
+def second_component_at(target, numerator, denominator):
+    """The component of least magnitude whose scaled value is exactly target."""
+    sign = 1 if target >= 0 else -1
+    for magnitude in range(0x8000):
+        if model.scale(sign * magnitude, numerator, denominator) == target:
+            return sign * magnitude
+    raise ValueError(f"no component scales to {target} at {numerator}/{denominator}")
+
+
+# second-vector components at the usable window's edges: inside, then one quarter-pel beyond
+WINDOW_EDGES_X = (179, 180, -180, -181)
+WINDOW_EDGES_Y = (83, 84, -84, -85)
+
+
+def dual_edges_case():
+    builder = CaseBuilder("dual_edges", SEED + 22, revision=model.DUAL_REVISION)
+    rng = builder.rng
+
+    # second vectors on and one step past each window edge, at d_fwd2 / d_fwd = 5 / 4
+    builder.picture(textured_scene(rng, 320, 128, lam=16, distance_register=0x050104, enable=0x1FF,
+                                   motion=(4, 2)), forward_only=True)
+    builder.stripe(96, 40)
+    builder.add("dual")
+    for target in WINDOW_EDGES_X:
+        builder.add(dual_edge, point=(second_component_at(target, 5, 4), int(rng.integers(-6, 7))))
+    for target in WINDOW_EDGES_Y:
+        builder.add(dual_edge, point=(int(rng.integers(-6, 7)), second_component_at(target, 5, 4)))
+
+    # d_fwd2 much larger than d_fwd: the second vector clips, and only points near zero stay inside
+    builder.picture(textured_scene(rng, 288, 96, lam=16, distance_register=0xFF0101, enable=0x1FF,
+                                   motion=(0, 0)), forward_only=True)
+    builder.stripe(64, 32)
+    for point in ((150, 3), (-150, -3), (129, 40), (-129, -40), (179, 83), (-180, -84), (1, 0)):
+        builder.add(dual_clip, point=point)
+    builder.add(dual_edge, point=(0, 0))
+    builder.add("skip_left")
+
+    # zero distances read as 1, so the second vector equals the first
+    builder.picture(textured_scene(rng, 224, 96, lam=16, distance_register=0x000000, enable=0x1FF,
+                                   motion=(-10, 6)), forward_only=True)
+    builder.stripe(64, 32)
+    builder.add("dual")
+    builder.add("dual")
+    builder.add("skip_left")
+
+    # a dual left neighbor after each kind of split, and its median
+    builder.picture(textured_scene(rng, 288, 96, lam=16, distance_register=0x030102, enable=DUAL_ENABLE,
+                                   motion=(-6, 4)), forward_only=True)
+    builder.stripe(64, 32)
+    for partition in model.PARTITION_NAMES[1:]:
+        builder.add(f"dual_split_{partition}")
+        builder.add("skip_left")
+    builder.add("dual")
+    builder.add("skip_median")
+
+    # each CU follows its own record bit, so forward-only and other records can alternate
+    builder.picture(textured_scene(rng, 224, 96, lam=16, distance_register=0x020101, enable=0x1FF,
+                                   motion=(8, -4)), forward_only=True)
+    builder.stripe(64, 32)
+    for forward_only in (True, False, True, False, True):
+        builder.forward_only = forward_only
+        builder.add("dual")
+
+    # symmetric steps off: every dual step is invalid
+    builder.picture(textured_scene(rng, 192, 96, lam=16, distance_register=0x020101, enable=0x1F1,
+                                   motion=(6, 2)), forward_only=True)
+    builder.stripe(64, 32)
+    builder.add("dual")
+    builder.add("dual")
+    return builder
+
+
+def lanes_variant(build, lanes):
+    builder = build()
+    builder.name = f"{builder.name}_lanes{lanes}"
+    builder.relane(lanes)
+    return builder
+
+
 CASE_BUILDERS = {
     "smoke": smoke_case,
     "workload": workload_case,
@@ -825,6 +1077,13 @@ CASE_BUILDERS = {
     "release": release_case,
     "lanes6": lambda: lanes_case(6),
     "lanes7": lambda: lanes_case(7),
+    "dual_workload": dual_workload_case,
+    "dual_pictures": dual_pictures_case,
+    "dual_edges": dual_edges_case,
+    "workload_lanes6": lambda: lanes_variant(workload_case, 6),
+    "workload_lanes7": lambda: lanes_variant(workload_case, 7),
+    "pictures_lanes6": lambda: lanes_variant(pictures_case, 6),
+    "pictures_lanes7": lambda: lanes_variant(pictures_case, 7),
 }
 
 
@@ -837,8 +1096,10 @@ def main():
 
     total_modes = Counter()
     total_partitions = Counter()
+    dual = False
     for name in arguments.cases:
         builder = CASE_BUILDERS[name]()
+        dual = dual or builder.revision != model.BASE_REVISION
         folder = arguments.out / name
         builder.write(folder)
         problems = model.check_case(folder)
@@ -854,7 +1115,7 @@ def main():
         print(f"  partitions: {partitions}")
         if arguments.list:
             print("\n".join(builder.listing))
-    missing = [mode for mode in model.MODE_NAMES if mode != "dual" and not total_modes[mode]]
+    missing = [mode for mode in model.MODE_NAMES if (dual or mode != "dual") and not total_modes[mode]]
     missing += [partition for partition in model.PARTITION_NAMES if not total_partitions[partition]]
     if missing:
         print(f"never chosen: {' '.join(missing)}")

@@ -81,6 +81,19 @@ ENABLE_SKIP = 4
 ENABLE_DIRECT = 5
 ENABLE_SPLIT = 6
 ENABLE_ASYMMETRIC = 7
+ENABLE_DUAL = 8
+
+# revisions, as the ID register's top byte
+BASE_REVISION = 1
+DUAL_REVISION = 2
+REVISIONS = (BASE_REVISION, DUAL_REVISION)
+ID_NAME = 0x494D44
+
+
+def id_register(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision must be one of {REVISIONS}, not {revision}")
+    return revision << 24 | ID_NAME
 
 
 # 16-bit vector arithmetic
@@ -320,6 +333,7 @@ class Record:
     top_right_has_forward: bool = False
     top_right_has_backward: bool = False
     colocated_present: bool = False
+    forward_only: bool = False
     colocated_distance: int = 1
     me_forward: tuple = (0, 0)
     me_backward: tuple = (0, 0)
@@ -335,7 +349,8 @@ class Record:
         flags = (int(self.picture_start) | int(self.stripe_start) << 1
                  | int(self.top_has_forward) << 2 | int(self.top_has_backward) << 3
                  | int(self.top_right_has_forward) << 4 | int(self.top_right_has_backward) << 5
-                 | int(self.colocated_present) << 6 | (self.colocated_distance & 0xFF) << 8)
+                 | int(self.colocated_present) << 6 | int(self.forward_only) << 7
+                 | (self.colocated_distance & 0xFF) << 8)
 
         def pair(first, second):
             return pack_vector(first) | pack_vector(second) << 32
@@ -371,6 +386,7 @@ class Record:
             top_right_has_forward=bool(flags >> 4 & 1),
             top_right_has_backward=bool(flags >> 5 & 1),
             colocated_present=bool(flags >> 6 & 1),
+            forward_only=bool(flags >> 7 & 1),
             colocated_distance=(flags >> 8) & 0xFF,
             me_forward=low(words[1]),
             me_backward=high(words[1]),
@@ -494,6 +510,19 @@ def symmetric_candidate(center, step, record, parameters):
                           parameters.enabled(ENABLE_SYMMETRIC))
 
 
+def dual_candidate(center, step, record, parameters):
+    # the second vector keeps its sign, and only the first is coded
+    point = add_vectors(center, SYMMETRIC_OFFSETS[step])
+    second = scale_vector(point, parameters.distance_forward2, parameters.distance_forward)
+    bits = 2 + vector_bits(point, record.predictor_forward)
+    return make_candidate(f"DUAL{step}", DUAL, point, second, bits,
+                          parameters.enabled(ENABLE_SYMMETRIC))
+
+
+def dual_cu(record, parameters, revision):
+    return revision >= DUAL_REVISION and parameters.enabled(ENABLE_DUAL) and record.forward_only
+
+
 def candidate_costs(candidate, source, windows, parameters):
     """The 13 part costs of a valid candidate, or None for an invalid one."""
     if not candidate.valid:
@@ -583,11 +612,13 @@ class CuResult:
         return self.decision.beats()
 
 
-def evaluate_cu(record, source, windows, parameters, left, stripe_start, picture_start, lanes=8):
+def evaluate_cu(record, source, windows, parameters, left, stripe_start, picture_start, lanes=8,
+                revision=BASE_REVISION):
     """Runs the slots of one CU in order and returns its decision with a per-slot trace."""
     if lanes not in LANES_SUPPORTED:
         raise ValueError(f"LANES must be one of {LANES_SUPPORTED}, not {lanes}")
     independent = independent_candidates(record, parameters, left, stripe_start)[:lanes]
+    refinement = dual_candidate if dual_cu(record, parameters, revision) else symmetric_candidate
     best = [None] * PARTS
     center = record.me_forward
     symmetric_best = None
@@ -597,14 +628,14 @@ def evaluate_cu(record, source, windows, parameters, left, stripe_start, picture
         if slot % 2 == 0:
             candidate = independent[slot // 2]
         else:
-            candidate = symmetric_candidate(center, slot // 2, record, parameters)
+            candidate = refinement(center, slot // 2, record, parameters)
         costs = candidate_costs(candidate, source, windows, parameters)
         slots.append((candidate, costs))
         if costs is None:
             continue
 
         update_best(best, costs, candidate)
-        if candidate.mode == SYMMETRIC and (symmetric_best is None or costs[0] < symmetric_best):
+        if slot % 2 and (symmetric_best is None or costs[0] < symmetric_best):
             symmetric_best = costs[0]
             center = candidate.forward
 
@@ -614,10 +645,12 @@ def evaluate_cu(record, source, windows, parameters, left, stripe_start, picture
 class Engine:
     """Follows the engine through a sequence of CUs from the words that it takes on its ports."""
 
-    def __init__(self, lanes=8):
+    def __init__(self, lanes=8, revision=BASE_REVISION):
         if lanes not in LANES_SUPPORTED:
             raise ValueError(f"LANES must be one of {LANES_SUPPORTED}, not {lanes}")
         self.lanes = lanes
+        self.id_register = id_register(revision)
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -652,7 +685,7 @@ class Engine:
         source = unpack_source(list(source_words))
         left = None if stripe_start else self.left
         result = evaluate_cu(record, source, self.windows, self.current, left, stripe_start,
-                             picture_start, self.lanes)
+                             picture_start, self.lanes, self.revision)
         self.left = result.decision.left_neighbor()
         self.after_reset = False
         return result
@@ -682,15 +715,22 @@ def load_case(folder):
     return {name: read_hex(folder / f"{name}.hex") for name in CASE_WIDTHS}
 
 
-def run_case(case, start_cu=0):
+def case_revision(meta):
+    """The revision that a case's decisions are for; 0 in meta[8] means that both revisions give them."""
+    return meta[8] or BASE_REVISION
+
+
+def run_case(case, start_cu=0, revision=None):
     """Expected decision beats of a case from CU start_cu on; a start after 0 replays after a core reset."""
     meta = case["meta"]
     count, pictures, lanes = meta[0], meta[1], meta[6]
+    if revision is None:
+        revision = case_revision(meta)
     commits = {}
     for picture in range(pictures):
         first, lambda_register, distance_register, enable_register = case["pics"][4 * picture:4 * picture + 4]
         commits[first] = (lambda_register, distance_register, enable_register)
-    engine = Engine(lanes)
+    engine = Engine(lanes, revision)
     fill_index = case["cu"][start_cu] & 0xFFFF
     beats = []
     results = []
@@ -709,7 +749,7 @@ def run_case(case, start_cu=0):
     return beats, results
 
 
-def check_case(folder):
+def check_case(folder, revision=None):
     """Recomputes a case folder's decisions from its stimulus and returns a list of mismatch messages."""
     case = load_case(folder)
     meta = case["meta"]
@@ -721,9 +761,11 @@ def check_case(folder):
             problems.append(f"{name}.hex has {len(case[name])} words, {expected} expected")
     if meta[2] != 8 * meta[0] or meta[3] != 32 * meta[0] or meta[5] != 2 * meta[0]:
         problems.append("meta.hex counts disagree with the CU count")
+    if meta[8] and meta[8] not in REVISIONS:
+        problems.append(f"meta.hex names revision {meta[8]}, which does not exist")
     if problems:
         return problems
-    beats, _ = run_case(case)
+    beats, _ = run_case(case, revision=revision)
     for index, (got, expected) in enumerate(zip(beats, case["dec"])):
         if got != expected:
             problems.append(f"decision beat {index}: model {got:024x}, file {expected:024x}")

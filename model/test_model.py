@@ -158,7 +158,8 @@ def test_footprint_limits(vector, expected):
     lambda: model.apply_fill(None, [0] * 1023, whole=True),
     lambda: model.unpack_source([0] * 31),
     lambda: model.Engine(lanes=9),
-], ids=["outside", "recip0", "recip256", "strip_first", "short_fill", "short_source", "lanes9"])
+    lambda: model.Engine(revision=3),
+], ids=["outside", "recip0", "recip256", "strip_first", "short_fill", "short_source", "lanes9", "revision3"])
 def test_wrong_input_raises(call):
     with pytest.raises(ValueError):
         call()
@@ -279,6 +280,106 @@ def test_record_round_trip():
     assert model.Record.from_beats(beats) == record
 
 
+# dual hypothesis
+
+def dual_parameters(distance_register, enable=0x1FF, lam=16):
+    return model.Parameters.from_registers(lam, distance_register, enable)
+
+
+def test_id_register():
+    assert model.id_register(model.BASE_REVISION) == 0x01494D44
+    assert model.id_register(model.DUAL_REVISION) == 0x02494D44
+    assert model.Engine(revision=2).id_register == 0x02494D44
+
+
+def test_forward_only_bit():
+    beats = model.Record(forward_only=True, colocated_distance=0).to_beats()
+    assert beats[0] == 0x80
+    assert model.Record.from_beats(beats).forward_only
+
+
+def test_dual_keeps_sign_where_symmetric_negates():
+    # d_fwd 2, d_bwd and d_fwd2 3: 7 x 3 / 2 = 10.5 rounds away from zero to 11 either way
+    parameters = dual_parameters(0x030302)
+    record = model.Record(predictor_forward=(5, -5))
+    dual = model.dual_candidate((5, -7), 5, record, parameters)
+    symmetric = model.symmetric_candidate((5, -7), 5, record, parameters)
+    assert dual.forward == symmetric.forward == (6, -7)
+    assert dual.backward == (9, -11)
+    assert symmetric.backward == (-9, 11)
+    assert (dual.mode, dual.use_forward, dual.use_backward) == (model.DUAL, True, True)
+    assert dual.bits == symmetric.bits == 2 + 3 + 5
+
+
+def test_dual_second_vector_clips():
+    parameters = dual_parameters(0xFF0101)
+    record = model.Record()
+    assert model.dual_candidate((128, -2), 0, record, parameters).backward == (32640, -510)
+    clipped = model.dual_candidate((129, 0), 0, record, parameters)
+    assert clipped.backward == (32767, 0)
+    assert not clipped.valid
+    assert model.dual_candidate((-179, 0), 0, record, parameters).backward == (-32768, 0)
+    assert model.dual_candidate((0, 0), 0, record, parameters).valid
+
+
+@pytest.mark.parametrize("point, second, valid", [
+    ((143, 0), (179, 0), True), ((144, 0), (180, 0), False),
+    ((-144, 0), (-180, 0), True), ((-145, 0), (-181, 0), False),
+    ((0, 66), (0, 83), True), ((0, 67), (0, 84), False),
+    ((0, -67), (0, -84), True), ((0, -68), (0, -85), False)])
+def test_dual_second_vector_at_window_edge(point, second, valid):
+    # d_fwd2 / d_fwd = 5 / 4, with the point itself well inside
+    candidate = model.dual_candidate(point, 0, model.Record(), dual_parameters(0x050104))
+    assert candidate.backward == second
+    assert candidate.valid == valid
+
+
+def test_dual_needs_symmetric_enable():
+    candidate = model.dual_candidate((0, 0), 0, model.Record(), dual_parameters(0x020101, enable=0x1F7))
+    assert not candidate.valid
+
+
+def refinement_modes(revision, enable, forward_only):
+    record = model.Record(me_forward=(4, 0), forward_only=forward_only)
+    windows = (window_of(100), window_of(100))
+    result = model.evaluate_cu(record, np.full((16, 16), 100), windows, dual_parameters(0x020101, enable), None,
+                               True, True, revision=revision)
+    return {candidate.mode for candidate, _ in result.slots[1::2]}
+
+
+@pytest.mark.parametrize("revision, enable, forward_only, mode", [
+    (2, 0x1FF, True, model.DUAL),
+    (2, 0x0FF, True, model.SYMMETRIC),
+    (2, 0x1FF, False, model.SYMMETRIC),
+    (1, 0x1FF, True, model.SYMMETRIC),
+])
+def test_dual_cu_needs_revision_enable_and_record_bit(revision, enable, forward_only, mode):
+    assert refinement_modes(revision, enable, forward_only) == {mode}
+
+
+def test_dual_refinement_moves_center():
+    rng = np.random.default_rng(3)
+    windows = (rng.integers(0, 256, (64, 128)), rng.integers(0, 256, (64, 128)))
+    parameters = dual_parameters(0x030101, enable=0x1C8)
+    start = (8, -4)
+    truth = (10, -4)
+    source = model.bi_average(model.interpolate(windows[0], truth), model.interpolate(windows[1], (30, -12)))
+    record = model.Record(me_forward=start, predictor_forward=truth, forward_only=True)
+    result = model.evaluate_cu(record, source, windows, parameters, None, True, True, revision=2)
+    unit, cost = result.decision.units[0]
+    assert (unit.name, unit.forward, unit.backward) == ("DUAL1", truth, (30, -12))
+    assert cost == model.rate(16, 4)
+    steps = [candidate.forward for candidate, _ in result.slots[1::2]]
+    assert steps[:4] == [(8, -4), (10, -4), (8, -4), (10, -2)]
+
+
+def test_dual_decision_beat_and_left_neighbor():
+    unit = model.make_candidate("DUAL3", model.DUAL, (-12, -4), (-24, -8), 4, True)
+    decision = model.Decision(0, [(unit, 790)], True)
+    assert decision.beats() == [0x0316FFF8FFE8FFFCFFF407A0, 0x38]
+    assert decision.left_neighbor() == model.Neighbor(True, True, (-12, -4), (-24, -8))
+
+
 # case files
 
 CASE_FOLDERS = sorted(folder for folder in CASES.glob("*") if (folder / "meta.hex").exists())
@@ -287,6 +388,28 @@ CASE_FOLDERS = sorted(folder for folder in CASES.glob("*") if (folder / "meta.he
 @pytest.mark.parametrize("folder", CASE_FOLDERS, ids=[folder.name for folder in CASE_FOLDERS])
 def test_case_files_agree_with_model(folder):
     assert model.check_case(folder) == []
+
+
+@pytest.mark.parametrize("folder", CASE_FOLDERS, ids=[folder.name for folder in CASE_FOLDERS])
+def test_case_revisions(folder):
+    # a case for both revisions must give the same beats in the dual one, and a dual case must fail on the base
+    revision = model.load_case(folder)["meta"][8]
+    if revision == 0:
+        assert model.check_case(folder, revision=model.DUAL_REVISION) == []
+    else:
+        assert revision == model.DUAL_REVISION
+        assert model.check_case(folder, revision=model.BASE_REVISION) != []
+
+
+@pytest.mark.parametrize("name", ["workload", "pictures"])
+@pytest.mark.parametrize("lanes", [6, 7])
+def test_lanes_cases_share_stimulus(name, lanes):
+    base = model.load_case(CASES / name)
+    variant = model.load_case(CASES / f"{name}_lanes{lanes}")
+    assert variant["meta"][6] == lanes
+    for stream in ("pics", "mvin", "src", "wfill", "cu"):
+        assert variant[stream] == base[stream]
+    assert variant["dec"] != base["dec"]
 
 
 @pytest.mark.parametrize("folder", CASE_FOLDERS, ids=[folder.name for folder in CASE_FOLDERS])
