@@ -46,11 +46,6 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "SEQ and NONSEQ transfers are handled alike, and no writable register has bits 31:24"
 
-# Restructured by synthesis
-[[retimed]]
-registers = ["u_cost.u_even_lane.*", "u_cost.u_odd_lane.*"]
-reason = "synthesis splits and renames the carry-save registers of the two SATD lanes, so they have no partner by name; the equivalence checker proves the placed netlist equal to the RTL in CI, and equiv proves the final netlist equal to the synthesized one"
-
 # Core reset
 [[crossing]]
 scheme = "reset"
