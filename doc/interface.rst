@@ -9,6 +9,11 @@ parameters. This document gives what is seen at the ports and registers, in
 enough detail to verify the block from. The arithmetic behind a decision is in
 the plan (section "Algorithm"), and the Python reference model follows both.
 
+The block is delivered in two revisions with the same ports and registers. The
+base revision is described first. The dual-hypothesis revision adds one mode
+for forward-only pictures (section "Dual-hypothesis revision") and otherwise
+behaves exactly as the base. The ID register tells them apart.
+
 Ports
 -----
 
@@ -147,6 +152,9 @@ motion estimator can run up to 15 CUs ahead of the CU being evaluated.
      - [6]
      - co-located vector present
    * - 0
+     - [7]
+     - forward-only picture (used by the dual-hypothesis revision only)
+   * - 0
      - [15:8]
      - co-located distance d_col (0 is taken as 1)
    * - 1
@@ -167,9 +175,11 @@ motion estimator can run up to 15 CUs ahead of the CU being evaluated.
 
 Each 32-bit vector field holds x in its lower 16 bits and y in its upper 16.
 Unlisted bits and beats 6 and 7 are reserved. They are written as zero and
-ignored. A neighbor or co-located vector whose flag is clear may hold any
-value and is ignored. The left neighbor is not in the record: the engine takes it from its
-own decision for the previous CU of the stripe.
+ignored. The base revision ignores bit [7] as well, so it gives the same
+decisions whether the motion estimator sets that bit or not. A neighbor or
+co-located vector whose flag is clear may hold any value and is ignored. The
+left neighbor is not in the record: the engine takes it from its own decision
+for the previous CU of the stripe.
 
 Source pixels
 ~~~~~~~~~~~~~
@@ -229,7 +239,7 @@ beat is empty. dec_data is zero while dec_valid is low.
        first CU after a core reset
    * - [8:6]
      - mode: 0 forward, 1 backward, 2 bi, 3 symmetric, 4 skip, 5 direct,
-       6 dual hypothesis (reserved in the base revision), 7 none
+       6 dual hypothesis (never given by the base revision), 7 none
    * - [9], [10]
      - forward vector used, backward vector used
    * - [15:11]
@@ -273,7 +283,7 @@ read.
    * - 0x000
      - ID
      - RO
-     - 0x01494D44
+     - 0x01494D44 (base), 0x02494D44 (dual hypothesis)
      - [31:24] revision (1 base, 2 dual hypothesis), [23:0] "IMD"
    * - 0x004
      - CTRL
@@ -391,3 +401,92 @@ Where requests meet
    * - the same candidate reached twice
      - evaluated twice; a later equal cost never replaces a best (ties keep
        the earlier candidate).
+   * - ENABLE[8] and a record's bit [7] disagree
+     - the CU runs as in the base revision (section "Dual-hypothesis
+       revision").
+
+Dual-hypothesis revision
+------------------------
+
+The dual-hypothesis revision (ID 0x02494D44) predicts the CUs of forward-only
+pictures from two forward references. The first is in the forward window as
+usual, and the second takes the place of the backward reference in the
+backward window. The refinement's odd slots then take dual steps instead of
+symmetric steps. A dual step codes one vector and derives the second from it
+by the ratio of the two reference distances, d_fwd2 / d_fwd (DIST[23:16] and
+DIST[7:0]).
+
+Software sets ENABLE[8] in the parameter set of such a picture, and the motion
+estimator sets bit [7] in every record of it. ENABLE[8] is part of the
+committed set, so it changes only at picture starts. The engine looks at each
+CU's own record bit and keeps no copy of it from one CU to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - ENABLE[8]
+     - Record bit [7]
+     - The CU runs
+   * - 0
+     - 0 or 1
+     - exactly as in the base revision
+   * - 1
+     - 0
+     - exactly as in the base revision, with symmetric steps of mode 3 (the
+       picture is not forward-only)
+   * - 1
+     - 1
+     - as a dual CU
+
+With ENABLE[8] clear the dual revision gives the base revision's decision
+beats and register values, beat for beat, and only the ID register differs.
+The base revision ignores ENABLE[8] and bit [7] altogether.
+
+Windows and candidates
+~~~~~~~~~~~~~~~~~~~~~~
+
+In a dual CU the backward window holds the second forward reference. The fill
+stream, the record fields and the independent candidates keep their format
+and rules, and the record's backward vector fields refer to the second
+reference. Software normally clears ENABLE[1], [2] and [5] for forward-only
+pictures, because those candidates are meant for a backward reference, but
+the engine does not force them off. A forward-only picture that runs with
+ENABLE[8] clear also needs ENABLE[3] clear, or its symmetric steps mirror the
+point into the second forward reference and can give mode 3.
+
+The second reference is read through a window of the same size and place as
+the first, so the ratio of the distances shortens the reach of dual steps. At
+d_fwd2 / d_fwd = 2, for example, v2 is inside only for pt.x from -90 to 89 and
+pt.y from -42 to 41, and points beyond that give invalid steps.
+
+Dual steps
+~~~~~~~~~~
+
+Step s of a dual CU evaluates the same point as a symmetric step,
+pt = center + offset(s), with the same offsets, the same center (starting at
+the motion estimator's forward vector), the same refinement best cost and the
+same strictly-lower compare on C(0) (plan, section "Candidates"). It uses:
+
+- the first vector pt in the forward window,
+- the second vector v2 = scale(pt, d_fwd2, d_fwd) per component in the backward
+  window. The sign is kept, and each component is clipped to -32,768 to 32,767
+  (plan, section "Vector scaling"). A distance of 0 is taken as 1.
+
+Both directions are interpolated and averaged as for bi. A step is valid when
+ENABLE[3] is set and both pt and v2 are inside the usable window, by the same
+rule as every other candidate. An invalid step takes its slot and changes no
+best. The rate counts only the coded vector, so it is that of a symmetric
+step, n = 2 + se(pt.x - mvp_f.x) + se(pt.y - mvp_f.y).
+
+For example, with d_fwd = 4 and d_fwd2 = 5 the point (143, -4) gives
+v2 = (179, -5), whose footprint ends at window column 127, so the step is
+valid. The point (144, -4) gives v2 = (180, -5), whose footprint reaches
+column 128, so that step is invalid. The symmetric mirror of the same point
+with d_bwd = 5 would be (-180, 5).
+
+A PU whose best candidate is a dual step gives mode 6 in its decision beat,
+with both used bits ([9] and [10]) set, pt in [47:16] and v2 in [79:48]. The
+rest of the beat is as for the other modes. As the left neighbor of the next
+CU, a dual PU gives both directions with those two vectors, by the unchanged
+rules of SKIP_L and SKIP_MED.

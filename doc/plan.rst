@@ -27,6 +27,12 @@ candidates that use only the motion estimator's vectors come first, because
 the skip candidates need the left CU's decision, which is known about 30
 cycles into the next CU.
 
+The dual-hypothesis revision changes only the odd slots of CUs in forward-only
+pictures. There the backward window holds a second forward reference, and the
+refinement takes dual steps, whose second vector is the first scaled by the
+ratio of the reference distances (interface, section "Dual-hypothesis
+revision").
+
 Cycle budget
 ~~~~~~~~~~~~
 
@@ -124,6 +130,14 @@ could read from cycle 47. Its slot is two slots later, and its first read is
 due at 64 - 13 = 51, which leaves 4 cycles spare. A stage added to the table
 comes out of that margin.
 
+Dual steps use the same loop. The scaler multiplies the point by a factor that
+the candidate generator computes at CU start, once it has copied the CU's
+record, and it is chosen there: d_fwd2 x recip(d_fwd) without negation for a
+dual CU, d_bwd x recip(d_fwd) with negation for every other CU. Inside the
+loop a dual step sees the same registers, scaler, window check and compare as
+a symmetric step, so no stage is added and the 4 spare cycles are kept. Only
+the loading of the factor register changes, and it is outside the loop.
+
 Algorithm
 ---------
 
@@ -193,9 +207,10 @@ block of D is transformed by the Hadamard matrix H::
     T = H * D4 * H
     satd4 = (sum of |T| over its 16 entries + 1) >> 1
 
-All 16 entries of T have the parity of the block's sum, so the sum of |T| is
-even and the rounding term never changes satd4. The CU has 16 blocks, block (bx, by) covering columns 4bx to 4bx+3 and rows
-4by to 4by+3. satd4 needs 15 bits.
+All 16 entries of T have the parity of the block's sum, so the sum of their
+absolute values is even and the rounding term never changes satd4. The CU has
+16 blocks, block (bx, by) covering columns 4bx to 4bx+3 and rows 4by to 4by+3.
+satd4 needs 15 bits.
 
 Partition parts
 ~~~~~~~~~~~~~~~
@@ -249,7 +264,7 @@ d > 0 and k = -2d otherwise. With mvp_f and mvp_b the record's predictors:
      - 2 + se(vb.x - mvp_b.x) + se(vb.y - mvp_b.y)
    * - bi
      - 2 + the four se terms of both vectors
-   * - symmetric
+   * - symmetric, dual step
      - 2 + se(vf.x - mvp_f.x) + se(vf.y - mvp_f.y)
    * - skip, direct
      - 1
@@ -272,7 +287,9 @@ and then clipped to -32,768 to 32,767. The product needs 38 bits. Where the
 result is negated (the direct backward vector and the symmetric mirror), the
 negation of -32,768 can give 32,767 or -32,768. Such a vector is never inside
 the window, so the choice never shows, and the model and the RTL need not
-agree on it.
+agree on it. The second vector of a dual step is not negated, so its clipped
+value is exact. A clipped component lies far outside the window, so a dual
+step whose second vector clips is always invalid.
 
 Candidates
 ~~~~~~~~~~
@@ -366,6 +383,14 @@ After step s is costed, if it is valid and its 2Nx2N cost C(0) is below the
 best cost, the best cost becomes C(0) and the center becomes pt. This compare
 and the choice of the next point happen in one cycle. Vector sums are taken
 in 16 bits and wrap.
+
+In a dual CU of the dual-hypothesis revision (ENABLE[8] and the record's bit
+[7] both set), step s evaluates the same point pt with forward vector pt and
+backward vector scale(pt, d_fwd2, d_fwd) per component, not negated, as a bi
+prediction of mode 6. Its enable, center, best cost and compare are those of a
+symmetric step. For example, with d_fwd = 2 and d_fwd2 = 3 the point (6, -7)
+gives the second vector (9, -11), where the symmetric mirror with d_bwd = 3
+gives (-9, 11). Both round half away from zero (10.5 to 11).
 
 A candidate is valid when its enable and conditions hold, it uses at least one
 direction, and every direction that it uses is inside. An invalid candidate
@@ -480,7 +505,8 @@ Candidates
 
 A symmetric step's descriptor carries its point as the forward vector
 whether or not the step is valid, because step 0's point starts the center.
-sym_done pulses for every symmetric step, valid or not. The refinement keeps
+sym_done pulses for every symmetric step, valid or not. A dual step uses the
+same signals, with mode 6 and the symmetric flag set. The refinement keeps
 its own best cost, separate from part 0's best and empty at the start of
 every CU. A CU counts against the decision queue from its cu_start until its
 second beat is transferred, and a slot's descriptor reaches the cost unit at
@@ -532,14 +558,15 @@ matches them with the slots' beats in order.
 Latency
 ~~~~~~~
 
-The symmetric loop sets the budget. From the last window read of a slot to
-the end of its compare takes at most 16 cycles, split as 7 in the front end
-(bank read, align, vertical filter, horizontal filter) and 7 in the back end
+The symmetric loop sets the budget. From the last window read of a slot to the
+end of its compare takes at most 16 cycles, split as 7 in the front end (bank
+read, align, vertical filter, horizontal filter) and 7 in the back end
 (bi-average and residual, Hadamard rows, columns and absolute values, block
 sum, rate and part sums, compare). sym_done to cand_rsp takes at most 3 cycles
-(offset, mirror scaling), and cand_rsp to the first read of the next step at
-most 2. With 32-cycle slots the next step's first read is due 51 cycles after
-the start of the step before, which leaves about 4 cycles spare.
+(offset, mirror scaling, or the second vector's scaling in a dual CU), and
+cand_rsp to the first read of the next step at most 2. With 32-cycle slots the
+next step's first read is due 51 cycles after the start of the step before,
+which leaves about 4 cycles spare.
 
 Sizes
 -----
@@ -693,6 +720,18 @@ edge at the center, on M5. AHB, clocks, resets and scan pins sit on the west
 edge, on M4. A script places every pin from the port lists alone, so both
 revisions get the same positions. Signals route on M2 to M7.
 
+Second revision
+---------------
+
+The base RTL in rtl/ stays frozen, so that make can always rebuild the signed
+off base. The dual-hypothesis revision is a patch in eco/, which make applies
+to a copy of the RTL (``make REVISION=dual``), and it has its own build folder
+and sign-off configuration with the same limits. The copy is synthesized and
+laid out in the base's frozen outline, with the same pins, pin order and
+macro places. The sign-off's frozen table holds the pins, pin order and
+outline against the routed base. The base reserves every register bit, record
+bit and decision code that the patch uses, so the ports do not change.
+
 Power grid
 ----------
 
@@ -705,13 +744,18 @@ window bank and 2 mW for each other SRAM.
 Verification
 ------------
 
-The Python reference model (model/imd_model.py) follows the Algorithm
-section and the interface. model/gen_cases.py writes the stimulus and
-expected decision beats of each case into tests/cases/. The self-checking
-testbench (tb/) was written from this specification, apart from the RTL. It
-compares every decision beat and register read, and one of its runs is the
-sustained workload, which prints ``FIGURE cycles_per_cu`` and gives the
-activity for power. Own scripts cover what sign-off does not: the scan shift
-simulation through every chain, the four-state check that no control output
-is unknown after reset, the SLVT share, the floorplan rules and the lane
-check (design review R1).
+The Python reference model (model/imd_model.py) follows the Algorithm section
+and the interface. model/gen_cases.py writes the stimulus and expected
+decision beats of each case into tests/cases/. Word 6 of a case's meta.hex
+gives the LANES that its decisions are for, and word 8 the revision (2 for the
+dual-hypothesis cases, 0 for cases that both revisions decide alike). The dual
+cases (dual_workload, dual_pictures and dual_edges) set ENABLE[8] and the
+forward-only bit, and the cases workload_lanes6, workload_lanes7,
+pictures_lanes6 and pictures_lanes7 decide the stimulus of workload and
+pictures at 6 and 7 lanes. The self-checking testbench (tb/) was written from
+this specification, apart from the RTL. It compares every decision beat and
+register read, and one of its runs is the sustained workload, which prints
+``FIGURE cycles_per_cu`` and gives the activity for power. Own scripts cover
+what sign-off does not: the scan shift simulation through every chain, the
+four-state check that no control output is unknown after reset, the SLVT
+share, the floorplan rules and the lane check (design review R1).
