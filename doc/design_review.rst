@@ -183,3 +183,69 @@ Second review
      - All four stream partners restart with the core reset, and the first
        CU after it is taken as a picture start and a stripe start.
      - ``test=core_reset``.
+
+Dual-hypothesis drop
+--------------------
+
+The late drop was reviewed in the same way, against the interface's section
+"Dual-hypothesis revision" and the plan's symmetric loop. Five cases showed
+no fault:
+
+- Loop budget. The factor d_fwd2 x recip(d_fwd) or d_bwd x recip(d_fwd) and
+  the negation are loaded at CU start, so a dual step has the same path from
+  compare to next read as a symmetric step (compare at cycle 44, next read
+  possible at 47, due at 51). At a picture boundary the one factor register
+  still serves both CUs, because the candidate generator answers only the
+  newest started CU, so the last step of the earlier CU has been answered
+  before the later one loads its factor.
+- Clipping of v2. With d_fwd = 1 and d_fwd2 = 255 the point (129, 0) scales to
+  32,895 and clips to 32,767, and (-179, 0) clips to -32,768. The unclipped
+  value of at most 8,355,840 fits the scaler's 24-bit result, and both clipped
+  values are far outside, so those steps are invalid whichever value is
+  checked.
+- ENABLE[8] on a picture that is not forward-only. Each CU tests its own
+  record bit, so such a CU runs symmetric steps of mode 3. The cases pictures
+  and edges set ENABLE[8] in some pictures with the bit clear, and the model
+  gives them the same beats in both revisions.
+- A core reset inside a dual picture. The first CU after it is taken as a
+  picture start and needs the picture's set, ENABLE[8] included, committed
+  again. The forward-only bit comes from every record, so a restart at a
+  stripe start that is not a picture start needs nothing more.
+- Mode 6 as the left neighbor. The used bits of the chosen PU are both set,
+  so SKIP_L and SKIP_MED take pt and v2 as a forward and a backward vector,
+  which refer to the same two references in the next dual CU.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 28 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - The second reference has a window of the same size and place as the
+       first, so the ratio of distances divides the reach of dual steps. At
+       d_fwd2 / d_fwd = 2 the point (0, 42), which is inside, gives
+       v2 = (0, 84), which is not, so vertical motion of more than about 10
+       pixels to the first reference gets no dual step.
+     - None in the engine, because the windows and fill are fixed for both
+       revisions. The interface states the reach with this example.
+     - ``test=edges +case=dual_edges`` (v2 at and one quarter-pel past each
+       window edge at d_fwd2 / d_fwd = 5 / 4) and the model test of the same
+       edges.
+   * - D2
+     - low
+     - In forward-only pictures the engine still gives modes 1, 2, 3 and 5
+       when their enables are set, with the record's backward fields, d_bwd
+       or the mirror applied to the second forward reference. In case
+       dual_pictures, CU 37 (ENABLE[8] clear) decides a symmetric step and
+       CU 21 (ENABLE = 0x1FF) a bi candidate, neither of which such a picture
+       can code as given.
+     - The engine is unchanged, since these CUs must behave as in the base.
+       The interface says that software clears ENABLE[1], [2] and [5] for
+       forward-only pictures, and ENABLE[3] as well when ENABLE[8] is clear.
+     - ``test=pictures +case=dual_pictures`` (pictures 1 and 3 keep those
+       enables set, and every beat is compared with the model).
