@@ -572,42 +572,74 @@ Sizes
 -----
 
 The plan estimated about 48,000 cells for the base. The first synthesis
-counted 80,488 (run r01), and after the timing fixes of run r02 the base has
-72,688 cells, 16,334 flops and 11,077 um2 of cell area:
+counted 80,488 (run r01). Run r06 synthesized the frozen base RTL (commit
+89eaad1) at each legal lane count with the same script and settings
+(``make synth-lanes``):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Estimate
-     - Synthesized (r02)
+     - LANES = 8
+     - LANES = 7
+     - LANES = 6
    * - u_interp_fwd, u_interp_bwd
      - 12,000 each
-     - 21,931 and 21,975
+     - 21,600 and 21,556
+     - 22,290 and 22,300
+     - 22,327 and 22,304
    * - u_cost
      - 6,000
-     - 10,048
+     - 10,032
+     - 10,253
+     - 10,241
    * - u_cand
      - 6,000
-     - 8,613
+     - 8,565
+     - 8,550
+     - 8,552
    * - u_decide
      - 4,000
-     - 4,625
+     - 4,651
+     - 4,683
+     - 4,685
    * - u_seq
      - 2,000
-     - 2,410
+     - 2,469
+     - 2,585
+     - 2,579
    * - u_regs, u_vec, u_src, u_fetch_fwd, u_fetch_bwd, top
      - 5,000
-     - 3,083
+     - 3,186
+     - 3,231
+     - 3,271
+   * - total cells
+     - 48,000
+     - 72,059
+     - 73,892
+     - 73,959
+   * - flops
+     -
+     - 16,334
+     - 16,636
+     - 16,620
+   * - cell area (um2)
+     -
+     - 11,008
+     - 11,256
+     - 11,250
 
 The interpolators set the size. Each keeps two sets of seven raw history rows
 and a preload buffer (about 2,760 flops), and evaluates 15 vertical and 8
 horizontal 8-tap filters a cycle. The ASAP7 flops have only an inverted
-output, so many registers cost an inverter too. LANES cannot bring the count
-toward 48,000, because the filters stay 8 wide at 6 and 7 lanes and only the
-output beats are cut. We therefore keep LANES = 8, which also gives the best
-throughput (512 cycles a CU), and correct the planned size to about 73,000
-cells for the base and about 79,000 after the late drop. The specification's
+output, so many registers cost an inverter too. Fewer lanes do not shrink
+the filters, which stay 8 wide, and 6 and 7 lanes come out about 2.5% larger
+than 8, mostly in the interpolators (about 700 cells each), whose output
+beats no longer line up with the 8-pixel filter rows. All three lie within 5% of each other, which is what synthesis settings
+alone move, so LANES stays at the planned 8, which is also the nearest to the
+planned size and gives the best throughput (512 cycles a CU). The planned
+size is corrected to about 72,000 cells for the base. The specification's
 ceiling for the sign-off's size check is 104,000 cells.
 
 Memories
