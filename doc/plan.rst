@@ -635,8 +635,7 @@ and a preload buffer (about 2,760 flops), and evaluates 15 vertical and 8
 horizontal 8-tap filters a cycle. The ASAP7 flops have only an inverted
 output, so many registers cost an inverter too. Fewer lanes do not shrink
 the filters, which stay 8 wide, and 6 and 7 lanes come out about 2.5% larger
-than 8, mostly in the interpolators (about 700 cells each), whose output
-beats no longer line up with the 8-pixel filter rows. All three lie within 5% of each other, which is what synthesis settings
+than 8, mostly in the interpolators (about 700 cells each). All three lie within 5% of each other, which is what synthesis settings
 alone move, so LANES stays at the planned 8, which is also the nearest to the
 planned size and gives the best throughput (512 cycles a CU). The planned
 size is corrected to about 72,000 cells for the base. The specification's
