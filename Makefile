@@ -209,6 +209,17 @@ $(BUILD)/pictures/mataura_imd.png: $(RESULTS_DIR)/8_place.def scripts/layout_pic
 
 $(RESULTS_DIR)/8_place.def: $(PLACED)
 
+# Picture of the routed layout, titled with the run and commit. The routed DEF is no prerequisite, so that
+# a picture never starts the flow.
+.PHONY: picture-routed
+picture-routed:
+	test -f $(RESULTS_DIR)/final.def || { echo "picture-routed: $(RESULTS_DIR)/final.def is missing"; exit 1; }
+	test -n "$(PICTURE_RUN)" || { echo "picture-routed: name the run, e.g. PICTURE_RUN=r06"; exit 1; }
+	@mkdir -p $(LOGS)
+	$(KLAYOUT_PYTHON) scripts/layout_routed_picture.py $(RESULTS_DIR)/final.def doc/layout_routed.png \
+	    --run $(PICTURE_RUN) --commit $$(git rev-parse --short HEAD) > $(LOGS)/picture_routed.log 2>&1
+	tail -1 $(LOGS)/picture_routed.log
+
 # Clock trees and routing
 .PHONY: cts route finish gds layout clock-report
 CORNERS_SETUP := flow/corners.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
@@ -257,6 +268,9 @@ signoff: layout
 	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(RESULTS_DIR)/final.def > $(LOGS)/signoff_vt-share.log 2>&1 \
 	    && echo "ok    vt-share" || { echo "FAIL  vt-share (build/logs/signoff_vt-share.log)"; status=1; }; \
 	exit $$status
+
+# Hand-off views and their checks
+include views.mk
 
 clean:
 	rm -rf $(BUILD)/*
