@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 // Top-level testbench of mataura_imd, driven by the reference model's cases
-module mataura_imd_tb;
+module mataura_imd_tb #(
+  parameter int LANES = 8
+);
   import imd_tb_pkg::*;
 
   localparam int MAX_CU = 512;
@@ -65,7 +67,9 @@ module mataura_imd_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  mataura_imd dut (
+  mataura_imd #(
+    .LANES (LANES)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .hclk        (hclk),
@@ -265,8 +269,8 @@ module mataura_imd_tb;
                      picture_count));
       end_run();
     end
-    if (meta[6] != 8)
-      fail($sformatf("case %s assumes LANES = %0d, the design's default is 8", case_name, meta[6]));
+    if (meta[6] != LANES)
+      fail($sformatf("case %s assumes LANES = %0d, the bench runs LANES = %0d", case_name, meta[6], LANES));
 
     $readmemh({folder, "pics.hex"}, pics, 0, 4 * picture_count - 1);
     u_mvin.load({folder, "mvin.hex"}, 8 * cu_count);
@@ -1028,7 +1032,7 @@ module mataura_imd_tb;
     load_case();
     cycle_limit = 4000 * cu_count + 100000;
     running = 1'b1;
-    $display("test %s, case %s, seed %0d, clk %0.3f ns", test, case_name, seed, clk_period);
+    $display("test %s, case %s, seed %0d, clk %0.3f ns, LANES %0d", test, case_name, seed, clk_period, LANES);
     case (test)
       "workload":   test_workload();
       "stalls":     test_stalls();
