@@ -1,4 +1,4 @@
-# Testbench runs in Poppy and Verilator, the four-state check and the LANES check
+# Testbench runs in Poppy and Verilator, the four-state check and the LANES checks
 
 SIM_SAVED_GOAL := $(.DEFAULT_GOAL)
 
@@ -91,6 +91,35 @@ sim-lanes:
 	    echo "LANES=$$lanes $$( [ $$rc -eq 0 ] && echo accepted || echo refused ), which is wrong"; \
 	    tail -n 5 $$log | sed 's/^/    /'; status=1; \
 	  fi; \
+	done; \
+	exit $$status
+
+# Workload and one mixed run at each legal LANES, in Verilator with the
+# bench's LANES set on the command line. Cases for 6 and 7 carry the suffix
+# _lanes6 and _lanes7, those for 8 have none.
+SIM_LANES_RUNS ?= test=workload,case=workload test=mixed,seed=1,case=pictures
+
+$(SIM_BUILD)/verilator_lanes%/V$(SIM_TOP): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -GLANES=$* --top-module $(SIM_TOP) -Mdir $(@D) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	  > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
+
+.PHONY: sim-lanes-runs
+
+sim-lanes-runs: $(foreach lanes,6 7 8,$(SIM_BUILD)/verilator_lanes$(lanes)/V$(SIM_TOP))
+	@status=0; \
+	for lanes in 6 7 8; do \
+	  if [ $$lanes -eq 8 ]; then suffix=; else suffix=_lanes$$lanes; fi; \
+	  for base in $(SIM_LANES_RUNS); do \
+	    run=lanes=$$lanes,$$base$$suffix; \
+	    log=$(SIM_BUILD)/verilator_lanes$$lanes/$$base$$suffix.log; \
+	    start=$$(date +%s.%N); \
+	    rc=0; $(SIM_BUILD)/verilator_lanes$$lanes/V$(SIM_TOP) $$(echo "+$$base$$suffix" | sed 's/,/ +/g') \
+	      +period_ns=$(SIM_PERIOD) > $$log 2>&1 || rc=$$?; \
+	    end=$$(date +%s.%N); \
+	    $(sim_judge); \
+	  done; \
 	done; \
 	exit $$status
 
