@@ -55,3 +55,9 @@ equivalence: $(PLACED) $(NETLIST)
 
 # Warnings of the layout tool's timer for an SDC name that matches nothing
 sdc_unmatched = grep -E '^\[WARNING STA-0366\]' $(1)
+
+# Layout scripts of the hand-off views, with the hooks that add the router's own steps for them
+view_layout = LAYOUT_HOOKS=tools/view_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit $(1)
+
+# Warnings of the layout tool's timer, read from standard input
+timer_warnings = grep -E '^\[WARNING [A-Z]+-[0-9]+\]'
