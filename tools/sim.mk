@@ -54,6 +54,9 @@ SIM_POPPY_DIR := $(SIM_BUILD)/poppy
 SIM_POPPY     := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
                  --cache $(SIM_POPPY_DIR)/cache --top $(SIM_TOP) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
+# Lint with Verilator's rules, without a run: $(call sim_lint,top,sources)
+sim_lint = poppy elab --lint-only -W all --verilator-lints --threads 1 --timescale 1ns/1ps --top $(1) $(2)
+
 sim:
 	@mkdir -p $(SIM_POPPY_DIR); status=0; \
 	for run in $(SIM_RUNS); do \
