@@ -37,6 +37,7 @@ PLACED := $(RESULTS_DIR)/8_place.odb
 
 include tools/tools.mk
 include tools/sim.mk
+include eco/dual.mk
 
 .PHONY: all synth floorplan place timing congestion check-floorplan check-floorplan-bad check-placed check-placed-bad picture clean FORCE
 .PHONY: scan-sim scan-sim-bad vt-share vt-share-bad
