@@ -270,5 +270,8 @@ signoff: layout
 	    && echo "ok    vt-share" || { echo "FAIL  vt-share (build/logs/signoff_vt-share.log)"; status=1; }; \
 	exit $$status
 
+# Hand-off views and their checks
+include views.mk
+
 clean:
 	rm -rf $(BUILD)/*

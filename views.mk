@@ -1,0 +1,123 @@
+# Hand-off views of the routed block and their checks
+# Netlists, DEF and parasitics stay in the build folder. The abstract, the timing models and the integration
+# constraints are kept under views/, in a folder for each revision.
+
+VIEWS := views/$(REVISION)
+export VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_SDC_func ?= constraints/func.sdc
+VIEW_SDC_shift ?= constraints/shift.sdc
+
+VIEW_SETUP := flow/views_corner.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl tools/view_hooks.tcl
+VIEW_LEF := $(VIEWS)/$(TOP).lef
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_BUILT := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_DIR)/$(TOP).def \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+.PHONY: views check-views check-lef check-lef-bad check-lef-pair check-lef-pair-bad check-lib check-lib-bad check-sdc check-sdc-bad
+views: $(VIEW_BUILT) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS)
+
+# Netlists, DEF, parasitics and abstract
+INPUTS_views := flow/views.tcl $(FLOW_SETUP) tools/view_hooks.tcl $(FINAL)
+WORDS_views := $(VIEWS)
+$(VIEW_BUILT) $(VIEW_LEF) &: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS_DIR) $(VIEWS) $(LOGS)
+	VIEWS_LEF=$(VIEW_LEF) $(call view_layout,flow/views.tcl) > $(LOGS)/13_views.log 2>&1
+
+# Timing models, one session a corner, from the functional constraints without set_driving_cell
+$(VIEWS_DIR)/model_func.sdc: $(VIEW_SDC_func)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	if grep -q set_driving_cell $@; then echo "set_driving_cell left in $@"; rm $@; exit 1; fi
+
+define timing_model
+INPUTS_model_$(1) := flow/timing_model.tcl $(VIEW_SETUP) $(FINAL) $(VIEWS_DIR)/model_func.sdc $(VIEWS_DIR)/$(TOP)_$(1).spef
+WORDS_model_$(1) := $(VIEWS)
+$(VIEWS)/$(TOP)_$(1).lib: $(STAMPS)/model_$(1).sha
+	VIEWS_CORNER=$(1) MODEL_SDC=$(VIEWS_DIR)/model_func.sdc MODEL_LIB=$$@ \
+	    $$(call view_layout,flow/timing_model.tcl) > $(LOGS)/13_model_$(1).log 2>&1
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(corner))))
+
+# Integration constraints at the ports, and the rest for the flat timing in check-lib
+$(VIEWS)/$(TOP)_%.sdc: $$(VIEW_SDC_$$*) scripts/integration_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/integration_sdc.tcl $< ports > $@
+
+$(VIEWS_DIR)/inside_%.sdc: $$(VIEW_SDC_$$*) scripts/integration_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/integration_sdc.tcl $< inside > $@
+
+# A top with the block as one instance of its model
+$(VIEWS_DIR)/wrapper.v: $(VIEWS)/$(TOP)_SS.lib scripts/block_wrapper.tcl
+	tclsh scripts/block_wrapper.tcl $< > $@
+
+check-views: check-lef check-lef-bad check-lef-pair-bad check-lib check-lib-bad check-sdc check-sdc-bad
+
+# Abstract against the routed DEF and the GDS: outline, and every pin's name, layer, shape, position and edge
+check-lef: $(VIEW_LEF) $(VIEWS_DIR)/$(TOP).def $(RESULTS_DIR)/final.gds
+	$(KLAYOUT_PYTHON) scripts/check_lef.py layout $^ 2>&1 | tee $(LOGS)/check_lef.log
+
+# The same check must fail on the abstract with clk moved to M5.
+check-lef-bad: $(VIEW_LEF) $(VIEWS_DIR)/$(TOP).def $(RESULTS_DIR)/final.gds
+	sed '/^  PIN clk$$/,/^  END clk$$/ s/LAYER M4 ;/LAYER M5 ;/' $(VIEW_LEF) > $(VIEWS_DIR)/spoiled.lef
+	if cmp -s $(VIEW_LEF) $(VIEWS_DIR)/spoiled.lef; then echo "clk has no M4 shape, so nothing was spoiled"; exit 1; fi
+	if $(KLAYOUT_PYTHON) scripts/check_lef.py layout $(VIEWS_DIR)/spoiled.lef $(VIEWS_DIR)/$(TOP).def $(RESULTS_DIR)/final.gds \
+	    > $(LOGS)/check_lef_bad.log 2>&1; then echo "the check passed a spoiled abstract"; exit 1; fi
+	grep -E '^FAIL|^     clk|LEF CHECK' $(LOGS)/check_lef_bad.log
+
+# This revision's abstract against another's: the same outline and the same pins on the same edge, layer and place
+PAIR_REVISION ?= dual
+check-lef-pair: $(VIEW_LEF) views/$(PAIR_REVISION)/$(TOP).lef
+	$(KLAYOUT_PYTHON) scripts/check_lef.py pair $(VIEW_LEF) views/$(PAIR_REVISION)/$(TOP).lef 2>&1 | tee $(LOGS)/check_lef_pair.log
+
+# The same comparison must fail against a copy of this abstract with dec_ready moved into the die.
+check-lef-pair-bad: $(VIEW_LEF)
+	sed '/^  PIN dec_ready$$/,/^  END dec_ready$$/ s/RECT .*/RECT  10 10 10.024 10.084 ;/' $< > $(VIEWS_DIR)/moved_pin.lef
+	if cmp -s $< $(VIEWS_DIR)/moved_pin.lef; then echo "dec_ready has no shape, so nothing was moved"; exit 1; fi
+	if $(KLAYOUT_PYTHON) scripts/check_lef.py pair $< $(VIEWS_DIR)/moved_pin.lef > $(LOGS)/check_lef_pair_bad.log 2>&1; then \
+	    echo "the comparison passed a moved pin"; exit 1; fi
+	grep -E '^FAIL|^     dec_ready|LEF CHECK' $(LOGS)/check_lef_pair_bad.log
+
+# Port timing through each model against the routed block with its parasitics, at the same corner
+# $(call check_lib,corner of the routed block,corner of the model)
+CHECK_LIB_CORNERS ?= SS TT FF
+check_lib = VIEWS_CORNER=$(1) CHECK_SIDE=flat CHECK_FIGURES=$(VIEWS_DIR)/figures_$(1).txt CHECK_SDC=$(VIEWS)/$(TOP)_func.sdc \
+        CHECK_INSIDE=$(VIEWS_DIR)/inside_func.sdc $(call layout,scripts/check_lib.tcl) > $(LOGS)/check_lib_flat_$(1).log 2>&1 \
+    && VIEWS_CORNER=$(1) CHECK_SIDE=model CHECK_FIGURES=$(VIEWS_DIR)/figures_$(1).txt CHECK_SDC=$(VIEWS)/$(TOP)_func.sdc \
+        CHECK_LIB=$(VIEWS)/$(TOP)_$(2).lib CHECK_LEF=$(VIEW_LEF) CHECK_WRAPPER=$(VIEWS_DIR)/wrapper.v \
+        $(call layout,scripts/check_lib.tcl) > $(LOGS)/check_lib_$(1)_$(2).log 2>&1
+CHECK_LIB_INPUTS := $(VIEW_LIBS) $(VIEW_LEF) $(VIEWS)/$(TOP)_func.sdc $(VIEWS_DIR)/inside_func.sdc $(VIEWS_DIR)/wrapper.v \
+    $(VIEW_BUILT) $(FINAL)
+
+check-lib: $(CHECK_LIB_INPUTS)
+	status=0; for corner in $(CHECK_LIB_CORNERS); do \
+	    $(call check_lib,$${corner},$${corner}) || status=1; \
+	    grep -E '^(FAIL|note)|figures' $(LOGS)/check_lib_$${corner}_$$corner.log || tail -n 3 $(LOGS)/check_lib_flat_$$corner.log; \
+	done; exit $$status
+
+# The slow model timed against the routed block at the fast corner must fail.
+check-lib-bad: $(CHECK_LIB_INPUTS)
+	if $(call check_lib,FF,SS); then echo "the check passed the slow model at the fast corner"; exit 1; fi
+	grep -c '^FAIL' $(LOGS)/check_lib_FF_SS.log
+	tail -n 1 $(LOGS)/check_lib_FF_SS.log
+
+# Integration constraints on a top with the block as a black box; any warning after they start reading fails.
+# $(call check_sdc,constraints,log)
+check_sdc = CHECK_SDC=$(1) VIEWS_CORNER=SS CHECK_LIB=$(VIEWS)/$(TOP)_SS.lib CHECK_LEF=$(VIEW_LEF) CHECK_WRAPPER=$(VIEWS_DIR)/wrapper.v \
+        $(call layout,scripts/check_sdc.tcl) > $(2) 2>&1 \
+    && ! sed -n '/^reading constraints/,$$p' $(2) | $(timer_warnings) \
+    && grep '^SDC READ' $(2)
+check-sdc: $(VIEW_SDCS) $(VIEW_LEF) $(VIEWS)/$(TOP)_SS.lib $(VIEWS_DIR)/wrapper.v
+	status=0; for mode in $(VIEW_MODES); do \
+	    echo -n "$$mode: "; $(call check_sdc,$(VIEWS)/$(TOP)_$$mode.sdc,$(LOGS)/check_sdc_$$mode.log) || status=1; \
+	done; exit $$status
+
+# The same check must fail on the functional constraints with a port name that does not exist.
+check-sdc-bad: $(VIEW_SDCS) $(VIEW_LEF) $(VIEWS)/$(TOP)_SS.lib $(VIEWS_DIR)/wrapper.v
+	sed 's/get_ports wfill_ready\]/get_ports wfill_readiness]/' $(VIEWS)/$(TOP)_func.sdc > $(VIEWS_DIR)/spoiled.sdc
+	grep -q wfill_readiness $(VIEWS_DIR)/spoiled.sdc
+	if $(call check_sdc,$(VIEWS_DIR)/spoiled.sdc,$(LOGS)/check_sdc_bad.log); then echo "the check passed a spoiled SDC"; exit 1; fi
+	sed -n '/^reading constraints/,$$p' $(LOGS)/check_sdc_bad.log | $(timer_warnings)
