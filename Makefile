@@ -221,6 +221,26 @@ picture-routed:
 	    --run $(PICTURE_RUN) --commit $$(git rev-parse --short HEAD) > $(LOGS)/picture_routed.log 2>&1
 	tail -1 $(LOGS)/picture_routed.log
 
+# Pin table of the hand-off note. Like the picture, it reads the routed DEF without asking for it.
+.PHONY: pin-table pin-table-bad
+PIN_TABLE_SOURCES := constraints/func.sdc signoff/mataura_imd.limits.toml
+pin-table:
+	test -f $(RESULTS_DIR)/final.def || { echo "pin-table: $(RESULTS_DIR)/final.def is missing"; exit 1; }
+	scripts/pin_table.py $(RESULTS_DIR)/final.def $(PIN_TABLE_SOURCES) doc/pin_table.rst
+
+# The table must fail on the routed pins with dec_ready moved into the die, and on a DEF without its PINS section.
+pin-table-bad:
+	test -f $(RESULTS_DIR)/final.def || { echo "pin-table-bad: $(RESULTS_DIR)/final.def is missing"; exit 1; }
+	@mkdir -p $(BUILD)/pin_table
+	sed -e '/^    - dec_ready /,/;/ s/FIXED ( [0-9]* [0-9]* )/FIXED ( 100000 50000 )/' -e '/^END PINS/q' \
+	    $(RESULTS_DIR)/final.def > $(BUILD)/pin_table/moved_pin.def
+	grep -q 'FIXED ( 100000 50000 )' $(BUILD)/pin_table/moved_pin.def
+	sed '/^PINS /,/^END PINS/d' $(BUILD)/pin_table/moved_pin.def > $(BUILD)/pin_table/no_pins.def
+	for layout in moved_pin no_pins; do \
+	    if scripts/pin_table.py $(BUILD)/pin_table/$$layout.def $(PIN_TABLE_SOURCES) $(BUILD)/pin_table/$$layout.rst 2>&1; then \
+	        echo "the pin table passed $$layout.def"; exit 1; fi; \
+	done
+
 # Clock trees and routing
 .PHONY: cts route finish gds layout clock-report
 CORNERS_SETUP := flow/corners.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
