@@ -67,9 +67,19 @@ module mataura_imd_tb #(
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // The design is built at its own LANES unless the run defines
+  // BENCH_SETS_LANES, so the sign-off's build overrides no parameter.
+`ifdef BENCH_SETS_LANES
+  localparam int DESIGN_LANES = LANES;
+
   mataura_imd #(
     .LANES (LANES)
   ) dut (
+`else
+  localparam int DESIGN_LANES = 8;
+
+  mataura_imd dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .hclk        (hclk),
@@ -269,6 +279,8 @@ module mataura_imd_tb #(
                      picture_count));
       end_run();
     end
+    if (LANES != DESIGN_LANES)
+      fail($sformatf("LANES = %0d reaches the design only with BENCH_SETS_LANES defined", LANES));
     if (meta[6] != LANES)
       fail($sformatf("case %s assumes LANES = %0d, the bench runs LANES = %0d", case_name, meta[6], LANES));
 
