@@ -98,14 +98,15 @@ sim-lanes:
 	exit $$status
 
 # Workload and one mixed run at each legal LANES, in Verilator with the
-# bench's LANES set on the command line. Cases for 6 and 7 carry the suffix
-# _lanes6 and _lanes7, those for 8 have none.
+# bench's LANES set on the command line and passed on to the design, which
+# BENCH_SETS_LANES turns on. Cases for 6 and 7 carry the suffix _lanes6 and
+# _lanes7, those for 8 have none.
 SIM_LANES_RUNS ?= test=workload,case=workload test=mixed,seed=1,case=pictures
 
 $(SIM_BUILD)/verilator_lanes%/V$(SIM_TOP): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	mkdir -p $(@D)
 	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -GLANES=$* --top-module $(SIM_TOP) -Mdir $(@D) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	  +define+BENCH_SETS_LANES -GLANES=$* --top-module $(SIM_TOP) -Mdir $(@D) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
 	  > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
 
 .PHONY: sim-lanes-runs
