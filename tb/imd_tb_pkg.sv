@@ -10,7 +10,7 @@ package imd_tb_pkg;
   localparam logic [11:0] REG_DIST   = 12'h014;
   localparam logic [11:0] REG_ENABLE = 12'h018;
 
-  localparam logic [31:0] ID_VALUE     = 32'h0149_4D44;
+  localparam logic [23:0] ID_NAME      = 24'h49_4D44;
   localparam logic [31:0] LAMBDA_RESET = 32'h0000_0010;
   localparam logic [31:0] DIST_RESET   = 32'h0001_0101;
   localparam logic [31:0] ENABLE_RESET = 32'h0000_00FF;
@@ -91,12 +91,18 @@ package imd_tb_pkg;
 
   // Shadow register model, and the transfers that read and write it
   class imd_tb_registers;
+    logic [31:0] identity;
     logic [31:0] lambda;
     logic [31:0] distances;
     logic [31:0] enable;
 
     function new();
+      identity = {8'd1, ID_NAME};
       reset();
+    endfunction
+
+    function void set_revision(input logic [7:0] revision);
+      identity = {revision, ID_NAME};
     endfunction
 
     function void reset();
@@ -107,7 +113,7 @@ package imd_tb_pkg;
 
     function logic [31:0] value(input logic [11:0] address);
       case (address[11:2])
-        REG_ID[11:2]:     return ID_VALUE;
+        REG_ID[11:2]:     return identity;
         REG_LAMBDA[11:2]: return lambda;
         REG_DIST[11:2]:   return distances;
         REG_ENABLE[11:2]: return enable;

@@ -19,6 +19,7 @@ module mataura_imd_tb #(
   string       test = "workload";
   string       case_name = "";
   int unsigned seed = 1;
+  int          revision = 0;
   real         clk_period = 0.909;
   real         hclk_period = 2.5;
   real         hclk_offset = 0.37;
@@ -221,6 +222,7 @@ module mataura_imd_tb #(
       default:              case_name = "pictures";
     endcase
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("revision=%d", revision));
     random = new(seed);
     u_mvin.seed(seed * 3 + 1);
     u_src.seed(seed * 5 + 2);
@@ -283,6 +285,17 @@ module mataura_imd_tb #(
       fail($sformatf("LANES = %0d reaches the design only with BENCH_SETS_LANES defined", LANES));
     if (meta[6] != LANES)
       fail($sformatf("case %s assumes LANES = %0d, the bench runs LANES = %0d", case_name, meta[6], LANES));
+
+    // The ID register's revision comes from the run, else from the case.
+    // Word 8 of meta.hex is 0 for a case that every revision decides alike.
+    if (revision == 0)
+      revision = meta[8] != 0 ? meta[8] : 1;
+    if (revision < 1 || revision > 2)
+      fail($sformatf("revision %0d is neither 1 (base) nor 2 (dual hypothesis)", revision));
+    if (meta[8] != 0 && meta[8] != revision)
+      fail($sformatf("case %s holds the decisions of revision %0d, the run expects revision %0d", case_name,
+                     meta[8], revision));
+    registers.set_revision(8'(revision));
 
     $readmemh({folder, "pics.hex"}, pics, 0, 4 * picture_count - 1);
     u_mvin.load({folder, "mvin.hex"}, 8 * cu_count);
@@ -1044,7 +1057,8 @@ module mataura_imd_tb #(
     load_case();
     cycle_limit = 4000 * cu_count + 100000;
     running = 1'b1;
-    $display("test %s, case %s, seed %0d, clk %0.3f ns, LANES %0d", test, case_name, seed, clk_period, LANES);
+    $display("test %s, case %s, seed %0d, clk %0.3f ns, LANES %0d, revision %0d", test, case_name, seed, clk_period,
+             LANES, revision);
     case (test)
       "workload":   test_workload();
       "stalls":     test_stalls();
