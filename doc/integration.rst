@@ -67,3 +67,29 @@ Clocks and resets
    * - scan_en
      - scan shift enable; in shift mode both clock ports carry the scan
        clock
+
+Timing through the hand-off views
+---------------------------------
+
+The input and output delays of the integration constraints (the
+``mataura_imd_func.sdc`` and ``mataura_imd_shift.sdc`` that come with the
+Liberty models) are the block's port budgets. They count from the clock edge
+at the block's registers, as in the block's own constraints, which set them
+against the mean clock arrival at those registers. The reference register
+lies inside the block, and the integration constraints name the clock alone
+(``-clock clk``, ``-clock hclk``). A top that times the block alone with them
+and a propagated clock therefore counts them from the clock port, and sees
+every budget moved by the block's clock insertion delay, which the SS model
+gives as its max_clock_tree_path arc (350 to 380 ps on clk and 90 to 100 ps
+on hclk for a sharp clock edge). An input then seems to have that much more
+time and an output that much less. The budgets hold as written when the top
+clocks its port registers together with the block's registers.
+
+The bound on rst_n is a set_max_delay of one core period (909 ps) from the
+port, with the clock latency ignored. The Liberty model cannot carry it,
+because its only arc on rst_n is a setup check against clk, which counts from
+the clock pin. A top timed through the model is therefore optimistic on rst_n
+by about 290 ps at SS. There the routed block needs rst_n at its pin by 713 ps,
+where the model asks for it by 1,001 ps (777 against 998 ps at TT, 810
+against 992 ps at FF). The top must keep its own bound on the path from its
+reset source to the rst_n pin.

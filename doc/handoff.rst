@@ -1,0 +1,221 @@
+Mataura-IMD hand-off
+====================
+
+Mataura-IMD is hardened as one flat block, ``mataura_imd``, in ASAP7, with a
+die of 384.48 x 97.2 um. The encoder places it as a hard macro from its LEF
+abstract and times it through its Liberty models. It comes in two revisions,
+the base and the dual-hypothesis revision, which is built from the patch in
+``eco/``. Both have the same outline, the same pins at the same places and the
+same registers, and the ID register tells them apart (Mataura-IMD interface,
+section "Dual-hypothesis revision"). The ports and registers are specified in
+the interface document, and the integration notes (Mataura-IMD integration
+notes) give the picture split, the streams and the software sequence.
+
+Views
+-----
+
+Make writes every view from the routed database of a revision, and runs
+the flow first where that database is missing or out of date. ``make views``
+writes those of the base and ``make views REVISION=dual`` those of the
+dual-hypothesis revision. The abstract, the timing models and the integration
+constraints are kept in the repository under ``views/base`` and
+``views/dual``. The netlists, DEF, parasitics and GDS stay in the build
+folder, ``build/`` for the base and ``build/dual/`` for the other revision
+(the table gives the base's paths). Make rebuilds them from the checkout,
+because the repository holds no netlist, GDS or parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - File
+     - Use
+   * - LEF abstract
+     - ``views/REVISION/mataura_imd.lef``
+     - outline, pins, and obstructions over the whole die on M1 to M7
+   * - Liberty, SS, TT and FF
+     - ``views/REVISION/mataura_imd_SS.lib`` and so on
+     - port timing at each corner, area of the outline, leakage
+   * - integration constraints
+     - ``views/REVISION/mataura_imd_func.sdc``, ``mataura_imd_shift.sdc``
+     - clocks, drivers, loads and port delays of each mode
+   * - netlist
+     - ``build/views/mataura_imd.v``
+     - logic only, for simulation and timing at the top
+   * - physical netlist
+     - ``build/views/mataura_imd_physical.v``
+     - with fill, decap, taps and supplies, for LVS and power at the top
+   * - DEF
+     - ``build/views/mataura_imd.def``
+     - the routed block
+   * - parasitics, SS, TT and FF
+     - ``build/views/mataura_imd_SS.spef`` and so on
+     - the kit has one RC model, so the three files hold the same values
+   * - GDS
+     - ``build/layout/final.gds``
+     - the routed block merged with the kit's cell layouts, by ``make gds``
+
+The views are checked against the routed block by make, and each check has a
+twin on a spoiled input that must fail. ``make check-views`` runs every check
+below but the pair, which needs the views of both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Target
+     - Check
+     - Twin that must fail
+   * - ``check-lef``
+     - the abstract against the routed DEF and the GDS: outline, and every
+       pin's name, direction, layer, shape, position and edge, with each GDS
+       label inside its pin
+     - ``check-lef-bad``, clk moved to M5
+   * - ``check-lef-pair``
+     - the base's abstract against the dual-hypothesis revision's: the same
+       outline and the same pins on the same edge, layer and place
+     - ``check-lef-pair-bad``, dec_ready moved into the die
+   * - ``check-lib``
+     - port timing through each model against the routed block with its
+       parasitics at the same corner, within 5 ps or 2% on every port
+     - ``check-lib-bad``, the SS model timed at FF
+   * - ``check-sdc``
+     - the integration constraints of both modes read on a top that holds
+       the block by its abstract and SS model, with no timer warning
+     - ``check-sdc-bad``, a port name that does not exist
+
+On the base, ``check-lib`` found the model figures within 1.6 ps of the
+routed block's at all three corners, with rst_n shown apart (integration
+notes, section "Timing through the hand-off views").
+
+Pins
+----
+
+Every signal pin is 24 nm wide on a routing track at the die edge. The
+west-edge pins are on M4 at a pitch of 0.384 um, and the north and south pins
+on M5 at 0.24 um. Positions are pin centres, in um from the lower left corner
+of the die, along x on the north and south edges and along y on the west
+edge. The delays are the functional constraints' set_input_delay and
+set_output_delay, which count from the clock edge at the block's registers.
+The last column gives the specification's port budgets, which the
+constraints must cover (their -min at most the first figure, their -max at
+least the second). rst_n is the exception, because it is bounded by one core
+period to its synchronizer instead of a budget (section "Clocks and resets").
+In shift mode every port has 0 to 5,000 ps on its scan clock.
+
+.. include:: pin_table.rst
+
+Clocks and resets
+-----------------
+
+clk and hclk are asynchronous to each other, and the block bounds its own
+crossings between them (Mataura-IMD plan, section "Clocks, resets and
+modes"), so the top can run them from unrelated sources. rst_n can be
+asserted at any time, with or without a running clock. Its release is taken
+through the two flops of ``imd_reset_sync`` inside the block, so the top can
+release it without regard to clk, as long as the wire to the pin meets the
+bound given in the integration notes (section "Timing through the hand-off
+views"). hresetn is used directly as a synchronous reset, so the top must
+drive it from a register on hclk, within the AHB input budget. What each reset
+clears and when the ports accept transfers again is in the interface
+document, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Port
+     - Kind
+     - How to drive it
+   * - clk
+     - clock, 909 ps
+     - the core clock, asynchronous to hclk. 10 ns scan clock in shift mode
+   * - hclk
+     - clock, 2.5 ns
+     - the AHB clock. 10 ns scan clock in shift mode
+   * - rst_n
+     - reset, active low
+     - asserted asynchronously, released at any time. Held high while the
+       chains shift
+   * - hresetn
+     - reset, active low
+     - from a register on hclk, asserted and released with the AHB inputs'
+       budget of 1,100 ps
+
+Scan
+----
+
+Full scan has 16 chains of muxed scan flops. Chains 0 to 14 shift on clk and
+chain 15, which holds the AHB registers, on hclk, so no chain crosses between
+the two trees. The two flops of the reset synchronizer are the only ones
+outside the chains. Shift mode is set by driving the 10 ns scan clock on both
+clk and hclk and holding scan_en at 1 (constraints of the shift mode). The two
+clock ports can come from one tester clock, and their trees need not be
+balanced against each other. Chain n runs from scan_in[n] to scan_out[n].
+
+The chains are stitched by location after a rough placement. The clk flops,
+sorted from south to north, are cut into 15 bands of equal count, chain 0 the
+southernmost, and chain 15 takes every hclk flop. Each chain runs east along
+the upper half of its flops and back west along the lower half, so both of
+its ends lie near the scan pins on the west edge.
+
+The ASAP7 scan flop stores the inverse of SI, so every stage inverts. A chain
+of odd length gives its pattern back inverted at scan_out, and one of even
+length gives it back as sent. The chains of the routed base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - At scan_out
+   * - 0, 3, 6, 9, 12
+     - clk
+     - 1,081
+     - inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - clk
+     - 1,082
+     - as sent
+   * - 15
+     - hclk
+     - 107
+     - inverted
+
+The base has 16,332 scan flops, and the longest chain sets 1,082 shifts a
+load. The dual-hypothesis revision is stitched by the same rule on its own
+placement, so its chain lengths differ (1,084 or 1,085 flops on clk and 116 on
+hclk in its stitched layout). A test program must take the lengths of the
+revision that it tests.
+
+Power
+-----
+
+The supply pins are the block's M7 straps, which the abstract names VDD and
+VSS. They are 0.544 um wide and run from y = 0.531 to 96.669 um, 35 of VDD
+and 36 of VSS, alternating every 5.4 um from VSS at x = 2.268 um. The
+abstract blocks M1 to M7 over the whole die, and the top joins the straps from
+M8 (Mataura-IMD plan, section "Power grid"), with vias along each strap.
+
+The specification's static IR limit is 3% a rail, from the chip's supply down
+to the cells. The drops of the two levels add, so the limit is shared between
+them. The block's sign-off feeds each supply at its M7 pins, so its figure
+covers only the drop inside the block, and the top's grid down to the straps
+may take only what that figure leaves of the 3%. The block's power assumes
+4 mW for each of the eight window banks and 2 mW each for the source buffer
+and the vector store, 36 mW in all for the SRAMs, with the cells' power taken
+from the sustained workload's activity. The SRAMs have typical views only, so
+every figure that rests on them (their timing, the power and the IR drop) is
+an estimate.
+
+Figures of both revisions
+-------------------------
+
+The table is filled from the sign-off runs of each revision.
+
+Open items
+----------
+
+The list is filled from the sign-off runs of each revision.
