@@ -127,4 +127,21 @@ sim-lanes-runs: $(foreach lanes,6 7 8,$(SIM_BUILD)/verilator_lanes$(lanes)/V$(SI
 	done; \
 	exit $$status
 
+# Dual-hypothesis revision in Verilator, on the patched copy of the RTL: the
+# runs of design_dual.json, then every base run not among them with the ID of
+# revision 2, since that revision must decide base cases as the base does.
+SIM_DUAL_RTL = build/dual/rtl/imd_pkg.sv $(filter-out build/dual/rtl/imd_pkg.sv,$(sort $(wildcard build/dual/rtl/*.sv)))
+SIM_DUAL_RUNS = $(shell python3 -c 'import json; \
+  name = lambda args: ",".join(word.lstrip("+") for word in args.split()); \
+  runs = [name(args) for args in json.load(open("design_dual.json"))["bench"]["plusargs"]]; \
+  runs += [name(args + " +revision=2") for args in json.load(open("design.json"))["bench"]["plusargs"]]; \
+  print(" ".join(dict.fromkeys(runs)))')
+
+.PHONY: sim-dual
+
+sim-dual: dual-rtl
+	@[ -n "$(SIM_DUAL_RUNS)" ] || { echo "no runs read from design_dual.json"; exit 1; }
+	@$(MAKE) --no-print-directory sim-verilator SIM_BUILD=build/dual/bench SIM_RTL="$(SIM_DUAL_RTL)" \
+	  SIM_RUNS="$(SIM_DUAL_RUNS)"
+
 .DEFAULT_GOAL := $(SIM_SAVED_GOAL)
