@@ -1,9 +1,11 @@
 # Hand-off views of the routed block and their checks
-# Netlists, DEF and parasitics stay in the build folder. The abstract, the timing models and the integration
-# constraints are kept under views/, in a folder for each revision.
+# Every view is built in the build folder. The abstract, the timing models and the integration constraints
+# are also kept under views/, in a folder for each revision, by make views-update; sign-off's rebuilt check
+# compares the kept copies with the ones just built.
 
-VIEWS := views/$(REVISION)
 export VIEWS_DIR := $(BUILD)/views
+VIEWS := $(VIEWS_DIR)/handoff
+KEPT_VIEWS := views/$(REVISION)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SDC_func ?= constraints/func.sdc
@@ -54,6 +56,12 @@ $(VIEWS_DIR)/inside_%.sdc: $$(VIEW_SDC_$$*) scripts/integration_sdc.tcl
 $(VIEWS_DIR)/wrapper.v: $(VIEWS)/$(TOP)_SS.lib scripts/block_wrapper.tcl
 	tclsh scripts/block_wrapper.tcl $< > $@
 
+# Copies to keep in views/ after a change of the layout or the view scripts
+.PHONY: views-update
+views-update: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS)
+	@mkdir -p $(KEPT_VIEWS)
+	cp $^ $(KEPT_VIEWS)/
+
 check-views: check-lef check-lef-bad check-lef-pair-bad check-lib check-lib-bad check-sdc check-sdc-bad
 
 # Abstract against the routed DEF and the GDS: outline, and every pin's name, layer, shape, position and edge
@@ -69,9 +77,12 @@ check-lef-bad: $(VIEW_LEF) $(VIEWS_DIR)/$(TOP).def $(RESULTS_DIR)/final.gds
 	grep -E '^FAIL|^     clk|LEF CHECK' $(LOGS)/check_lef_bad.log
 
 # This revision's abstract against another's: the same outline and the same pins on the same edge, layer and place
+# The other revision's abstract comes from its own build folder, so make views must have run for both.
 PAIR_REVISION ?= dual
-check-lef-pair: $(VIEW_LEF) views/$(PAIR_REVISION)/$(TOP).lef
-	$(KLAYOUT_PYTHON) scripts/check_lef.py pair $(VIEW_LEF) views/$(PAIR_REVISION)/$(TOP).lef 2>&1 | tee $(LOGS)/check_lef_pair.log
+PAIR_LEF := $(if $(filter base,$(PAIR_REVISION)),build,build/$(PAIR_REVISION))/views/handoff/$(TOP).lef
+check-lef-pair: $(VIEW_LEF)
+	test -f $(PAIR_LEF) || { echo "FAIL $(PAIR_LEF) is not built: run make views REVISION=$(PAIR_REVISION)"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/check_lef.py pair $(VIEW_LEF) $(PAIR_LEF) 2>&1 | tee $(LOGS)/check_lef_pair.log
 
 # The same comparison must fail against a copy of this abstract with dec_ready moved into the die.
 check-lef-pair-bad: $(VIEW_LEF)

@@ -77,3 +77,8 @@ reason = "the held set is stable while the request is high, and the core copies 
 
 [power]
 workload = "test=workload"
+
+# Hand-off views kept in the repository
+[[rebuilt]]
+committed = "views/base/*"
+built = "build/views/handoff/*"

@@ -82,3 +82,8 @@ workload = "+test=workload +case=dual_workload"
 [frozen]
 start = "build/layout/final.def"
 keep = ["pins", "pin_order", "outline"]
+
+# Hand-off views kept in the repository
+[[rebuilt]]
+committed = "views/dual/*"
+built = "build/dual/views/handoff/*"
