@@ -70,10 +70,12 @@ sim:
 
 # No control output may be X or Z once each reset has acted. The bench
 # checks every ready, dec_valid, hreadyout and hresp at each clock edge.
+# SIM_XCHECK_ARGS adds plusargs, such as +revision=2 for the dual-hypothesis revision.
+SIM_XCHECK_ARGS ?=
 sim-xcheck:
 	@mkdir -p $(SIM_POPPY_DIR); status=0; run=xcheck; log=$(SIM_POPPY_DIR)/xcheck.log; \
 	start=$$(date +%s.%N); \
-	rc=0; $(SIM_POPPY) +test=smoke +period_ns=$(SIM_PERIOD) > $$log 2>&1 || rc=$$?; \
+	rc=0; $(SIM_POPPY) +test=smoke $(SIM_XCHECK_ARGS) +period_ns=$(SIM_PERIOD) > $$log 2>&1 || rc=$$?; \
 	end=$$(date +%s.%N); \
 	$(sim_judge); \
 	exit $$status
