@@ -178,10 +178,10 @@ check-placed-bad: $(PLACED)
 # What CI runs: the function checks, the flow through global placement with its checks, equivalence, the early
 # sign-off run and the own scripts. Each step prints one line, and the last line counts them.
 SIGNOFF_CORES ?= 8
-CI_STEPS := model-test function place check-placed check-placed-bad check-floorplan check-floorplan-bad equivalence \
-            early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes
+CI_STEPS := model-test function function-dual dual-unit dual-unit-bad place check-placed check-placed-bad check-floorplan \
+            check-floorplan-bad equivalence early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes
 
-.PHONY: ci model-test function early $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci model-test function function-dual early $(addprefix ci-,$(CI_STEPS))
 ci:
 	@mkdir -p $(LOGS); passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -198,6 +198,10 @@ model-test:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function-$(REVISION) -j $(SIGNOFF_CORES)
+
+# The same checks on the dual-hypothesis revision's RTL and bench
+function-dual: dual-rtl
+	$(MAKE) --no-print-directory function REVISION=dual
 
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/8_place.def --out build/signoff/early-$(REVISION) -j $(SIGNOFF_CORES)
@@ -276,18 +280,38 @@ $(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
 	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(call layout,scripts/clock_report.tcl) > $(LOGS)/clock_report.log 2>&1
 	cat $@
 
-# Sign-off: the layout to GDS from this checkout, the sign-off command on it, then the own scripts. Every step
-# runs even when one before it fails, and the target fails if any did.
-.PHONY: signoff
-signoff: layout
+# Sign-off of both revisions from this checkout: for each, the layout to GDS, the hand-off views, the sign-off
+# command and the own scripts, then the two abstracts against each other. The base goes first, because the
+# dual revision's frozen pins and outline are compared with the base's routed layout. Every step runs even when
+# one before it fails, and the target fails if any did. SIGNOFF_FLAGS may add --release.
+.PHONY: signoff signoff-revision
+SIGNOFF_FLAGS ?=
+REVISIONS := base dual
+SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad sim-xcheck sim-lanes sim-lanes-runs clock-report check-views
+SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad sim-xcheck dual-sim-lanes sim-dual dual-unit dual-unit-bad \
+    clock-report check-views
+SIGNOFF_ARGS_dual := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
+
+signoff:
 	@mkdir -p $(LOGS); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	for step in check-floorplan scan-sim scan-sim-bad sim-xcheck sim-lanes clock-report; do \
-	    $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$step.log 2>&1 && echo "ok    $$step" \
-	        || { echo "FAIL  $$step (build/logs/signoff_$$step.log)"; status=1; }; \
+	for revision in $(REVISIONS); do \
+	    echo "== $$revision"; \
+	    $(MAKE) --no-print-directory signoff-revision REVISION=$$revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-lef-pair REVISION=base PAIR_REVISION=dual > $(LOGS)/signoff_check-lef-pair.log 2>&1 \
+	    && echo "ok    check-lef-pair" || { echo "FAIL  check-lef-pair (build/logs/signoff_check-lef-pair.log)"; status=1; }; \
+	exit $$status
+
+signoff-revision: layout views
+	@mkdir -p $(LOGS); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_run.log 2>&1 || status=1; \
+	grep -E '^(FAIL|ERROR|SIGNOFF)' $(LOGS)/signoff_run.log || tail -n 5 $(LOGS)/signoff_run.log; \
+	for step in $(SIGNOFF_STEPS_$(REVISION)); do \
+	    $(MAKE) --no-print-directory $$step $(SIGNOFF_ARGS_$(REVISION)) > $(LOGS)/signoff_$$step.log 2>&1 && echo "ok    $$step" \
+	        || { echo "FAIL  $$step ($(LOGS)/signoff_$$step.log)"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(RESULTS_DIR)/final.def > $(LOGS)/signoff_vt-share.log 2>&1 \
-	    && echo "ok    vt-share" || { echo "FAIL  vt-share (build/logs/signoff_vt-share.log)"; status=1; }; \
+	    && echo "ok    vt-share" || { echo "FAIL  vt-share ($(LOGS)/signoff_vt-share.log)"; status=1; }; \
 	exit $$status
 
 # Hand-off views and their checks
