@@ -249,3 +249,75 @@ no fault:
        forward-only pictures, and ENABLE[3] as well when ENABLE[8] is clear.
      - ``test=pictures +case=dual_pictures`` (pictures 1 and 3 keep those
        enables set, and every beat is compared with the model).
+
+Closure of the base and the late drop
+-------------------------------------
+
+A reading of the signed-off base, and the late drop's own work, found the
+following. Each row names the run or test that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 28 26
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - The specification's limits gained the frozen outline as a goal
+       (die area at most 37,372 um2), and the project's copy lacked it.
+     - Copied from the specification's limits.
+     - sign-off lock and goals checks, every run (r06 on).
+   * - C2
+     - low
+     - The plan said that 6 and 7 lanes could not bring the cell count
+       nearer the planned 48,000, without a measurement.
+     - Synthesized at each legal LANES with one script: 72,059, 73,892 and
+       73,959 cells at 8, 7 and 6. LANES stays 8 (plan, section Sizes). The
+       testbench takes LANES from the simulator's command line.
+     - ``make synth-lanes`` (r06); ``make sim-lanes-runs``: workload and a
+       mixed run at 6, 7 and 8 lanes, 516, 518 and 512 cycles a CU.
+   * - C3
+     - medium
+     - The rtl check paired 32 registers of the SATD lanes by name with
+       other bits and left 218 without a partner, so the lanes stood under
+       ``[[retimed]]``. The two readers number the bits of a two-dimensional
+       unpacked array differently (run r06).
+     - The lanes' stored arrays are packed, and the entry is removed.
+     - sign-off rtl check, r06 on (all registers paired).
+   * - C4
+     - low
+     - The run records gave slack figures but no paths.
+     - Each sign-off record lists its five worst setup and hold paths with
+       their cause and the next step.
+     - runs r06, r07 and r08.
+   * - C5
+     - low
+     - The committed picture was the placed layout at 760 pixels, without a
+       legend.
+     - ``make picture-routed`` draws the routed layout at 4,142 pixels with
+       units, macros, a legend and maps of cell density and track use.
+     - doc/layout_routed.png, titled with its run and commit.
+   * - C6
+     - medium
+     - ``make signoff`` had never run as one command.
+     - It now builds and signs off both revisions with their views and own
+       scripts, and was run from a clean checkout with an empty build folder.
+     - run r09.
+   * - C7
+     - medium
+     - The mutant score stood exactly at the bar, 26 of 30.
+     - The six survivors were each applied by hand. Five change nothing at
+       the ports that any input can reach (a repeated launch of step 0, a
+       source-half flag whose only effect is a start one cycle later, a
+       clip value of -32,766 against -32,767 far outside the window, an
+       SRAM write enable that rewrites the stored word, and a compare that
+       never coincides with a CU start). The SATD lane's input enable is
+       caught at 6 and 7 lanes, where the lane has idle cycles inside a
+       block, by ``make sim-lanes-runs``, but not at 8 lanes, which is all
+       that the sign-off's bench may run. The design is unchanged.
+     - ``signoff run --only mutants --seed 2`` (another draw), r09; the
+       score stays at the bar for the draw of seed 1.

@@ -6,7 +6,7 @@ die of 384.48 x 97.2 um. The encoder places it as a hard macro from its LEF
 abstract and times it through its Liberty models. It comes in two revisions,
 the base and the dual-hypothesis revision, which is built from the patch in
 ``eco/``. Both have the same outline, the same pins at the same places and the
-same registers, and the ID register tells them apart (Mataura-IMD interface,
+same register map, and the ID register tells them apart (Mataura-IMD interface,
 section "Dual-hypothesis revision"). The ports and registers are specified in
 the interface document, and the integration notes (Mataura-IMD integration
 notes) give the picture split, the streams and the software sequence.

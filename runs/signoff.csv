@@ -1,16 +1,31 @@
 name,figure,value
 mataura_imd,bench_cycles,26083
 mataura_imd,bench_cycles_per_cu,512
-mataura_imd,cell_area_um2,13308.1
+mataura_imd,cell_area_um2,13147.5
 mataura_imd,core_area_um2,36852.4
 mataura_imd,die_area_um2,37371.5
 mataura_imd,excepted_endpoints,176
 mataura_imd,exceptions,14
-mataura_imd,hold_slack_ns,0.005759
+mataura_imd,hold_slack_ns,0.007423
 mataura_imd,max_delays_ns,0.909
 mataura_imd,period_ns,0.909
-mataura_imd,power_mw,101.709
-mataura_imd,setup_slack_ns,0.01793
-mataura_imd,synth_cells,72523
+mataura_imd,power_mw,101.271
+mataura_imd,setup_slack_ns,0.024299
+mataura_imd,synth_cells,72059
 mataura_imd,timed_endpoints,66950
-mataura_imd,wire_length_um,498539
+mataura_imd,wire_length_um,496701
+mataura_imd_dual,bench_cycles,26083
+mataura_imd_dual,bench_cycles_per_cu,512
+mataura_imd_dual,cell_area_um2,13117.7
+mataura_imd_dual,core_area_um2,36852.4
+mataura_imd_dual,die_area_um2,37371.5
+mataura_imd_dual,excepted_endpoints,212
+mataura_imd_dual,exceptions,14
+mataura_imd_dual,hold_slack_ns,0.009037
+mataura_imd_dual,max_delays_ns,0.909
+mataura_imd_dual,period_ns,0.909
+mataura_imd_dual,power_mw,98.759
+mataura_imd_dual,setup_slack_ns,0.027392
+mataura_imd_dual,synth_cells,69814
+mataura_imd_dual,timed_endpoints,67138
+mataura_imd_dual,wire_length_um,494148

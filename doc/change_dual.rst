@@ -1,0 +1,116 @@
+Mataura-IMD change note: the dual-hypothesis revision
+=====================================================
+
+The dual-hypothesis revision (ID 0x02494D44) adds dual-hypothesis prediction
+for forward-only pictures to the base revision (ID 0x01494D44). What the
+mode does at the ports and registers is in the interface document (section
+"Dual-hypothesis revision"), and its arithmetic in the plan (sections
+"Symmetric loop" and "Candidates"). This note gives what changed between the
+two revisions and what it did to the layout's figures.
+
+RTL
+---
+
+The base RTL stays frozen. The revision is one patch, applied by make to a
+copy of the RTL, and every base case decides alike on both revisions with
+ENABLE[8] clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Change
+   * - ``imd_cand``
+     - takes d_fwd2 from the parameter set and keeps record bit [7]. At CU
+       start it sets a ``dual`` flag from ENABLE[8] and bit [7], loads the
+       refinement's factor with d_fwd2 x recip(d_fwd) in place of d_bwd x
+       recip(d_fwd), launches the refinement's scaling without negation, and
+       gives mode 6 in the refinement slots' descriptors
+   * - ``imd_regs``
+     - the ID register's revision byte is 2
+   * - ``mataura_imd``
+     - d_fwd2 wired from u_regs to u_cand
+
+The patch adds 47 registers. 36 of them are in u_regs, where the base's
+synthesis had dropped the held, pending and per-tag copies of d_fwd2 and
+ENABLE[8] because nothing read them. The other 11 are in u_cand. No stage is
+added to the symmetric loop: the factor is chosen once a CU, on the input of
+its register, so the loop keeps its 4 spare cycles.
+
+Layout
+------
+
+The revision is synthesized and laid out by the base's scripts with the same
+settings, in the base's frozen outline (384.48 x 97.2 um). The macro places
+and every pin's edge, layer and position come from the same scripts and the
+same port lists, and the sign-off's frozen check finds the die, the core,
+the pin shapes and the pin order equal to the base's. The two LEF abstracts
+have the same outline and the same 485 pins. The scan chains are stitched by
+the same rule on the revision's own placement, so their lengths differ
+(hand-off note, section "Scan").
+
+Effect on the figures
+---------------------
+
+Both revisions from their whole sign-off runs (runs/, records r08 and r07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (r08)
+     - Dual (r07)
+     - Change
+   * - synthesized cells
+     - 72,059
+     - 69,814
+     - -3.1%
+   * - registers
+     - 16,334
+     - 16,381
+     - +47
+   * - placed cells
+     - 82,978
+     - 81,492
+     - -1.8%
+   * - cell area (um2)
+     - 13,147
+     - 13,118
+     - -0.2%
+   * - utilization, plan's definition
+     - 43.4%
+     - 43.3%
+     -
+   * - setup slack, func, SS (ps)
+     - +24.3
+     - +27.4
+     - +3.1
+   * - hold slack, func, FF (ps)
+     - +7.4
+     - +9.0
+     - +1.6
+   * - power on the workload, TT (mW)
+     - 101.3
+     - 98.8
+     - -2.5%
+   * - static IR drop
+     - 1.76%
+     - 1.76%
+     -
+   * - cycles a CU, workload
+     - 512
+     - 512 (dual workload)
+     -
+
+The specification expected the drop to add about 8% of logic and to bring
+utilization to about 48%. The function as specified reuses the symmetric
+path, so it needs only the registers and the factor's selection above, and
+no logic is added to reach a size. The synthesized count moved by -3.1%
+because synthesis relaxes the whole clock by how far its worst path misses,
+and that path (mvin_valid into u_vec, which the patch does not touch) came
+out 28 ps shorter in the revision's estimate. The interpolators, which the
+patch does not touch either, account for most of the difference. Power
+is measured on each revision's own workload (the dual one forward-only, with
+its refinement in dual steps), and 70 mW of it is the SRAMs' assumed power in
+both, so the 2.5 mW difference lies in the cells.
