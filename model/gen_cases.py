@@ -759,7 +759,59 @@ def edges_case():
     builder.add(skip_median_partial, direction=0)
     builder.add("backward")
     builder.add(skip_median_partial, direction=1)
+
+    # Predictors far from the vectors, with skip and direct off, so that the rate decides. Each axis of a
+    # coded vector meets every octave from 64 to 32767, and the lowest in both signs.
+    builder.picture(textured_scene(rng, 352, 96, lam=48, enable=0x0CF, motion=(6, -3)))
+    builder.stripe(64, 32)
+    steps = [0, 0, 0, 0]
+    for kind in FAR_KINDS:
+        builder.add(far_predictors, kind=kind, differences=[far_difference(rng, step) for step in steps])
+        for axis in range(4):
+            steps[axis] += kind in FAR_CODED[axis // 2]
+    for differences in FAR_SYMMETRIC:
+        builder.add(far_predictors, kind="symmetric", differences=differences)
+
+    # one-CU pictures that turn 2NxN and Nx2N, then the asymmetric partitions, off and on by turns, so
+    # that each CU decides with a different set from the CU beside it
+    for enable, scenario in SPLIT_TOGGLES:
+        builder.picture(textured_scene(rng, 192, 96, lam=16, enable=enable, motion=(-8, 4)))
+        builder.stripe(64, 32)
+        builder.add(scenario)
     return builder
+
+
+FAR_KINDS = ("bi", "forward", "bi", "backward") * 4
+FAR_CODED = (("bi", "forward"), ("bi", "backward"))
+
+# forward differences of the refinement's points, which stay in their octave over the steps' offsets
+FAR_SYMMETRIC = ((100, -100), (-100, 100), (90, 96), (-96, -90), (1500, -9000), (-300, 20000))
+
+SPLIT_TOGGLES = (
+    (0x0BF, "split_2NxN"), (0x0FF, "split_Nx2N"), (0x0BF, "split_Nx2N"), (0x0FF, "split_2NxN"),
+    (0x07F, "split_nLx2N"), (0x0FF, "split_2NxnU"), (0x07F, "split_2NxnD"), (0x0FF, "split_nRx2N"),
+)
+
+
+def far_difference(rng, step):
+    """The difference for an axis's next coded vector, in octaves 6 to 14 by turns and of alternate sign."""
+    octave = 6 + step % 9
+    magnitude = int(rng.integers(1 << octave, 2 << octave))
+    return magnitude if step % 2 == 0 else -magnitude
+
+
+def far_predictors(context, kind, differences):
+    """The scenario's content, with predictors at the given differences from the motion estimator's vectors."""
+    record, source = SCENARIOS[kind](context)
+
+    def predictor(vector, difference):
+        return tuple(value - delta if -32768 <= value - delta <= 32767 else value + delta
+                     for value, delta in zip(vector, difference))
+
+    record.predictor_forward = predictor(record.me_forward, differences[:2])
+    if len(differences) > 2:
+        record.predictor_backward = predictor(record.me_backward, differences[2:])
+    return record, source
 
 
 def junk_fields(context, kind):
