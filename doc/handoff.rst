@@ -213,9 +213,78 @@ an estimate.
 Figures of both revisions
 -------------------------
 
-The table is filled from the sign-off runs of each revision.
+From the whole sign-off runs of each revision (runs/, r08 for the base on
+commit aa91586 and r07 for the dual revision on commit d9d177b). Figures
+that rest on the SRAMs' typical-only views (power, IR drop, paths through
+the SRAMs) are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Dual hypothesis
+   * - ID register
+     - 0x01494D44
+     - 0x02494D44
+   * - die (um)
+     - 384.48 x 97.2
+     - 384.48 x 97.2
+   * - synthesized cells, registers
+     - 72,059, 16,334
+     - 69,814, 16,381
+   * - placed cells, cell area (um2)
+     - 82,978, 13,147
+     - 81,492, 13,118
+   * - utilization, plan's definition
+     - 43.4%
+     - 43.3%
+   * - setup slack, func, SS / TT / FF (ps)
+     - +24.3 / +162.4 / +224.5
+     - +27.4 / +169.6 / +231.4
+   * - hold slack, func, SS / TT / FF (ps)
+     - +27.8 / +16.2 / +7.4
+     - +27.7 / +17.3 / +9.0
+   * - shift setup SS, hold FF (ps)
+     - +361.0, +7.4
+     - +390.8, +9.0
+   * - clock insertion at SS, skew, port-register skew (ps)
+     - 324.5, 24.3, 7.9
+     - 320.1, 22.1, 9.9
+   * - power on the workload, TT (mW)
+     - 101.3
+     - 98.8
+   * - static IR drop (of the block's own grid)
+     - 1.76%
+     - 1.76%
+   * - SLVT share of cells
+     - 7.5%
+     - 6.4%
+   * - cycles a CU, sustained workload
+     - 512
+     - 512
+   * - scan chains, flops a chain (clk, hclk)
+     - 1,081 to 1,082, 107
+     - 1,084 to 1,085, 116
 
 Open items
 ----------
 
-The list is filled from the sign-off runs of each revision.
+- The dual-hypothesis revision adds 47 registers and the factor's selection,
+  not the 8% of logic that the specification expected, so its utilization
+  stays at 43.3% instead of about 48%. The function as specified reuses the
+  symmetric path, and no logic is added to reach a size (change note).
+- The timing models hold the functional mode only. Shift-mode timing at the
+  top must come from the integration constraints and flat timing.
+- The rst_n bound (one core period) cannot be carried by the Liberty model,
+  which is about 290 ps optimistic on rst_n at SS. The top must keep its own
+  bound (integration notes).
+- The router's model writer leaves the cell derates out of the
+  clock-to-output and clock-tree arcs, so the flow scales those arcs by the
+  5% derate (1.05 late, 0.95 early) before writing. check-lib then agrees
+  with flat timing within 1.6 ps at every corner.
+- The kit has one RC model, so the three SPEF files hold the same values.
+- Power, IR drop and the SRAM paths rest on typical-only SRAM views and are
+  estimates.
+- The sign-off's rtl check rests 160 of 49,954 compare points (the candidate
+  generator's scaling products) on 20,000 random cycles, as it notes.

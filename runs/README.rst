@@ -62,3 +62,30 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - 13,308 (placed)
+   * - r06
+     - bf6a59f
+     - GDS, whole sign-off (bench checks broken by a testbench edit)
+     - +24.3 (setup, func, SS)
+     - 0.00
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 13,147 (placed)
+   * - r07 (dual)
+     - d9d177b
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +27.4 (setup, func, SS)
+     - 0.00
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 13,118 (placed)
+   * - r08
+     - aa91586
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +24.3 (setup, func, SS)
+     - 0.00
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 13,147 (placed)

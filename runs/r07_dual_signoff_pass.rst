@@ -8,7 +8,7 @@ gds``, 8 threads, about 5 minutes) into build/dual/, in the base's outline,
 with pins and macros placed by the same scripts from the same port lists.
 Its sign-off configuration includes the same locked limits and holds pins,
 pin order and outline by ``[frozen]`` against the routed base of r06. The
-whole sign-off ran with ``--record`` on commit 698a1ef (30 min, 12 cores).
+whole sign-off ran with ``--record`` on commit d9d177b (30 min, 12 cores).
 
 ::
 

@@ -2,7 +2,7 @@ r08: SIGNOFF PASS on the base with the SATD lanes paired
 ========================================================
 
 The layout of r06 was signed off again with the testbench's LANES parameter
-and revision plusarg in place (commit 698a1ef; the layout inputs are those
+and revision plusarg in place (commit aa91586; the layout inputs are those
 of r06, so the database and GDS are the same). The whole sign-off ran with
 ``--record`` in 36 min on 12 cores, and renewed the base's rows of
 runs/signoff.csv.
