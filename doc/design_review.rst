@@ -309,15 +309,18 @@ following. Each row names the run or test that now covers it.
      - run r09.
    * - C7
      - medium
-     - The mutant score stood exactly at the bar, 26 of 30.
-     - The six survivors were each applied by hand. Five change nothing at
-       the ports that any input can reach (a repeated launch of step 0, a
-       source-half flag whose only effect is a start one cycle later, a
-       clip value of -32,766 against -32,767 far outside the window, an
-       SRAM write enable that rewrites the stored word, and a compare that
-       never coincides with a CU start). The SATD lane's input enable is
-       caught at 6 and 7 lanes, where the lane has idle cycles inside a
-       block, by ``make sim-lanes-runs``, but not at 8 lanes, which is all
-       that the sign-off's bench may run. The design is unchanged.
-     - ``signoff run --only mutants --seed 2`` (another draw), r09; the
-       score stays at the bar for the draw of seed 1.
+     - The mutant score stood exactly at the bar, 26 of 30, and another draw
+       (``--seed 2``) caught 25 of 30 and failed.
+     - The edges case gained far vector predictors (differences of 64 to
+       32,767 quarter-pel on every axis, at a lambda where the rate decides)
+       and one-CU pictures that turn the partition enables off and on. That
+       catches the rate-length and cost-tag survivors of the second draw.
+       The others were each applied by hand and change nothing at the ports
+       that any input reaches: a repeated launch of step 0, a source-half
+       flag that never gates a start, clip values far outside the window,
+       SRAM writes of the stored word, clock-gate enables held on over
+       registers whose extra loads are never read, and a compare that never
+       meets a CU start. The SATD lane's input enable is caught at 6 and 7
+       lanes only. The design is unchanged.
+     - ``signoff run --only mutants --seed 2``: 27 of 30 and 17 of 20
+       (after the change, both revisions); the default draw, 26 of 30, in r09.

@@ -89,3 +89,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - 13,147 (placed)
+   * - r09 (both)
+     - 82faf46
+     - make signoff from a clean checkout, release bars, SIGNOFF PASS for both
+     - +24.3 base, +27.4 dual
+     - 0.00
+     - +7.4 base, +9.0 dual
+     - 0
+     - 0
+     - 13,147 base, 13,118 dual
