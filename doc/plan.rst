@@ -638,8 +638,12 @@ the filters, which stay 8 wide, and 6 and 7 lanes come out about 2.5% larger
 than 8, mostly in the interpolators (about 700 cells each). All three lie within 5% of each other, which is what synthesis settings
 alone move, so LANES stays at the planned 8, which is also the nearest to the
 planned size and gives the best throughput (512 cycles a CU). The planned
-size is corrected to about 72,000 cells for the base. The specification's
-ceiling for the sign-off's size check is 104,000 cells.
+size is corrected to about 72,000 cells for the base. The dual-hypothesis
+revision, synthesized by the same script, has 69,814 cells and 47 more
+registers (run r07): the patch adds only registers and the factor's
+selection, and the rest of the difference is synthesis reacting to a
+different worst path. The specification's ceiling for the sign-off's size
+check is 104,000 cells.
 
 Memories
 --------
