@@ -4,7 +4,11 @@ source tools/layout_hooks.tcl
 rename tool_step layout_tool_step
 proc tool_step {step} {
     switch $step {
-        after_timing_model { scale_model_arcs $::model $::model_sdc }
+        before_timing_model { lift_held_ports $::model_sdc }
+        after_timing_model {
+            scale_model_arcs $::model $::model_sdc
+            drop_pin_arcs $::model $::held_ports
+        }
         default { layout_tool_step $step }
     }
 }
@@ -65,6 +69,55 @@ proc scale_model_arcs {model sdc} {
             lappend out $member
         }
         set group {}
+    }
+    set handle [open $model w]
+    puts -nonewline $handle [join $out \n]
+    close $handle
+}
+
+# With scan_en held at 1 (shift mode), write_timing_model gives hwdata[15:0] up to 27 ps more setup and hold,
+# and six bits of hrdata[7:0] up to 16 ps more clock-to-output, than flat timing under the same constraints.
+# Flat timing gives every other port the same figures with scan_en free, so the ports that the constraints
+# hold at 1 are set free for the writer, and their own arcs are removed from the model.
+set held_ports {}
+proc lift_held_ports {sdc} {
+    set ::held_ports {}
+    set handle [open $sdc]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_case_analysis (1|one) \[get_ports \{?([^\]\}]+)\}?\]} $line -> - ports]} {
+            lappend ::held_ports {*}$ports
+        }
+    }
+    close $handle
+    if {[llength $::held_ports]} {
+        unset_case_analysis [get_ports $::held_ports]
+    }
+}
+
+proc drop_pin_arcs {model pins} {
+    if {![llength $pins]} return
+    set handle [open $model]
+    set lines [split [read $handle] \n]
+    close $handle
+    set out {}
+    set pin ""
+    set depth 0
+    set dropped 0
+    foreach line $lines {
+        if {$depth} {
+            incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            continue
+        }
+        regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> pin
+        if {$pin in $pins && [regexp {^\s*timing\(\)\s*\{} $line]} {
+            set depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            incr dropped
+            continue
+        }
+        lappend out $line
+    }
+    if {!$dropped} {
+        error "no arcs of $pins in $model"
     }
     set handle [open $model w]
     puts -nonewline $handle [join $out \n]
