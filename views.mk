@@ -10,16 +10,21 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SDC_func ?= constraints/func.sdc
 VIEW_SDC_shift ?= constraints/shift.sdc
+SHIFT_CORNERS := SS FF
+MODEL_PREFIX_func :=
+MODEL_PREFIX_shift := shift_
 
 VIEW_SETUP := flow/views_corner.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl tools/view_hooks.tcl
 VIEW_LEF := $(VIEWS)/$(TOP).lef
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 VIEW_BUILT := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_DIR)/$(TOP).def \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 .PHONY: views check-views check-lef check-lef-bad check-lef-pair check-lef-pair-bad check-lib check-lib-bad check-sdc check-sdc-bad
-views: $(VIEW_BUILT) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS)
+.PHONY: check-lib-shift check-lib-shift-bad
+views: $(VIEW_BUILT) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_SDCS)
 
 # Netlists, DEF, parasitics and abstract
 INPUTS_views := flow/views.tcl $(FLOW_SETUP) tools/view_hooks.tcl $(FINAL)
@@ -28,20 +33,24 @@ $(VIEW_BUILT) $(VIEW_LEF) &: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS_DIR) $(VIEWS) $(LOGS)
 	VIEWS_LEF=$(VIEW_LEF) $(call view_layout,flow/views.tcl) > $(LOGS)/13_views.log 2>&1
 
-# Timing models, one session a corner, from the functional constraints without set_driving_cell
-$(VIEWS_DIR)/model_func.sdc: $(VIEW_SDC_func)
+# Timing models, one session a corner and mode, from the mode's constraints without set_driving_cell
+# The functional models are written at every corner, the shift models at SS and FF.
+$(VIEWS_DIR)/model_%.sdc: $$(VIEW_SDC_$$*)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	if grep -q set_driving_cell $@; then echo "set_driving_cell left in $@"; rm $@; exit 1; fi
 
+# $(call timing_model,corner,mode)
 define timing_model
-INPUTS_model_$(1) := flow/timing_model.tcl $(VIEW_SETUP) $(FINAL) $(VIEWS_DIR)/model_func.sdc $(VIEWS_DIR)/$(TOP)_$(1).spef
-WORDS_model_$(1) := $(VIEWS)
-$(VIEWS)/$(TOP)_$(1).lib: $(STAMPS)/model_$(1).sha
-	VIEWS_CORNER=$(1) MODEL_SDC=$(VIEWS_DIR)/model_func.sdc MODEL_LIB=$$@ \
-	    $$(call view_layout,flow/timing_model.tcl) > $(LOGS)/13_model_$(1).log 2>&1
+INPUTS_model_$(MODEL_PREFIX_$(2))$(1) := flow/timing_model.tcl $(VIEW_SETUP) $(FINAL) $(VIEWS_DIR)/model_$(2).sdc \
+    $(VIEWS_DIR)/$(TOP)_$(1).spef
+WORDS_model_$(MODEL_PREFIX_$(2))$(1) := $(VIEWS)
+$(VIEWS)/$(TOP)_$(MODEL_PREFIX_$(2))$(1).lib: $(STAMPS)/model_$(MODEL_PREFIX_$(2))$(1).sha
+	VIEWS_CORNER=$(1) MODEL_SDC=$(VIEWS_DIR)/model_$(2).sdc MODEL_LIB=$$@ \
+	    $$(call view_layout,flow/timing_model.tcl) > $(LOGS)/13_model_$(MODEL_PREFIX_$(2))$(1).log 2>&1
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(corner),func)))
+$(foreach corner,$(SHIFT_CORNERS),$(eval $(call timing_model,$(corner),shift)))
 
 # Integration constraints at the ports, and the rest for the flat timing in check-lib
 $(VIEWS)/$(TOP)_%.sdc: $$(VIEW_SDC_$$*) scripts/integration_sdc.tcl
@@ -58,11 +67,12 @@ $(VIEWS_DIR)/wrapper.v: $(VIEWS)/$(TOP)_SS.lib scripts/block_wrapper.tcl
 
 # Copies to keep in views/ after a change of the layout or the view scripts
 .PHONY: views-update
-views-update: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS)
+views-update: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_SDCS)
 	@mkdir -p $(KEPT_VIEWS)
 	cp $^ $(KEPT_VIEWS)/
 
-check-views: check-lef check-lef-bad check-lef-pair-bad check-lib check-lib-bad check-sdc check-sdc-bad
+check-views: check-lef check-lef-bad check-lef-pair-bad check-lib check-lib-bad check-lib-shift check-lib-shift-bad check-sdc \
+    check-sdc-bad
 
 # Abstract against the routed DEF and the GDS: outline, and every pin's name, layer, shape, position and edge
 check-lef: $(VIEW_LEF) $(VIEWS_DIR)/$(TOP).def $(RESULTS_DIR)/final.gds
@@ -93,27 +103,51 @@ check-lef-pair-bad: $(VIEW_LEF)
 	grep -E '^FAIL|^     dec_ready|LEF CHECK' $(LOGS)/check_lef_pair_bad.log
 
 # Port timing through each model against the routed block with its parasitics, at the same corner
-# $(call check_lib,corner of the routed block,corner of the model)
+# $(call check_lib,corner of the routed block,corner of the model,mode)
 CHECK_LIB_CORNERS ?= SS TT FF
-check_lib = VIEWS_CORNER=$(1) CHECK_SIDE=flat CHECK_FIGURES=$(VIEWS_DIR)/figures_$(1).txt CHECK_SDC=$(VIEWS)/$(TOP)_func.sdc \
-        CHECK_INSIDE=$(VIEWS_DIR)/inside_func.sdc $(call layout,scripts/check_lib.tcl) > $(LOGS)/check_lib_flat_$(1).log 2>&1 \
-    && VIEWS_CORNER=$(1) CHECK_SIDE=model CHECK_FIGURES=$(VIEWS_DIR)/figures_$(1).txt CHECK_SDC=$(VIEWS)/$(TOP)_func.sdc \
-        CHECK_LIB=$(VIEWS)/$(TOP)_$(2).lib CHECK_LEF=$(VIEW_LEF) CHECK_WRAPPER=$(VIEWS_DIR)/wrapper.v \
-        $(call layout,scripts/check_lib.tcl) > $(LOGS)/check_lib_$(1)_$(2).log 2>&1
+check_lib = VIEWS_CORNER=$(1) CHECK_SIDE=flat CHECK_FIGURES=$(VIEWS_DIR)/figures_$(MODEL_PREFIX_$(3))$(1).txt \
+        CHECK_SDC=$(VIEWS)/$(TOP)_$(3).sdc CHECK_INSIDE=$(VIEWS_DIR)/inside_$(3).sdc CHECK_PORTS='$(CHECK_PORTS_$(3))' \
+        $(call layout,scripts/check_lib.tcl) > $(LOGS)/check_lib_flat_$(MODEL_PREFIX_$(3))$(1).log 2>&1 \
+    && VIEWS_CORNER=$(1) CHECK_SIDE=model CHECK_FIGURES=$(VIEWS_DIR)/figures_$(MODEL_PREFIX_$(3))$(1).txt \
+        CHECK_SDC=$(VIEWS)/$(TOP)_$(3).sdc CHECK_LIB=$(VIEWS)/$(TOP)_$(MODEL_PREFIX_$(3))$(2).lib CHECK_LEF=$(VIEW_LEF) \
+        CHECK_WRAPPER=$(VIEWS_DIR)/wrapper.v $(CHECK_LIB_ENV_$(3)) $(call layout,scripts/check_lib.tcl) \
+        > $(LOGS)/check_lib_$(MODEL_PREFIX_$(3))$(1)_$(2).log 2>&1
 CHECK_LIB_INPUTS := $(VIEW_LIBS) $(VIEW_LEF) $(VIEWS)/$(TOP)_func.sdc $(VIEWS_DIR)/inside_func.sdc $(VIEWS_DIR)/wrapper.v \
     $(VIEW_BUILT) $(FINAL)
 
 check-lib: $(CHECK_LIB_INPUTS)
 	status=0; for corner in $(CHECK_LIB_CORNERS); do \
-	    $(call check_lib,$${corner},$${corner}) || status=1; \
+	    $(call check_lib,$${corner},$${corner},func) || status=1; \
 	    grep -E '^(FAIL|note)|figures' $(LOGS)/check_lib_$${corner}_$$corner.log || tail -n 3 $(LOGS)/check_lib_flat_$$corner.log; \
 	done; exit $$status
 
 # The slow model timed against the routed block at the fast corner must fail.
 check-lib-bad: $(CHECK_LIB_INPUTS)
-	if $(call check_lib,FF,SS); then echo "the check passed the slow model at the fast corner"; exit 1; fi
+	if $(call check_lib,FF,SS,func); then echo "the check passed the slow model at the fast corner"; exit 1; fi
 	grep -c '^FAIL' $(LOGS)/check_lib_FF_SS.log
 	tail -n 1 $(LOGS)/check_lib_FF_SS.log
+
+# The same comparison for the shift models, in which every scan port must have its early and late figures
+# The 2% of an input's late figure counts from the 10 ns capture edge, not from the launch.
+CHECK_PORTS_shift := scan_in* scan_out*
+CHECK_LIB_ENV_shift := CHECK_FROM_EDGE=1
+CHECK_LIB_SHIFT_INPUTS := $(VIEW_SHIFT_LIBS) $(VIEW_LEF) $(VIEWS)/$(TOP)_shift.sdc $(VIEWS_DIR)/inside_shift.sdc \
+    $(VIEWS_DIR)/wrapper.v $(VIEW_BUILT) $(FINAL)
+
+check-lib-shift: $(CHECK_LIB_SHIFT_INPUTS)
+	status=0; for corner in $(SHIFT_CORNERS); do \
+	    rm -f $(LOGS)/check_lib_shift_$${corner}_$$corner.log; \
+	    $(call check_lib,$${corner},$${corner},shift) || status=1; \
+	    grep -E '^(FAIL|note)|figures' $(LOGS)/check_lib_shift_$${corner}_$$corner.log \
+	        || { grep -E '^FAIL' $(LOGS)/check_lib_flat_shift_$$corner.log || tail -n 3 $(LOGS)/check_lib_flat_shift_$$corner.log; \
+	             status=1; }; \
+	done; exit $$status
+
+# The slow shift model at the fast corner must fail on its figures, not on a missing file or port.
+check-lib-shift-bad: $(CHECK_LIB_SHIFT_INPUTS)
+	if $(call check_lib,FF,SS,shift); then echo "the check passed the slow shift model at the fast corner"; exit 1; fi
+	grep -c '^FAIL .*: model .*, routed block' $(LOGS)/check_lib_shift_FF_SS.log
+	tail -n 1 $(LOGS)/check_lib_shift_FF_SS.log
 
 # Integration constraints on a top with the block as a black box; any warning after they start reading fails.
 # $(call check_sdc,constraints,log)

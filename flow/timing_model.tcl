@@ -9,7 +9,8 @@ read_sdc $model_sdc
 read_spef $views/mataura_imd_$corner.spef
 
 set model $::env(MODEL_LIB)
-write_timing_model -corner $corner -library_name mataura_imd_$corner $model
+tool_step before_timing_model
+write_timing_model -corner $corner -library_name [file rootname [file tail $model]] $model
 tool_step after_timing_model
 
 # Area and leakage

@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 # Each figure is the worst of rise and fall: early and late required at an input (hold and setup), early and
 # late arrival at an output.
 set clock_ports {}
+set input_ports {}
 foreach clock [all_clocks] {
     lappend clock_ports {*}[lmap pin [get_property $clock sources] { get_full_name $pin }]
 }
@@ -31,6 +32,7 @@ foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clock_ports || $name in {VDD VSS}} continue
     set input [expr {[get_property $port direction] eq "input"}]
+    if {$input} { lappend input_ports $name }
     with_output_to_variable text [list [expr {$input ? "report_required" : "report_arrival"}] $port]
     foreach {- clock rise_early rise_late fall_early fall_late} \
         [regexp -all -inline -line {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
@@ -44,6 +46,31 @@ foreach port [get_ports *] {
         }
     }
 }
+
+# Some figure must be found, and every port that CHECK_PORTS names (glob patterns) needs an early and a late
+# one, so that constraints that switch the ports off can't pass with nothing compared.
+set missing 0
+if {![dict size $figures]} {
+    puts "FAIL $corner: no port figures"
+    incr missing
+}
+set sides [lmap key [dict keys $figures] { list [lindex $key 0] [lindex $key 2] }]
+foreach pattern [expr {[info exists ::env(CHECK_PORTS)] ? $::env(CHECK_PORTS) : {}}] {
+    set names [lsearch -all -inline [lmap port [get_ports *] { get_full_name $port }] $pattern]
+    if {![llength $names]} {
+        puts "FAIL $pattern: no such port"
+        incr missing
+    }
+    foreach name $names {
+        foreach side {early late} {
+            if {[list $name $side] ni $sides} {
+                puts "FAIL $name: no $side figure"
+                incr missing
+            }
+        }
+    }
+}
+if {$missing} { exit 1 }
 
 if {$::env(CHECK_SIDE) eq "flat"} {
     set handle [open $figures_file w]
@@ -87,7 +114,13 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $figures]]] {
         set worst $delta
         set worst_key $key
     }
-    if {abs($delta) > max(5.0, 0.02 * abs($expected))} {
+    # With CHECK_FROM_EDGE, the 2% of an input's late figure counts from the capture edge, so that a long
+    # period (10 ns in shift) does not widen the bound.
+    set span $expected
+    if {[info exists ::env(CHECK_FROM_EDGE)] && [lindex $key 0] in $input_ports && [lindex $key 2] eq "late"} {
+        set span [expr {$expected - [get_property [get_clocks [lindex $key 1]] period]}]
+    }
+    if {abs($delta) > max(5.0, 0.02 * abs($span))} {
         puts [format "FAIL %s: model %.2f, routed block %.2f ps" $key [dict get $figures $key] $expected]
         incr failures
     }
