@@ -89,6 +89,21 @@ On the base, ``check-lib`` found the model figures within 1.6 ps of the
 routed block's at all three corners, with rst_n shown apart (integration
 notes, section "Timing through the hand-off views").
 
+Scan shift is timed through models of its own, ``mataura_imd_shift_SS.lib``
+and ``mataura_imd_shift_FF.lib``, written like the functional ones from the
+shift constraints with scan_en held at 1. No port figure of the routed block
+changes with scan_en held, so their arcs are the functional models' to within
+0.01 ps, and the top sets the 10 ns clocks and the 5,000 ps budgets. Given the
+held scan_en, the router's model writer made 63 arcs of hwdata and hrdata up
+to 27 ps too pessimistic, so the flow writes these models with scan_en free
+and removes its arcs afterwards. ``check-lib-shift`` compares them with the
+routed block under the shift constraints at SS and FF, with the bound of
+``check-lib`` except that the 2% of an input's setup figure counts from the
+capture edge, and fails on a scan port without its early or late figure. On
+the dual-hypothesis revision the worst deltas were 1.03 ps at SS (hresetn)
+and 0.81 ps at FF (hrdata[0]), and ``check-lib-shift-bad`` (the SS shift model
+timed at FF) failed with 793 of 925 figures outside the bound.
+
 Pins
 ----
 
@@ -274,8 +289,6 @@ Open items
   not the 8% of logic that the specification expected, so its utilization
   stays at 43.3% instead of about 48%. The function as specified reuses the
   symmetric path, and no logic is added to reach a size (change note).
-- The timing models hold the functional mode only. Shift-mode timing at the
-  top must come from the integration constraints and flat timing.
 - The rst_n bound (one core period) cannot be carried by the Liberty model,
   which is about 290 ps optimistic on rst_n at SS. The top must keep its own
   bound (integration notes).
