@@ -316,6 +316,7 @@ signoff-revision: layout views
 
 # Hand-off views and their checks
 include views.mk
+include audit.mk
 
 clean:
 	rm -rf $(BUILD)/*
