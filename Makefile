@@ -7,12 +7,23 @@ SHELL := /bin/bash
 
 TOP := mataura_imd
 
-# Revisions: the base, and the dual-hypothesis revision built from the base RTL and the patch in eco/
+# Revisions: the base, the dual-hypothesis revision built from the base RTL and the patch in eco/, and the same
+# drop as a metal-only change of the base's routed layout. The base carries spare cells from release 1.1 on;
+# SPARES=0 builds release 1.0's base in a folder of its own.
 REVISION ?= base
-ifeq ($(REVISION),base)
+SPARES ?= $(if $(filter base,$(REVISION)),1,0)
+ifeq ($(REVISION)-$(SPARES),base-1)
 BUILD := build
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/mataura_imd.toml
+else ifeq ($(REVISION),base)
+BUILD := build/base_1.0
+DESIGN := design.json
+SIGNOFF_CONFIG := signoff/mataura_imd.toml
+else ifeq ($(REVISION),dual_metal)
+BUILD := build/dual_metal
+DESIGN := design_dual.json
+SIGNOFF_CONFIG := signoff/mataura_imd_dual_metal.toml
 else
 BUILD := build/$(REVISION)
 DESIGN := design_$(REVISION).json
@@ -55,11 +66,13 @@ $(STAMPS)/%.sha: $$(INPUTS_$$*) FORCE
 INPUTS_synth := tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 WORDS_synth := $(TOP) $(RTL_INCLUDES) $(RTL_FILES)
 synth: $(NETLIST)
+ifneq ($(REVISION),dual_metal)
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(call synthesize,$(TOP),$(SYNTH_DIR),constraints/func.sdc,$(RTL_INCLUDES) $(RTL_FILES)) > $(LOGS)/1_synth.log 2>&1
 	tools/synth_summary.sh $(SYNTH_DIR) | tee $(REPORTS_DIR)/synth.rpt
+endif
 
 # Synthesis at other lane counts, with the same script and settings, for the plan's table of sizes
 LANES_SYNTH := 6 7
@@ -77,15 +90,19 @@ define stage
 INPUTS_$(2) := flow/$(2).tcl $(FLOW_SETUP) $(3)
 $(RESULTS_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).sha
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
-	$$(call layout,flow/$(2).tcl) > $(LOGS)/$(1)_$(2).log 2>&1
+	SPARES=$(SPARES) $$(call layout,flow/$(2).tcl) > $(LOGS)/$(1)_$(2).log 2>&1
 endef
+ifneq ($(REVISION),dual_metal)
 $(eval $(call stage,2,floorplan,$(NETLIST) constraints/func.sdc))
 $(eval $(call stage,3,scan,$(RESULTS_DIR)/2_floorplan.odb))
 $(eval $(call stage,4,macros,$(RESULTS_DIR)/3_scan.odb))
 $(eval $(call stage,5,pins,$(RESULTS_DIR)/4_macros.odb))
 $(eval $(call stage,6,grid,$(RESULTS_DIR)/5_pins.odb))
 $(eval $(call stage,7,stitch,$(RESULTS_DIR)/6_grid.odb))
-$(eval $(call stage,8,place,$(RESULTS_DIR)/7_stitch.odb constraints/func.sdc))
+$(eval $(call stage,8,place,$(RESULTS_DIR)/7_stitch.odb constraints/func.sdc flow/spares.tcl))
+WORDS_place := SPARES=$(SPARES)
+
+endif
 
 floorplan: $(RESULTS_DIR)/6_grid.odb
 
@@ -129,7 +146,8 @@ SCAN_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7
     models/fakeram_256x64.v models/fakeregfile_64x64.v models/fakeram7_128x64.v scripts/scan_shift_tb.sv
 SCAN_CHAINS := +chains=$(REPORTS_DIR)/scan_chains.rpt
 
-$(SCAN_SIM)/netlist.v: $(PLACED_NETLIST)
+SCAN_NETLIST := $(if $(filter dual_metal,$(REVISION)),$(RESULTS_DIR)/final.v,$(PLACED_NETLIST))
+$(SCAN_SIM)/netlist.v: $(SCAN_NETLIST)
 	@mkdir -p $(@D)
 	sed -E 's/(_ASAP7_75t_)S?L /\1R /' $< > $@
 
@@ -147,6 +165,22 @@ scan-sim-bad: $(SCAN_SIM)/netlist_bad.v $(SCAN_SOURCES)
 	if $(call gate_simulate,scan_shift_tb,$(SCAN_SOURCES) $< $(SCAN_CHAINS)) > $(LOGS)/scan_sim_bad.log 2>&1; then \
 	    echo "the check passed a broken chain"; exit 1; fi
 	grep -E '^chain .*FAIL|SCAN FAIL' $(LOGS)/scan_sim_bad.log
+
+# Scan flops on and off the chains of the routed netlist
+.PHONY: scan-census scan-census-bad
+scan-census: $(RESULTS_DIR)/final.v
+	scripts/scan_census.py $< $(SCAN_CHAIN_COUNT) > $(REPORTS_DIR)/scan_census.rpt || { tail -n 25 $(REPORTS_DIR)/scan_census.rpt; exit 1; }
+	tail -n 1 $(REPORTS_DIR)/scan_census.rpt
+
+# The same census on the netlist with one flop's scan input tied to scan_en must fail.
+scan-census-bad: $(RESULTS_DIR)/final.v
+	@mkdir -p $(BUILD)/scan_census
+	awk '!done && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(scan_en)"); done = 1 } { print }' $< > $(BUILD)/scan_census/cut.v
+	if cmp -s $< $(BUILD)/scan_census/cut.v; then echo "no SI pin was cut"; exit 1; fi
+	if scripts/scan_census.py $(BUILD)/scan_census/cut.v $(SCAN_CHAIN_COUNT) > $(LOGS)/scan_census_bad.log; then \
+	    echo "the census passed a cut chain"; exit 1; fi
+	grep -E '^FAIL chain|SCAN CENSUS' $(LOGS)/scan_census_bad.log
+SCAN_CHAIN_COUNT := 16
 
 # SLVT share of the standard cells
 VT_LAYOUT ?= $(RESULTS_DIR)/8_place.def
@@ -248,19 +282,21 @@ pin-table-bad:
 # Clock trees and routing
 .PHONY: cts route finish gds layout clock-report
 CORNERS_SETUP := flow/corners.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
+FINAL := $(RESULTS_DIR)/final.odb
+ifneq ($(REVISION),dual_metal)
 $(eval $(call stage,9,cts,$(CORNERS_SETUP) $(PLACED) constraints/func.sdc))
 $(eval $(call stage,10,route,$(CORNERS_SETUP) $(RESULTS_DIR)/9_cts.odb constraints/func.sdc))
 cts: $(RESULTS_DIR)/9_cts.odb
 route: $(RESULTS_DIR)/10_route.odb
 
 # Fill and the final database, DEF, netlist and parasitics
-FINAL := $(RESULTS_DIR)/final.odb
 INPUTS_finish := flow/finish.tcl $(CORNERS_SETUP) $(RESULTS_DIR)/10_route.odb constraints/func.sdc
 finish: $(FINAL)
 $(FINAL): $(STAMPS)/finish.sha
 	$(call layout,flow/finish.tcl) > $(LOGS)/11_finish.log 2>&1
 	grep -E 'check_drc:|ANT-0002' $(LOGS)/11_finish.log
 $(RESULTS_DIR)/final.def: $(FINAL)
+endif
 
 # GDS with the kit's cell layouts
 INPUTS_gds := scripts/merge_gds.py $(RESULTS_DIR)/final.def
@@ -280,26 +316,38 @@ $(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
 	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(call layout,scripts/clock_report.tcl) > $(LOGS)/clock_report.log 2>&1
 	cat $@
 
-# Sign-off of both revisions from this checkout: for each, the layout to GDS, the hand-off views, the sign-off
-# command and the own scripts, then the two abstracts against each other. The base goes first, because the
-# dual revision's frozen pins and outline are compared with the base's routed layout. Every step runs even when
-# one before it fails, and the target fails if any did. SIGNOFF_FLAGS may add --release.
+# Sign-off of the three revisions from this checkout: for each, the layout to GDS, the hand-off views, the
+# sign-off command and the own scripts, then the abstracts against the base's. Release 1.0's base is built first
+# (SPARES=0), because the base's frozen outline and pins are compared with it; the base goes before the two
+# dual revisions, whose frozen checks start from its routed layout. Every step runs even when one before it
+# fails, and the target fails if any did. SIGNOFF_FLAGS may add --release.
 .PHONY: signoff signoff-revision
 SIGNOFF_FLAGS ?=
-REVISIONS := base dual
-SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad sim-xcheck sim-lanes sim-lanes-runs clock-report check-views
-SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad sim-xcheck dual-sim-lanes sim-dual dual-unit dual-unit-bad \
-    clock-report check-views
+REVISIONS := base dual dual_metal
+SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
+    clock-report check-views cell-kinds
+SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
+    dual-unit-bad clock-report check-views cell-kinds
+SIGNOFF_STEPS_dual_metal := scan-sim scan-census sim-xcheck gds-diff gds-diff-bad check-views cell-kinds
 SIGNOFF_ARGS_dual := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
+SIGNOFF_ARGS_dual_metal := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
+PAIRS := base_1.0 dual dual_metal
 
 signoff:
 	@mkdir -p $(LOGS); status=0; \
+	echo "== base, release 1.0"; \
+	$(MAKE) --no-print-directory layout views REVISION=base SPARES=0 > $(LOGS)/signoff_base_1.0.log 2>&1 \
+	    && echo "ok    layout views" || { echo "FAIL  layout views ($(LOGS)/signoff_base_1.0.log)"; status=1; }; \
 	for revision in $(REVISIONS); do \
 	    echo "== $$revision"; \
 	    $(MAKE) --no-print-directory signoff-revision REVISION=$$revision || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-lef-pair REVISION=base PAIR_REVISION=dual > $(LOGS)/signoff_check-lef-pair.log 2>&1 \
-	    && echo "ok    check-lef-pair" || { echo "FAIL  check-lef-pair (build/logs/signoff_check-lef-pair.log)"; status=1; }; \
+	echo "== abstracts"; \
+	for pair in $(PAIRS); do \
+	    $(MAKE) --no-print-directory check-lef-pair REVISION=base PAIR_REVISION=$$pair > $(LOGS)/signoff_check-lef-pair_$$pair.log 2>&1 \
+	        && echo "ok    check-lef-pair base $$pair" \
+	        || { echo "FAIL  check-lef-pair base $$pair ($(LOGS)/signoff_check-lef-pair_$$pair.log)"; status=1; }; \
+	done; \
 	exit $$status
 
 signoff-revision: layout views
@@ -313,6 +361,9 @@ signoff-revision: layout views
 	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(RESULTS_DIR)/final.def > $(LOGS)/signoff_vt-share.log 2>&1 \
 	    && echo "ok    vt-share" || { echo "FAIL  vt-share ($(LOGS)/signoff_vt-share.log)"; status=1; }; \
 	exit $$status
+
+# Metal-only revision's own steps
+include eco/dual_metal.mk
 
 # Hand-off views and their checks
 include views.mk

@@ -71,3 +71,21 @@ foreach vt $vt_flavors {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# Spares
+# Release 1.1 of the base carries them; release 1.0 and the relaid dual revision have none. The mix and its
+# derivation from the drop's cones are in the plan, section Spare cells.
+set spares [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : 0}]
+set spare_pitch {48.0 24.0}
+set spare_margin 3.0
+set spare_reach 36.0
+set spare_control_units {u_cand 3 u_regs 3 u_seq 1 u_decide 1 u_cost 2}
+set spare_hclk_clusters 4
+set spare_mix {
+    general {SDFHx1 2 INVx1 3 INVx2 1 BUFx2 1 BUFx4 1 HB1xp67 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO22x1 1
+             AO32x1 1 OAI22x1 1 XOR2x2 1}
+    control {SDFHx1 6 INVx1 8 INVx2 1 AO32x1 5 OA332x1 3 AO332x1 2 AO22x1 2 OAI22x1 1 AO21x1 1 AND2x2 1 AND3x1 1
+             AND4x1 1 AND5x1 1 OR2x2 1 OR3x1 1 NAND2x1 1 NOR3x1 1 BUFx2 2 BUFx4 1 HB1xp67 2}
+    hclk    {SDFHx1 6 INVx1 2 AO32x1 2 BUFx2 1 HB1xp67 1}
+    fast    {SDFHx1 20 AO22x1 20 NOR2x1 3 OR2x2 3 BUFx4 3 INVx2 2}
+}

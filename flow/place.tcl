@@ -8,6 +8,10 @@ set_dont_use $dont_use
 
 global_placement -timing_driven -density $place_density
 
+if {$spares} {
+    source flow/spares.tcl
+}
+
 # Slew, capacitance and long wires
 estimate_parasitics -placement
 repair_design

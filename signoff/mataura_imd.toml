@@ -78,6 +78,11 @@ reason = "the held set is stable while the request is high, and the core copies 
 [power]
 workload = "test=workload"
 
+# Release 1.1 adds spares inside the outline and pins of release 1.0, which make builds with SPARES=0
+[frozen]
+start = "build/base_1.0/layout/final.def"
+keep = ["pins", "pin_order", "outline"]
+
 # Hand-off views kept in the repository
 [[rebuilt]]
 committed = "views/base/*"

@@ -1,0 +1,314 @@
+#!/usr/bin/env python3
+"""Gate-level change from the base netlist to the dual-hypothesis one, as cells to be taken from spares.
+
+The factor operand select is written by hand, because the drop changes the multiplier's input and a copied
+cone would hold the whole multiplier. Every other change is found by random simulation of both synthesized
+netlists: a register, clock gate enable, macro input or output port whose function differs gets the dual
+netlist's cone, copied back to the first nets that the base already has."""
+
+import argparse
+import json
+import sys
+
+import numpy as np
+
+from netlist import Netlist, Simulation, cell_type, load_functions
+
+WORDS = 256
+
+
+# Sources of a patch cell's input
+def base_net(netlist, net):
+    if net in netlist.ports and net in netlist.inputs:
+        return {"port": net}
+    instance, pin = netlist.driver[net]
+    return {"driver": [instance, pin]}
+
+
+class Patch:
+    def __init__(self, base, dual):
+        self.base = base
+        self.dual = dual
+        self.gates = []
+        self.registers = []
+        self.rewire = []
+        self.ports = []
+        self.splits = []
+        self.nets = {}       # new net -> source description
+        self.new_registers = {}
+
+    def gate(self, kind, inputs, note, net=None):
+        name = f"eco_{len(self.gates)}"
+        self.gates.append({"id": name, "type": kind, "inputs": inputs, "note": note})
+        if net:
+            self.gates[-1]["net"] = net
+        return {"new": name}
+
+
+# Hand-written factor operand select
+def factor_select(patch, base):
+    """dist_bwd feeds only the factor operand mux, so its loads move behind a select of dist_fwd2.
+
+    The product is taken only in steps 3 (symmetric factor), 4 (forward, from the other operand) and 5 (backward),
+    so bit 1 of the step tells step 3 from step 5, and the select is dual and that bit alone. Its gates and
+    registers sit in the fast group, and dual reaches the rest of the change through a buffer."""
+    dual = {"register": "u_cand.dual"}
+    step = {"driver": [base.registers()["u_cand.param_step[1]"], "QN"]}
+    select = patch.gate("NOR2x1", {"A": dual, "B": step}, "select d_fwd2 when dual, in step 3", "u_cand.factor_select")
+    select_n = patch.gate("OR2x2", {"A": dual, "B": step}, "select d_bwd", "u_cand.factor_select_n")
+    for bit in range(8):
+        register = base.registers()[f"u_cand.dist_bwd[{bit}]"]
+        net = base.instances[register][1]["QN"]
+        fwd2 = {"register": f"u_cand.dist_fwd2[{bit}]"}
+        operand = patch.gate("AO22x1", {"A1": select, "A2": fwd2, "B1": select_n, "B2": {"driver": [register, "QN"]}},
+                             f"factor operand bit {bit}, inverted", f"u_cand.factor_operand_n[{bit}]")
+        loads = [load for load in base.loads.get(net, []) if load[1] != "SI"]
+        for instance, pin in loads:
+            patch.rewire.append({"load": [instance, pin], "to": operand, "was": {"driver": [register, "QN"]},
+                                 "split": register})
+        patch.splits.append({"register": register, "gate": operand["new"]})
+    for gate in patch.gates:
+        gate["fast"] = True
+    return ["u_cand.dual"] + [f"u_cand.dist_fwd2[{bit}]" for bit in range(8)]
+
+
+def buffer_register(patch, register, keep):
+    """Loads of a fast register other than the gates in keep read it through a buffer of the fast group."""
+    buffered = patch.gate("BUFx4", {"A": {"register": register}}, f"{register} to the rest of the change",
+                          register + "_buffered")
+    patch.gates[-1]["fast"] = True
+
+    def swap(source):
+        return buffered if source == {"register": register} else source
+
+    for gate in patch.gates:
+        if gate["id"] not in keep and gate["id"] != buffered["new"]:
+            gate["inputs"] = {pin: swap(source) for pin, source in gate["inputs"].items()}
+    for entry in patch.registers:
+        entry["d"] = swap(entry["d"])
+    for entry in patch.rewire + patch.ports:
+        entry["to"] = swap(entry["to"])
+
+
+def net_of(netlist, source):
+    if "new" in source:
+        return "eco.net." + source["new"]
+    if "register" in source:
+        return "eco.reg." + source["register"]
+    if "port" in source:
+        return source["port"]
+    instance, pin = source["driver"]
+    return netlist.instances[instance][1][pin]
+
+
+def apply_in_memory(netlist, patch):
+    """The hand-written gates and moved loads, made part of the netlist for simulation."""
+    for gate in patch.gates:
+        pins = {pin: net_of(netlist, source) for pin, source in gate["inputs"].items()}
+        pins["Y"] = "eco.net." + gate["id"]
+        netlist.instances["eco." + gate["id"]] = [gate["type"] + "_ASAP7_75t_R", pins]
+    for entry in patch.rewire:
+        instance, pin = entry["load"]
+        netlist.instances[instance][1][pin] = net_of(netlist, entry["to"])
+    netlist.index()
+
+
+def simulate(netlist, functions, new_registers):
+    """Values of every net from the same random register outputs, inputs and macro outputs in both netlists."""
+    sources = {}
+    for register, instance in netlist.registers().items():
+        sources[netlist.instances[instance][1]["QN"]] = "reg:" + register
+    for port in netlist.inputs:
+        sources[port] = "port:" + port
+    for instance, (master, pins) in netlist.instances.items():
+        if master.startswith(("fakeram", "fakeregfile")):
+            for pin, nets in pins.items():
+                if pin.endswith("_out"):
+                    for bit, net in enumerate(reversed(nets)):
+                        sources[net] = f"macro:{instance}:{pin}:{bit}"
+    for register in new_registers:
+        sources["eco.reg." + register] = "reg:" + register
+    return Simulation(netlist, functions, words=WORDS).run(sources)
+
+
+def observation_points(netlist):
+    """Key -> net for every register D pin, clock gate enable, macro input and output port."""
+    points = {}
+    for instance, (master, pins) in netlist.instances.items():
+        kind = cell_type(master)
+        if kind.startswith(("DFF", "SDF")):
+            points["D:" + instance.split("$")[0]] = pins["D"]
+        elif kind.startswith("ICG"):
+            points["ENA:" + instance] = pins["ENA"]
+        elif master.startswith(("fakeram", "fakeregfile")):
+            for pin, net in pins.items():
+                if pin in ("clk", "rclk", "wclk") or pin.endswith("_out"):
+                    continue
+                nets = net if isinstance(net, list) else [net]
+                for bit, each in enumerate(reversed(nets)):
+                    points[f"IN:{instance}:{pin}:{bit}"] = each
+    for port in netlist.outputs:
+        points["OUT:" + port] = port
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base")
+    parser.add_argument("dual")
+    parser.add_argument("patch")
+    parser.add_argument("--layout", help="routed base DEF: nets whose driver it lacks are not reused")
+    arguments = parser.parse_args()
+
+    functions = load_functions()
+    base = Netlist(arguments.base)
+    dual = Netlist(arguments.dual)
+    patch = Patch(base, dual)
+
+    base_registers = base.registers()
+    dual_registers = dual.registers()
+    new_registers = sorted(set(dual_registers) - set(base_registers))
+    gone = sorted(set(base_registers) - set(dual_registers))
+    if gone:
+        sys.exit(f"registers of the base missing in the dual netlist: {gone[:5]}")
+
+    # Hand-written part, then both netlists simulated from the same register, input and macro values
+    fast_registers = factor_select(patch, base)
+    hand_written = len(patch.gates)
+    apply_in_memory(base, patch)
+    base_values = simulate(base, functions, new_registers)
+    dual_values = simulate(dual, functions, [])
+
+    # Base nets by signature. Repair and the trees remove or rename some synthesized cells, so with the layout
+    # given, only nets whose driver is still in it are reused.
+    placed = None
+    if arguments.layout:
+        placed = set()
+        with open(arguments.layout) as handle:
+            for line in handle:
+                if line.startswith("END COMPONENTS"):
+                    break
+                if line.startswith("    - "):
+                    placed.add(line.split()[1].replace("\\", ""))
+    by_signature = {}
+    for net, value in base_values.items():
+        driver = base.driver.get(net)
+        if placed is not None and driver and not driver[0].startswith("eco.") and driver[0] not in placed:
+            continue
+        by_signature.setdefault(value.tobytes(), net)
+
+    def as_source(net):
+        if net.startswith("eco.net."):
+            return {"new": net[len("eco.net."):]}
+        if net.startswith("eco.reg."):
+            return {"register": net[len("eco.reg."):]}
+        return base_net(base, net)
+
+    copied = {}
+    dual_register_nets = {dual.instances[instance][1]["QN"]: register for register, instance in dual_registers.items()}
+
+    def copy(net):
+        """A source in the changed base with the function of the dual netlist's net."""
+        if net in copied:
+            return copied[net]
+        if net in dual_register_nets:
+            register = dual_register_nets[net]
+            source = {"register": register} if register in new_registers else \
+                {"driver": [base_registers[register], "QN"]}
+        elif net in dual.inputs:
+            source = {"port": net}
+        else:
+            value = dual_values[net].tobytes()
+            instance, pin = dual.driver[net]
+            master, pins = dual.instances[instance]
+            kind = cell_type(master)
+            constant = not np.any(dual_values[net]) or not np.any(~dual_values[net])
+            if kind.startswith(("TIEHI", "TIELO")):
+                source = {"constant": 1 if kind.startswith("TIEHI") else 0}
+            elif master.startswith(("fakeram", "fakeregfile")):
+                bus, bit = pin[:-1].split("[")
+                nets = base.instances[instance][1][bus]
+                source = base_net(base, nets[len(nets) - 1 - int(bit)])
+            elif value in by_signature and not constant:
+                source = as_source(by_signature[value])
+            else:
+                if kind.startswith(("DFF", "SDF", "ICG")) or len([p for p in pins if dual.is_output(master, p)]) != 1:
+                    sys.exit(f"cone of {net} reaches {instance} ({master}), which can't be copied")
+                inputs = {p: copy(n) for p, n in pins.items() if not dual.is_output(master, p)}
+                if constant and all("constant" in each for each in inputs.values()):
+                    source = {"constant": int(bool(np.any(dual_values[net])))}
+                else:
+                    source = patch.gate(kind, inputs, f"copy of {instance}")
+        copied[net] = source
+        return source
+
+    # Changed and new observation points
+    base_points = observation_points(base)
+    dual_points = observation_points(dual)
+    changed = []
+    for key, net in sorted(dual_points.items()):
+        name = key.split(":", 1)[1]
+        if key.startswith("D:") and name in new_registers:
+            continue
+        if key not in base_points:
+            sys.exit(f"{key} is in the dual netlist only")
+        base_value = base_values[base_points[key]]
+        if not np.array_equal(base_value, dual_values[net]):
+            changed.append(key)
+    for key in changed:
+        net = dual_points[key]
+        source = copy(net)
+        if key.startswith("OUT:"):
+            patch.ports.append({"port": key[4:], "to": source})
+        elif key.startswith("D:"):
+            instance = base_registers[key[2:]]
+            patch.rewire.append({"load": [instance, "D"], "to": source, "was": base_net(base, base.instances[instance][1]["D"])})
+        elif key.startswith("ENA:"):
+            patch.rewire.append({"load": [key[4:], "ENA"], "to": source, "was": base_net(base, base.instances[key[4:]][1]["ENA"])})
+        else:
+            sys.exit(f"{key} changed: macro inputs are not patched")
+
+    # New registers, with a hold mux where the dual netlist clocks them through a gate
+    for register in new_registers:
+        instance = dual_registers[register]
+        master, pins = dual.instances[instance]
+        clock = pins["CLK"]
+        entry = {"name": register, "d": copy(pins["D"])}
+        if clock in ("clk", "hclk"):
+            entry["clock"] = clock
+        else:
+            gate_instance, _ = dual.driver[clock]
+            gate_master, gate_pins = dual.instances[gate_instance]
+            if not cell_type(gate_master).startswith("ICG") or gate_instance not in base.instances:
+                sys.exit(f"{register} is clocked by {gate_instance}, which the base lacks")
+            root = gate_pins["CLK"]
+            if root not in ("clk", "hclk"):
+                sys.exit(f"{register}: clock gate {gate_instance} is not on a root clock")
+            enable = base_net(base, base.instances[gate_instance][1]["ENA"])
+            held = patch.gate("INVx1", {"A": {"register": register}}, f"{register} held value")
+            enable_n = patch.gate("INVx1", {"A": enable}, f"{gate_instance} enable, inverted")
+            entry["d"] = patch.gate("AO22x1", {"A1": enable, "A2": entry["d"], "B1": enable_n, "B2": held},
+                                    f"{register} hold mux on the enable of {gate_instance}")
+            entry["clock"] = root
+            entry["gated_by"] = gate_instance
+        if register in fast_registers:
+            entry["fast"] = True
+        patch.registers.append(entry)
+    buffer_register(patch, "u_cand.dual", {gate["id"] for gate in patch.gates[:hand_written]})
+
+    result = {"registers": patch.registers, "gates": patch.gates, "rewire": patch.rewire, "ports": patch.ports,
+              "splits": patch.splits, "changed": changed}
+    with open(arguments.patch, "w") as handle:
+        json.dump(result, handle, indent=1)
+    kinds = {}
+    for gate in patch.gates:
+        kinds[gate["type"]] = kinds.get(gate["type"], 0) + 1
+    print(f"hand-written gates: {hand_written}")
+    print(f"changed points: {len(changed)}  {' '.join(changed)}")
+    print(f"new registers: {len(patch.registers)}  gates: {len(patch.gates)}  rewired pins: {len(patch.rewire)}"
+          f"  ports: {len(patch.ports)}")
+    print("gates by type: " + " ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+
+
+if __name__ == "__main__":
+    main()

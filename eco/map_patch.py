@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+"""Puts the cells of a gate-level patch onto the spares of the routed base.
+
+Writes the changes for the layout stage as Tcl data, the same change applied to the base's synthesized netlist,
+and a report of the spares used."""
+
+import argparse
+import json
+import math
+import re
+import sys
+
+from netlist import Netlist
+
+
+def family(kind):
+    """Cells that can stand in for each other: the same function at another drive or threshold flavour."""
+    kind = re.sub(r"_ASAP7_75t_(R|L|SL)$", "", kind)
+    return re.sub(r"(x\d+(p\d+)?|xp\d+)$", "", kind)
+
+
+def escape_def(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def read_def(path):
+    components = {}
+    pins = {}
+    section = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                section = "components"
+                continue
+            if line.startswith("PINS"):
+                section = "pins"
+                continue
+            if line.startswith("END "):
+                section = None
+                if line.startswith("END PINS"):
+                    break
+                continue
+            if section == "components":
+                match = re.match(r"\s*- (\S+) (\S+) \+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    name, master, _, x, y = match.groups()
+                    components[name.replace("\\", "")] = (master, int(x) / 1000.0, int(y) / 1000.0, name)
+            elif section == "pins":
+                match = re.match(r"\s*- (\S+) \+ NET", line)
+                if match:
+                    pin = match.group(1).replace("\\", "")
+                match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if match and pin:
+                    pins[pin] = (int(match.group(2)) / 1000.0, int(match.group(3)) / 1000.0)
+    return components, pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("patch")
+    parser.add_argument("base_def")
+    parser.add_argument("base_synth")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--synth", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    patch = json.load(open(arguments.patch))
+    components, pins = read_def(arguments.base_def)
+    base = Netlist(arguments.base_synth)
+
+    # Spares by family, with the cluster kind from the name
+    spares = {}
+    ties = {}
+    for name, (master, x, y, _) in components.items():
+        match = re.match(r"^spare_([a-z])(\d+)_(\S+)$", name)
+        if not match:
+            continue
+        kind, cluster, cell = match.groups()
+        if cell == "tie":
+            ties[name] = (x, y)
+            continue
+        domain = "hclk" if kind == "h" else "clk"
+        key = "SDFH:" + domain if master.startswith("SDFH") else family(master)
+        spares.setdefault(key, []).append({"name": name, "master": master, "x": x, "y": y, "kind": kind})
+    if not spares:
+        sys.exit(f"{arguments.base_def} has no spare cells")
+
+    # Places of what the patch connects to
+    def anchor(source):
+        if "driver" in source:
+            instance = source["driver"][0]
+            return components[instance][1:3] if instance in components else None
+        if "port" in source:
+            return pins[source["port"]]
+        return None
+
+    nodes = {}
+    for register in patch["registers"]:
+        nodes["reg:" + register["name"]] = {"inputs": [register["d"]], "family": "SDFH:" + register["clock"],
+                                            "fast": register.get("fast", False)}
+    for gate in patch["gates"]:
+        nodes["gate:" + gate["id"]] = {"inputs": list(gate["inputs"].values()), "family": family(gate["type"]),
+                                      "fast": gate.get("fast", False)}
+    outputs = {key: [] for key in nodes}
+
+    def node_of(source):
+        if "new" in source:
+            return "gate:" + source["new"]
+        if "register" in source:
+            return "reg:" + source["register"]
+        return None
+
+    for key, node in nodes.items():
+        for source in node["inputs"]:
+            if node_of(source):
+                outputs[node_of(source)].append(("node", key))
+    for entry in patch["rewire"]:
+        load = entry["load"][0]
+        if node_of(entry["to"]) and load in components:
+            outputs[node_of(entry["to"])].append(("place", components[load][1:3]))
+    for entry in patch["ports"]:
+        if node_of(entry["to"]):
+            outputs[node_of(entry["to"])].append(("place", pins[entry["port"]]))
+
+    # Wanted places: the mean of the neighbours, found by relaxation
+    place = {key: None for key in nodes}
+    for _ in range(30):
+        for key, node in nodes.items():
+            points = []
+            for source in node["inputs"]:
+                other = node_of(source)
+                point = place[other] if other else anchor(source)
+                if point:
+                    points.append(point)
+            for kind, target in outputs[key]:
+                point = place[target] if kind == "node" else target
+                if point:
+                    points.append(point)
+            if points:
+                place[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # Spares, nearest first; the factor select takes the fast group, then registers, then gates
+    used = {}
+    order = sorted(nodes, key=lambda key: (not nodes[key].get("fast", False), not key.startswith("reg:"), key))
+    for key in order:
+        node = nodes[key]
+        pool = [spare for spare in spares.get(node["family"], []) if spare["name"] not in used.values()]
+        if node.get("fast"):
+            pool = [spare for spare in pool if spare["master"].endswith("_SL")] or pool
+        if not pool:
+            sys.exit(f"no spare of family {node['family']} left for {key}")
+        x, y = place[key] or (0.0, 0.0)
+        best = min(pool, key=lambda spare: abs(spare["x"] - x) + abs(spare["y"] - y))
+        used[key] = best["name"]
+        node["spare"] = best
+        node["distance"] = abs(best["x"] - x) + abs(best["y"] - y)
+
+    def nearest_tie(point):
+        return min(ties, key=lambda tie: abs(ties[tie][0] - point[0]) + abs(ties[tie][1] - point[1]))
+
+    # Layout changes as Tcl data
+    gates = {gate["id"]: gate for gate in patch["gates"]}
+    nets = {}
+    for register in patch["registers"]:
+        nets["reg:" + register["name"]] = register["name"]
+    for gate in patch["gates"]:
+        nets["gate:" + gate["id"]] = gate.get("net") or f"eco_{gate['id'][4:]}"
+
+    def tcl_source(source, point):
+        if "driver" in source:
+            return ["driver", escape_def(source["driver"][0]), source["driver"][1]]
+        if "port" in source:
+            return ["port", source["port"]]
+        if "constant" in source:
+            if source["constant"] != 0:
+                sys.exit("only constant 0 is taken from the spares' ties")
+            return ["net", nearest_tie(point).replace("_tie", "_low")]
+        node = node_of(source)
+        return ["cell", used[node], "QN" if node.startswith("reg:") else "Y", escape_def(nets[node])]
+
+    def tcl_list(items):
+        return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
+
+    lines = ["# Spare connections of the metal-only change, written by eco/map_patch.py"]
+    lines.append("set eco_splits {")
+    for split in patch.get("splits", []):
+        spare = used["gate:" + split["gate"]]
+        register = split["register"]
+        lines.append("    " + tcl_list([escape_def(register), spare, escape_def(register.split("$")[0] + "_raw")]))
+    lines.append("}")
+    lines.append("set eco_cells {")
+    for key in order:
+        spare = nodes[key]["spare"]
+        output = "QN" if key.startswith("reg:") else "Y"
+        lines.append("    " + tcl_list([spare["name"], output, escape_def(nets[key])]))
+    lines.append("}")
+    lines.append("set eco_inputs {")
+    for key in order:
+        spare = nodes[key]["spare"]
+        point = (spare["x"], spare["y"])
+        if key.startswith("reg:"):
+            register = next(r for r in patch["registers"] if r["name"] == key[4:])
+            lines.append("    " + tcl_list([spare["name"], "D"] + tcl_source(register["d"], point)))
+        else:
+            for pin, source in gates[key[5:]]["inputs"].items():
+                lines.append("    " + tcl_list([spare["name"], pin] + tcl_source(source, point)))
+    lines.append("}")
+    lines.append("set eco_loads {")
+    for entry in patch["rewire"]:
+        if entry.get("split"):
+            continue
+        instance, pin = entry["load"]
+        if instance not in components:
+            sys.exit(f"{instance}, whose input the change moves, is not in the layout")
+        point = components[instance][1:3]
+        was = entry["was"]
+        was_spec = ["driver", escape_def(was["driver"][0]), was["driver"][1]] if "driver" in was else ["port", was["port"]]
+        lines.append("    " + tcl_list([escape_def(instance), pin] + tcl_source(entry["to"], point) + ["was"] + was_spec))
+    lines.append("}")
+    lines.append("set eco_ports {")
+    for entry in patch["ports"]:
+        lines.append("    " + tcl_list([entry["port"]] + tcl_source(entry["to"], pins[entry["port"]])))
+    lines.append("}")
+    with open(arguments.tcl, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # The same change on the synthesized base
+    def synth_net(source, point):
+        if "driver" in source:
+            instance, pin = source["driver"]
+            bus = re.match(r"^(\w+)\[(\d+)\]$", pin)
+            if bus and bus.group(1) in base.instances[instance][1]:
+                bits = base.instances[instance][1][bus.group(1)]
+                return bits[len(bits) - 1 - int(bus.group(2))]
+            return base.instances[instance][1][pin]
+        if "port" in source:
+            return source["port"]
+        if "constant" in source:
+            return nearest_tie(point).replace("_tie", "_low")
+        return nets[node_of(source)]
+
+    added = []
+    used_ties = set()
+    for key in order:
+        spare = nodes[key]["spare"]
+        point = (spare["x"], spare["y"])
+        if key.startswith("reg:"):
+            register = next(r for r in patch["registers"] if r["name"] == key[4:])
+            pins_of = {"CLK": register["clock"], "D": synth_net(register["d"], point), "QN": nets[key]}
+            master = "DFFHQNx1_ASAP7_75t_R"
+            for source in [register["d"]]:
+                if "constant" in source:
+                    used_ties.add(nearest_tie(point))
+        else:
+            gate = gates[key[5:]]
+            pins_of = {pin: synth_net(source, point) for pin, source in gate["inputs"].items()}
+            pins_of["Y"] = nets[key]
+            master = spare["master"]
+            for source in gate["inputs"].values():
+                if "constant" in source:
+                    used_ties.add(nearest_tie(point))
+        added.append((spare["name"], master, pins_of))
+    for entry in patch["rewire"]:
+        instance, pin = entry["load"]
+        point = components[instance][1:3] if instance in components else (0.0, 0.0)
+        if "constant" in entry["to"]:
+            used_ties.add(nearest_tie(point))
+        base.instances[instance][1][pin] = synth_net(entry["to"], point)
+    # Ports: the old driver lets go, and the new source's driver drives the port's net
+    opened = 0
+    port_ties = []
+    port_drivers = {}
+    for entry in patch["ports"]:
+        port = entry["port"]
+        if port in base.driver:
+            port_drivers[port] = base.driver[port]
+    for entry in patch["ports"]:
+        port = entry["port"]
+        if port in port_drivers:
+            instance, pin = port_drivers[port]
+            if base.instances[instance][1][pin] == port:
+                base.instances[instance][1][pin] = f"eco_open_{opened}"
+                opened += 1
+    for entry in patch["ports"]:
+        port = entry["port"]
+        source = entry["to"]
+        if "constant" in source:
+            tie = nearest_tie(pins[port])
+            if tie in used_ties:
+                sys.exit(f"{tie} would drive both {port} and patch cells")
+            port_ties.append((tie, "TIELOx1_ASAP7_75t_R", {"L": port}))
+            continue
+        instance, pin = source["driver"]
+        if (instance, pin) not in port_drivers.values():
+            sys.exit(f"{port}: only the driver of another changed port can be moved onto it")
+        base.instances[instance][1][pin] = port
+    for tie in sorted(used_ties):
+        added.append((tie, "TIELOx1_ASAP7_75t_R", {"L": tie.replace("_tie", "_low")}))
+    added.extend(port_ties)
+
+    write_verilog(arguments.base_synth, arguments.synth, base, added, opened)
+
+    # Report
+    with open(arguments.report, "w") as handle:
+        handle.write("# Spares used by the metal-only change, written by eco/map_patch.py\n")
+        handle.write(f"{'patch cell':34} {'family':10} {'spare':28} {'wanted at':>16} {'off (um)':>8}\n")
+        for key in order:
+            node = nodes[key]
+            wanted = place[key] or (math.nan, math.nan)
+            handle.write(f"{key:34} {node['family']:10} {node['spare']['name']:28} "
+                         f"{wanted[0]:7.1f} {wanted[1]:7.1f}  {node['distance']:8.1f}\n")
+        counts = {}
+        for key in order:
+            counts[nodes[key]["family"]] = counts.get(nodes[key]["family"], 0) + 1
+        handle.write("used by family: " + " ".join(f"{k} {v}/{len(spares.get(k, []))}" for k, v in sorted(counts.items())) + "\n")
+    print(f"{len(order)} spares used: " + " ".join(f"{k} {v}" for k, v in sorted(counts.items())))
+    print(f"farthest from its wanted place: {max(node['distance'] for node in nodes.values()):.1f} um")
+
+
+def verilog_name(name):
+    return name if re.match(r"^[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?$", name) else "\\" + name + " "
+
+
+def write_verilog(source, target, netlist, added, opened):
+    text = open(source).read()
+    header_end = re.search(r"^\s+\w+\s+(\\\S+|\w+)\s*\(", text[text.index(");") + 2:], re.M)
+    start = text.index(");") + 2 + header_end.start()
+    declared = set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;", text[:start], re.M))
+    declared = {name.lstrip("\\") for name in declared}
+    new_nets = set()
+    for _, _, pins in added:
+        for net in pins.values():
+            if net not in declared and net not in netlist.ports:
+                new_nets.add(net)
+    new_nets.update(f"eco_open_{index}" for index in range(opened))
+    lines = [text[:start].rstrip("\n")]
+    lines.append("  // Metal-only change, applied by eco/map_patch.py")
+    for net in sorted(new_nets):
+        lines.append(f"  wire {verilog_name(net)};")
+
+    def connection(net):
+        if isinstance(net, list):
+            return "{ " + " , ".join(verilog_name(each) for each in net) + " }"
+        return verilog_name(net)
+
+    for name, (master, pins) in netlist.instances.items():
+        body = ",\n".join(f"    .{pin}({connection(net)})" for pin, net in pins.items())
+        lines.append(f"  {master} {verilog_name(name)} (\n{body}\n  );")
+    for name, master, pins in added:
+        body = ",\n".join(f"    .{pin}({connection(net)})" for pin, net in pins.items())
+        lines.append(f"  {master} {verilog_name(name)} (\n{body}\n  );")
+    lines.append("endmodule")
+    with open(target, "w") as handle:
+        handle.write("/* Base synthesized netlist with the dual-hypothesis change on spares, written by eco/map_patch.py */\n")
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
