@@ -255,8 +255,11 @@ picture-routed:
 	test -f $(RESULTS_DIR)/final.def || { echo "picture-routed: $(RESULTS_DIR)/final.def is missing"; exit 1; }
 	test -n "$(PICTURE_RUN)" || { echo "picture-routed: name the run, e.g. PICTURE_RUN=r06"; exit 1; }
 	@mkdir -p $(LOGS)
-	$(KLAYOUT_PYTHON) scripts/layout_routed_picture.py $(RESULTS_DIR)/final.def doc/layout_routed.png \
-	    --run $(PICTURE_RUN) --commit $$(git rev-parse --short HEAD) > $(LOGS)/picture_routed.log 2>&1
+	$(KLAYOUT_PYTHON) scripts/layout_routed_picture.py $(RESULTS_DIR)/final.def $(PICTURE_OUT) --netlist $(NETLIST) \
+	    --revision $(REVISION) $(if $(PICTURE_SPARE_USE),--spare-use $(PICTURE_SPARE_USE)) \
+	    --run $(PICTURE_RUN) --commit $$(git rev-parse --short HEAD) > $(LOGS)/picture_routed.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+	grep -E '^cells outside|^used spares' $(LOGS)/picture_routed.log
 	tail -1 $(LOGS)/picture_routed.log
 
 # Pin table of the hand-off note. Like the picture, it reads the routed DEF without asking for it.

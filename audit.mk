@@ -43,3 +43,36 @@ cell-kinds-bad:
 	    echo "the table passed an unknown component"; exit 1; fi
 	cat $(BUILD)/cell_kinds/mystery_cell.log
 	grep -q 'mystery_cell_0' $(BUILD)/cell_kinds/mystery_cell.log
+
+# Picture of the routed layout: where it goes, and the report that the metal-only change writes of the spares
+# it uses. The picture must find exactly these spares in use.
+PICTURE_OUT ?= doc/layout_routed.png
+PICTURE_SPARE_USE ?= $(if $(filter dual_metal,$(REVISION)),$(REPORTS_DIR)/spare_use.rpt)
+
+# The picture must fail on a buffer renamed to no known kind and a spare renamed out of the clusters' names, and
+# on a spare report that leaves out a used spare or, in a revision without a change, names an unused one.
+.PHONY: picture-routed-bad
+picture-routed-bad:
+	@mkdir -p $(BUILD)/picture_routed
+	awk '/^COMPONENTS/ { section = 1 } /^END COMPONENTS/ { section = 0 } \
+	    section && !buffer && /^ *- [^ ]+ BUFx/ { sub(/- [^ ]+ /, "- mystery_cell_0 "); buffer = 1 } \
+	    section && !spare && /^ *- spare_/ { sub(/- [^ ]+ /, "- spare_odd_0 "); spare = 1 } 1' \
+	    $(DEF) > $(BUILD)/picture_routed/renamed.def
+	grep -q '^ *- mystery_cell_0 ' $(BUILD)/picture_routed/renamed.def
+	grep -q '^ *- spare_odd_0 ' $(BUILD)/picture_routed/renamed.def
+	if $(KLAYOUT_PYTHON) scripts/layout_routed_picture.py $(BUILD)/picture_routed/renamed.def \
+	    $(BUILD)/picture_routed/renamed.png --netlist $(NETLIST) --run bad --commit bad \
+	    > $(BUILD)/picture_routed/renamed.log 2>&1; then \
+	    echo "the picture drew cells of no kind"; exit 1; fi
+	grep -A2 'cannot draw' $(BUILD)/picture_routed/renamed.log
+	grep -q 'mystery_cell_0' $(BUILD)/picture_routed/renamed.log
+	grep -q 'spare_odd_0' $(BUILD)/picture_routed/renamed.log
+	$(if $(PICTURE_SPARE_USE),awk '!dropped && $$3 ~ /^spare_/ { dropped = 1; next } 1' $(PICTURE_SPARE_USE), \
+	    awk '/^ *- spare_/ { print "gate:none BUF", $$2; exit }' $(DEF)) > $(BUILD)/picture_routed/spare_use.rpt
+	test -s $(BUILD)/picture_routed/spare_use.rpt
+	if $(KLAYOUT_PYTHON) scripts/layout_routed_picture.py $(DEF) $(BUILD)/picture_routed/spare_use.png \
+	    --netlist $(NETLIST) --spare-use $(BUILD)/picture_routed/spare_use.rpt --run bad --commit bad \
+	    > $(BUILD)/picture_routed/spare_use.log 2>&1; then \
+	    echo "the picture passed a wrong spare report"; exit 1; fi
+	tail -1 $(BUILD)/picture_routed/spare_use.log
+	grep -q 'spares are used in' $(BUILD)/picture_routed/spare_use.log

@@ -1,17 +1,22 @@
 #!/usr/bin/env python3
-"""Picture of the routed layout with units, macros, cell density and routed track use.
-Usage: layout_routed_picture.py LAYOUT.def PICTURE.png --run RUN --commit COMMIT"""
+"""Picture of the routed layout with units, cells outside them by kind, spares, macros, cell density and routed
+track use.
+Usage: layout_routed_picture.py LAYOUT.def PICTURE.png --netlist SYNTHESIZED.v --run RUN --commit COMMIT
+       [--revision NAME] [--spare-use spare_use.rpt]"""
 
 import argparse
 import os
 import re
 import struct
+import sys
 import time
 import zlib
 
 import klayout.db as db
 import klayout.lay as lay
 import numpy
+
+from cell_kinds import kind_of, read_netlist
 
 LEFS = ["asap7_tech_1x_201209", "asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a",
         "asap7sc7p5t_28_SL_1x_220121a", "fakeram_256x64", "fakeregfile_64x64", "fakeram7_128x64"]
@@ -28,9 +33,32 @@ UNITS = {
     "u_src": "#f09ab8",
     "u_fetch_fwd": "#a4d65e",
     "u_fetch_bwd": "#b97d4f",
-    "other": "#a3a9b0",
 }
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+
+# Cells outside the units, in muted tones under the units' colours
+KINDS = {
+    "synthesized logic": "#a3a9b0",
+    "scan flops": "#6f7f8e",
+    "registers without scan": "#5e4b3c",
+    "clock gates": "#8f7fb0",
+    "clock tree": "#3d6e9e",
+    "hold buffers": "#c9bd9b",
+    "repair buffers": "#93ab9c",
+    "repair logic": "#a8745a",
+    "ties": "#6b6b6b",
+}
+
+# Spares by cluster, named spare_<group><number>_<cell>_<index> or spare_<group><number>_tie
+SPARE = re.compile(r"spare_([gchf])(\d+)_.+")
+SPARE_GROUPS = {"g": "general", "c": "control", "h": "hclk flops", "f": "fast group"}
+SPARE_UNUSED = "#000000"
+SPARE_USED = "#00e5ff"
+SPARE_RING = 3.5
+SPARE_NAME = 1.6
+
+# A spare is in use once one of its data inputs leaves the tie net. Flops keep clock and scan pins either way.
+SPARE_FIXED_PINS = ("CLK", "SE", "SI")
 
 # Signal wires only, because the power grid would cover the cells. The stipple mutes the wires in the
 # full view, and the detail shows them solid.
@@ -51,13 +79,14 @@ INK = "#1d2127"
 MACRO = "#3a4048"
 MACRO_INK = "#ffffff"
 MAP_SCALE = 0.5
-PIXELS_PER_MICRON = 9.0
+PIXELS_PER_MICRON = 6.0
 
 # Capitals and advance of the polygon font at magnification 1, in microns
 FONT_HEIGHT = 0.7
 FONT_ADVANCE = 0.6
 
 POINT = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 COMPONENT = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
@@ -67,9 +96,11 @@ def read_lefs(folder):
     blocks = set()
     directions = {}
     widths = {}
+    inputs = set()
     for name in LEFS:
         macro = None
         layer = None
+        pin = None
         with open(os.path.join(folder, name + ".lef")) as lef:
             for line in lef:
                 words = line.split()
@@ -77,6 +108,12 @@ def read_lefs(folder):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                    pin = None
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    if words[1] == "INPUT":
+                        inputs.add((macro, pin))
                 elif words[0] == "LAYER" and macro is None and len(words) == 2:
                     layer = words[1]
                 elif words[0] == "DIRECTION" and layer:
@@ -87,7 +124,7 @@ def read_lefs(folder):
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS" and macro and words[1] == "BLOCK":
                     blocks.add(macro)
-    return sizes, blocks, directions, widths
+    return sizes, blocks, directions, widths, inputs
 
 
 # Routed DEF
@@ -99,11 +136,14 @@ class Design:
         self.tracks = {}
         self.components = []
         self.wires = {layer: [] for layer in WIRES}
+        self.spare_nets = {}
 
 
 def read_def(path):
     design = Design()
     section = None
+    spares = set()
+    net = None
     with open(path) as lines:
         for line in lines:
             words = line.split()
@@ -120,6 +160,16 @@ def read_def(path):
                 if match:
                     name, master, x, y, orientation = match.groups()
                     design.components.append((name, master, int(x), int(y), orientation))
+                    if name.startswith("spare_"):
+                        spares.add(name)
+            elif section == "NETS" and (head == "-" or head == "(" and net):
+                if head == "-":
+                    net = (words[1], [])
+                net[1].extend(CONNECTION.findall(line))
+                if "+" in words or ";" in words:
+                    if any(instance in spares for instance, pin in net[1]):
+                        design.spare_nets[net[0]] = net[1]
+                    net = None
             elif section == "NETS" and head in ("+", "NEW"):
                 if head == "+" and words[1] != "ROUTED":
                     continue
@@ -146,9 +196,54 @@ def read_def(path):
     return design
 
 
+def fail(message):
+    sys.exit(f"layout_routed_picture: {message}")
+
+
 def unit_of(name):
     unit = re.split(r"[./]", name, maxsplit=1)[0]
-    return unit if unit in UNITS else "other"
+    return unit if unit in UNITS else None
+
+
+def used_spares(design, masters, inputs):
+    """Spares that the layout connects to logic: a cell whose data input is off the ties, or a tie that drives
+    anything but unused spares."""
+    ties = {name for name, master in masters.items() if master.startswith("TIE")}
+    pins = {}
+    for net, connections in design.spare_nets.items():
+        for instance, pin in connections:
+            pins.setdefault(instance, {})[pin] = net
+    tied = {net for net, connections in design.spare_nets.items()
+            if any(instance in ties for instance, pin in connections)}
+
+    used = set()
+    for name, master in masters.items():
+        if name.startswith("spare_") and name not in ties:
+            for pin, net in pins.get(name, {}).items():
+                if (master, pin) in inputs and pin not in SPARE_FIXED_PINS and net not in tied:
+                    used.add(name)
+    for name in ties:
+        if name.startswith("spare_"):
+            for net in pins.get(name, {}).values():
+                if any(not instance.startswith("spare_") or instance in used
+                       for instance, pin in design.spare_nets[net] if instance != name):
+                    used.add(name)
+    return used
+
+
+def read_spare_use(path):
+    """Spares named in the report of the metal-only change, one used cell a line."""
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    names = set()
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if len(words) > 2 and not line.startswith("#") and SPARE.fullmatch(words[2]):
+                names.add(words[2])
+    if not names:
+        fail(f"{path} names no spare")
+    return names
 
 
 def role_of(name, master):
@@ -283,7 +378,7 @@ class Sheet:
 
 
 # Palette PNG: the drawing colours and the most frequent blends, every other colour goes to its nearest one
-def write_png(path, image, pure, size=96):
+def write_png(path, image, pure, size=64):
     colours, inverse, counts = numpy.unique(image, return_inverse=True, return_counts=True)
     rgb = numpy.stack([(colours >> 16) & 255, (colours >> 8) & 255, colours & 255], axis=1).astype(int)
     counts[numpy.isin(colours, pure)] = counts.max() + 1
@@ -335,33 +430,81 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("layout")
     parser.add_argument("picture")
+    parser.add_argument("--netlist", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--revision", default="base")
+    parser.add_argument("--spare-use")
     arguments = parser.parse_args()
     started = time.time()
+    for path in (arguments.layout, arguments.netlist):
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
 
-    sizes, blocks, directions, widths = read_lefs(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef"))
+    lefs = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
+    sizes, blocks, directions, widths, inputs = read_lefs(lefs)
     design = read_def(arguments.layout)
+    synthesized = read_netlist(arguments.netlist, design.name)
     microns = 1.0 / design.dbu
     print(f"read {len(design.components)} components, {sum(map(len, design.wires.values()))} wire segments"
           f" in {time.time() - started:.0f} s")
 
-    # Cells and macros
+    # Cells by unit, or by kind outside the units, and macros
+    masters = {name: master for name, master, x, y, orientation in design.components}
+    used = used_spares(design, masters, inputs)
     cells = {unit: [] for unit in UNITS}
+    kinds = {kind: [] for kind in KINDS}
+    spares = {"unused": [], "used": []}
+    clusters = {}
     macros = []
+    unknown = []
     for name, master, x, y, orientation in design.components:
         box = footprint(sizes, master, x, y, orientation, design.dbu)
         if master in blocks:
             macros.append((name, master, box))
-        elif not master.startswith(PHYSICAL):
+            continue
+        if master.startswith(PHYSICAL):
+            continue
+        if unit_of(name):
             cells[unit_of(name)].append(box)
+            continue
+        kind = kind_of(name.replace("\\", ""), master, synthesized, False)
+        cluster = SPARE.fullmatch(name)
+        if kind in KINDS:
+            kinds[kind].append(box)
+        elif kind == "spares" and cluster:
+            spares["used" if name in used else "unused"].append(box)
+            clusters.setdefault(cluster.group(1, 2), []).append(box)
+        elif kind == "spares":
+            unknown.append(f"{name} ({master}), a spare of no cluster")
+        else:
+            unknown.append(f"{name} ({master}), {kind or 'no kind'}")
+    if unknown:
+        print(f"layout_routed_picture: {len(unknown)} cells outside the units that the picture cannot draw:",
+              file=sys.stderr)
+        print("\n".join(f"  {line}" for line in unknown[:50]), file=sys.stderr)
+        sys.exit(1)
     macros.sort(key=lambda macro: macro[2][0])
+    print("cells outside the units: " + ", ".join(f"{kind} {len(boxes)}" for kind, boxes in kinds.items())
+          + f", spares {len(spares['unused'])} unused and {len(spares['used'])} used in {len(clusters)} clusters")
+
+    # Used spares against the change's own report, which leaves out the ties
+    if arguments.spare_use:
+        reported = read_spare_use(arguments.spare_use)
+        found = {name for name in used if not masters[name].startswith("TIE")}
+        if reported != found:
+            fail(f"{len(found)} spares are used in {arguments.layout} and {len(reported)} in {arguments.spare_use};"
+                 f" only in the layout: {' '.join(sorted(found - reported)[:10]) or 'none'};"
+                 f" only in the report: {' '.join(sorted(reported - found)[:10]) or 'none'}")
+        print(f"used spares agree with {arguments.spare_use}: {len(found)} cells and"
+              f" {len(used) - len(found)} ties")
 
     # Maps
     die_left, die_bottom, die_right, die_top = (value * microns for value in design.die)
     xs = edges(die_left, die_right, BIN)
     ys = edges(die_bottom, die_top, BIN)
-    placed = [box for boxes in cells.values() for box in boxes]
+    drawn = {**cells, **kinds, **{f"spare {state}": boxes for state, boxes in spares.items()}}
+    placed = [box for boxes in drawn.values() for box in boxes]
     density = density_map(placed, xs * design.dbu, ys * design.dbu)
     track_use = track_use_map(design, directions, xs * design.dbu, ys * design.dbu)
     print(f"maps: density peak {density.max():.0%}, track use peak {track_use.max():.0%}"
@@ -372,8 +515,13 @@ def main():
     sheet.style("die", DIE)
     for unit, colour in UNITS.items():
         sheet.style(unit, colour)
+    for kind, colour in KINDS.items():
+        sheet.style(kind, colour)
     for layer, colour in WIRES.items():
         sheet.style(layer, colour, pattern=WIRE_STIPPLE, line=1)
+    sheet.style("spare unused", SPARE_UNUSED)
+    sheet.style("spare used", SPARE_USED)
+    sheet.style("spare ring", SPARE_UNUSED, pattern="hollow", width=2)
     for layer, colour in WIRES.items():
         sheet.style(f"{layer} solid", colour)
     sheet.style("macro", MACRO, "#111418", width=2)
@@ -386,8 +534,8 @@ def main():
 
     # Routed layout
     sheet.box("die", die_left, die_bottom, die_right, die_top)
-    for unit, boxes in cells.items():
-        shapes = sheet.shapes(unit)
+    for style, boxes in drawn.items():
+        shapes = sheet.shapes(style)
         for left, bottom, right, top in boxes:
             shapes.insert(db.Box(left, bottom, right, top))
     for layer, wires in design.wires.items():
@@ -409,24 +557,68 @@ def main():
         sheet.text("macro ink", role, middle - width / 2 + role_height / 2, centre, role_height, rotate=True, centre=True)
         sheet.text("macro ink", name, middle + width / 2 - name_height / 2, centre, name_height, rotate=True, centre=True)
 
+    # Spare clusters, ringed at the centre of their cells. Control, hclk and fast clusters crowd around the factor
+    # mux, so a name goes to the first free corner of its ring.
+    names = []
+    for (group, number), boxes in sorted(clusters.items()):
+        centre_x = sum(left + right for left, bottom, right, top in boxes) * microns / (2 * len(boxes))
+        centre_y = sum(bottom + top for left, bottom, right, top in boxes) * microns / (2 * len(boxes))
+        sheet.shapes("spare ring").insert(db.DPolygon.ellipse(
+            db.DBox(centre_x - SPARE_RING, centre_y - SPARE_RING, centre_x + SPARE_RING, centre_y + SPARE_RING), 48))
+        name = group + number
+        width = len(name) * FONT_ADVANCE * SPARE_NAME / FONT_HEIGHT
+        corners = [db.DBox(x, y, x + width, y + SPARE_NAME)
+                   for x in (centre_x + SPARE_RING + 0.4, centre_x - SPARE_RING - 0.4 - width)
+                   for y in (centre_y + SPARE_RING - SPARE_NAME, centre_y - SPARE_RING)]
+        free = [corner for corner in corners if not any(corner.overlaps(other) for other in names)]
+        place = (free or corners)[0]
+        names.append(place)
+        sheet.text("ink", name, place.left, place.bottom, SPARE_NAME)
+
     # Title
-    cell_count = sum(map(len, cells.values()))
+    cell_count = len(placed)
     wire_length = sum(abs(x2 - x1) + abs(y2 - y1) for wires in design.wires.values() for x1, y1, x2, y2 in wires)
-    title = f"{design.name} routed layout, run {arguments.run}, commit {arguments.commit}"
+    title = f"{design.name} {arguments.revision} routed layout, run {arguments.run}, commit {arguments.commit}"
     title_width = sheet.text("ink", title, die_left, die_top + 4, 4.2)
     details = (f"{cell_count:,} cells and {len(macros)} macros, {wire_length * microns / 1e6:.2f} m of signal wire"
                f" on M2-M7; fill, decap and tap cells not drawn")
     sheet.text("ink", details, die_left + title_width + 6, die_top + 4, 2.6)
 
-    # Legend
+    # Legend, the units beside the cells outside them
+    def entry(style, label, x, y):
+        sheet.box(style, x, y - 0.4, x + 3.6, y + 3.2)
+        sheet.text("ink", label, x + 5, y, 2.6)
+
     legend = die_right + 8
     line = die_top - 3
     sheet.text("ink", "Units (cells)", legend, line, 3.0)
     for unit, boxes in cells.items():
         line -= 5.0
-        sheet.box(unit, legend, line - 0.4, legend + 3.6, line + 3.2)
-        sheet.text("ink", f"{unit} {len(boxes):,}", legend + 5, line, 2.6)
-    line -= 8.0
+        entry(unit, f"{unit} {len(boxes):,}", legend, line)
+
+    others = legend + 50
+    line = die_top - 3
+    sheet.text("ink", "Outside the units (cells)", others, line, 3.0)
+    for kind, boxes in kinds.items():
+        if boxes:
+            line -= 5.0
+            entry(kind, f"{kind} {len(boxes):,}", others, line)
+    if clusters:
+        line -= 8.0
+        sheet.text("ink", "Spares (cells)", others, line, 3.0)
+        for state, boxes in spares.items():
+            line -= 5.0
+            entry(f"spare {state}", f"{state} {len(boxes):,}", others, line)
+        line -= 5.0
+        ring = db.DBox(others, line - 0.6, others + 3.6, line + 3.0)
+        sheet.shapes("spare ring").insert(db.DPolygon.ellipse(ring, 48))
+        sheet.text("ink", f"centre of each of {len(clusters)} clusters", others + 5, line, 2.6)
+        for group, meaning in SPARE_GROUPS.items():
+            line -= 3.6
+            count = sum(1 for cluster in clusters if cluster[0] == group)
+            sheet.text("ink", f"{group} {meaning}, {count}", others + 5, line, 2.2)
+
+    line = die_top - 3 - 5.0 * len(cells) - 8.0
     sheet.text("ink", "Signal wires", legend, line, 3.0)
     for index, layer in enumerate(WIRES):
         if index % 3 == 0:
@@ -462,11 +654,11 @@ def main():
     clip = db.Box(window.left * design.dbu, window.bottom * design.dbu, window.right * design.dbu, window.top * design.dbu)
     to_microns = db.CplxTrans(microns)
     sheet.shapes("die").insert(magnify * window)
-    for unit, boxes in cells.items():
+    for style, boxes in drawn.items():
         for box in boxes:
             part = db.Box(*box) & clip
             if not part.empty():
-                sheet.shapes(unit).insert(magnify * (to_microns * part))
+                sheet.shapes(style).insert(magnify * (to_microns * part))
     for name, master, box in macros:
         part = db.Box(*box) & clip
         if not part.empty():
