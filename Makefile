@@ -213,7 +213,8 @@ check-placed-bad: $(PLACED)
 # sign-off run and the own scripts. Each step prints one line, and the last line counts them.
 SIGNOFF_CORES ?= 8
 CI_STEPS := model-test function function-dual dual-unit dual-unit-bad place check-placed check-placed-bad check-floorplan \
-            check-floorplan-bad equivalence early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes
+            check-floorplan-bad equivalence early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes \
+            dual-metal-checks
 
 .PHONY: ci model-test function function-dual early $(addprefix ci-,$(CI_STEPS))
 ci:

@@ -8,6 +8,7 @@ netlist's cone, copied back to the first nets that the base already has."""
 
 import argparse
 import json
+import re
 import sys
 
 import numpy as np
@@ -34,8 +35,18 @@ class Patch:
         self.rewire = []
         self.ports = []
         self.splits = []
+        self.complements = {}
         self.nets = {}       # new net -> source description
         self.new_registers = {}
+
+    def inverted(self, register, fast=False):
+        """The complement of a new register, from one inverter that all its readers share."""
+        if register not in self.complements:
+            self.complements[register] = self.gate("INVx1", {"A": {"register": register}}, f"{register}, inverted",
+                                                   register + "_n")
+            if fast:
+                self.gates[-1]["fast"] = True
+        return self.complements[register]
 
     def gate(self, kind, inputs, note, net=None):
         name = f"eco_{len(self.gates)}"
@@ -53,13 +64,14 @@ def factor_select(patch, base):
     so bit 1 of the step tells step 3 from step 5, and the select is dual and that bit alone. Its gates and
     registers sit in the fast group, and dual reaches the rest of the change through a buffer."""
     dual = {"register": "u_cand.dual"}
-    step = {"driver": [base.registers()["u_cand.param_step[1]"], "QN"]}
-    select = patch.gate("NOR2x1", {"A": dual, "B": step}, "select d_fwd2 when dual, in step 3", "u_cand.factor_select")
-    select_n = patch.gate("OR2x2", {"A": dual, "B": step}, "select d_bwd", "u_cand.factor_select_n")
+    step_n = {"driver": [base.registers()["u_cand.param_step[1]"], "QN"]}
+    step = patch.gate("INVx1", {"A": step_n}, "step bit 1", "u_cand.factor_step_1")
+    select = patch.gate("AND2x2", {"A": dual, "B": step}, "select d_fwd2 when dual, in step 3", "u_cand.factor_select")
+    select_n = patch.gate("NAND2x1", {"A": dual, "B": step}, "select d_bwd", "u_cand.factor_select_n")
     for bit in range(8):
         register = base.registers()[f"u_cand.dist_bwd[{bit}]"]
         net = base.instances[register][1]["QN"]
-        fwd2 = {"register": f"u_cand.dist_fwd2[{bit}]"}
+        fwd2 = patch.inverted(f"u_cand.dist_fwd2[{bit}]", fast=True)
         operand = patch.gate("AO22x1", {"A1": select, "A2": fwd2, "B1": select_n, "B2": {"driver": [register, "QN"]}},
                              f"factor operand bit {bit}, inverted", f"u_cand.factor_operand_n[{bit}]")
         loads = [load for load in base.loads.get(net, []) if load[1] != "SI"]
@@ -73,16 +85,24 @@ def factor_select(patch, base):
 
 
 def buffer_register(patch, register, keep):
-    """Loads of a fast register other than the gates in keep read it through a buffer of the fast group."""
+    """Readers of a fast register other than the gates in keep take it through a buffer of the fast group, and
+    its complement from an inverter of their own."""
     buffered = patch.gate("BUFx4", {"A": {"register": register}}, f"{register} to the rest of the change",
                           register + "_buffered")
     patch.gates[-1]["fast"] = True
+    inverted = patch.gate("INVx1", {"A": buffered}, f"{register} to the rest of the change, inverted",
+                          register + "_buffered_n")
+    fast_complement = patch.complements.get(register)
 
     def swap(source):
-        return buffered if source == {"register": register} else source
+        if source == {"register": register}:
+            return buffered
+        if source == fast_complement:
+            return inverted
+        return source
 
     for gate in patch.gates:
-        if gate["id"] not in keep and gate["id"] != buffered["new"]:
+        if gate["id"] not in keep and gate["id"] not in (buffered["new"], inverted["new"]):
             gate["inputs"] = {pin: swap(source) for pin, source in gate["inputs"].items()}
     for entry in patch.registers:
         entry["d"] = swap(entry["d"])
@@ -90,7 +110,28 @@ def buffer_register(patch, register, keep):
         entry["to"] = swap(entry["to"])
 
 
+def drop_unread(patch):
+    """Gates that nothing reads any more, after the buffering, leave the change."""
+    while True:
+        read = set()
+        for gate in patch.gates:
+            read.update(source["new"] for source in gate["inputs"].values() if "new" in source)
+        for entry in patch.registers:
+            if "new" in entry["d"]:
+                read.add(entry["d"]["new"])
+        for entry in patch.rewire + patch.ports:
+            if "new" in entry["to"]:
+                read.add(entry["to"]["new"])
+        kept = [gate for gate in patch.gates if gate["id"] in read]
+        if len(kept) == len(patch.gates):
+            return
+        patch.gates[:] = kept
+        patch.complements = {name: source for name, source in patch.complements.items() if source["new"] in read}
+
+
 def net_of(netlist, source):
+    if "constant" in source:
+        return f"eco.constant{source['constant']}"
     if "new" in source:
         return "eco.net." + source["new"]
     if "register" in source:
@@ -98,11 +139,17 @@ def net_of(netlist, source):
     if "port" in source:
         return source["port"]
     instance, pin = source["driver"]
+    bus = re.match(r"^(\w+)\[(\d+)\]$", pin)
+    if bus and bus.group(1) in netlist.instances[instance][1]:
+        bits = netlist.instances[instance][1][bus.group(1)]
+        return bits[len(bits) - 1 - int(bus.group(2))]
     return netlist.instances[instance][1][pin]
 
 
 def apply_in_memory(netlist, patch):
-    """The hand-written gates and moved loads, made part of the netlist for simulation."""
+    """The patch's gates and moved loads, made part of the netlist for simulation."""
+    netlist.instances["eco.low"] = ["TIELOx1_ASAP7_75t_R", {"L": "eco.constant0"}]
+    netlist.instances["eco.high"] = ["TIEHIx1_ASAP7_75t_R", {"H": "eco.constant1"}]
     for gate in patch.gates:
         pins = {pin: net_of(netlist, source) for pin, source in gate["inputs"].items()}
         pins["Y"] = "eco.net." + gate["id"]
@@ -113,8 +160,36 @@ def apply_in_memory(netlist, patch):
     netlist.index()
 
 
+def apply_ports(netlist, ports, resolve, low):
+    """A changed port keeps its driver cell where that is a buffer, whose input moves. Any other driver keeps
+    its loads on a net of its own, and the port gets a buffer of the new source."""
+    netlist.index()
+    drivers = {entry["port"]: netlist.driver[entry["port"]] for entry in ports}
+    for port, (instance, pin) in drivers.items():
+        master, pins = netlist.instances[instance]
+        if master.startswith("BUF"):
+            continue
+        moved = "eco_" + port.replace("[", "_").replace("]", "")
+        pins[pin] = moved
+        for load, load_pin in netlist.loads.get(port, []):
+            netlist.instances[load][1][load_pin] = moved
+    netlist.index()
+    for index, entry in enumerate(ports):
+        port = entry["port"]
+        source = low if "constant" in entry["to"] else resolve(entry["to"])
+        instance, pin = drivers[port]
+        master, pins = netlist.instances[instance]
+        if master.startswith("BUF"):
+            pins["A"] = source
+        else:
+            netlist.instances[f"eco_port_buffer_{index}"] = ["BUFx2_ASAP7_75t_R", {"A": source, "Y": port}]
+    netlist.index()
+
+
 def simulate(netlist, functions, new_registers):
-    """Values of every net from the same random register outputs, inputs and macro outputs in both netlists."""
+    """Values of every net from the same random register outputs, inputs and macro outputs in both netlists.
+
+    A flop's output is its complement, and a new register's net (eco.reg.NAME) carries its true value."""
     sources = {}
     for register, instance in netlist.registers().items():
         sources[netlist.instances[instance][1]["QN"]] = "reg:" + register
@@ -127,7 +202,7 @@ def simulate(netlist, functions, new_registers):
                     for bit, net in enumerate(reversed(nets)):
                         sources[net] = f"macro:{instance}:{pin}:{bit}"
     for register in new_registers:
-        sources["eco.reg." + register] = "reg:" + register
+        sources["eco.reg." + register] = "~reg:" + register
     return Simulation(netlist, functions, words=WORDS).run(sources)
 
 
@@ -158,6 +233,7 @@ def main():
     parser.add_argument("dual")
     parser.add_argument("patch")
     parser.add_argument("--layout", help="routed base DEF: nets whose driver it lacks are not reused")
+    parser.add_argument("--spoil", action="store_true", help="take the select from step bit 0, which the check must find")
     arguments = parser.parse_args()
 
     functions = load_functions()
@@ -213,7 +289,7 @@ def main():
             return copied[net]
         if net in dual_register_nets:
             register = dual_register_nets[net]
-            source = {"register": register} if register in new_registers else \
+            source = patch.inverted(register) if register in new_registers else \
                 {"driver": [base_registers[register], "QN"]}
         elif net in dual.inputs:
             source = {"port": net}
@@ -229,6 +305,9 @@ def main():
                 bus, bit = pin[:-1].split("[")
                 nets = base.instances[instance][1][bus]
                 source = base_net(base, nets[len(nets) - 1 - int(bit)])
+            elif kind.startswith("INV") and pins["A"] in dual_register_nets \
+                    and dual_register_nets[pins["A"]] in new_registers:
+                source = {"register": dual_register_nets[pins["A"]]}
             elif value in by_signature and not constant:
                 source = as_source(by_signature[value])
             else:
@@ -241,6 +320,17 @@ def main():
                     source = patch.gate(kind, inputs, f"copy of {instance}")
         copied[net] = source
         return source
+
+    def complement(net):
+        """A source with the complement of the dual netlist's net."""
+        if net in dual_register_nets and dual_register_nets[net] in new_registers:
+            return {"register": dual_register_nets[net]}
+        if net in dual.driver:
+            instance, _ = dual.driver[net]
+            master, pins = dual.instances[instance]
+            if cell_type(master).startswith("INV"):
+                return copy(pins["A"])
+        return patch.gate("INVx1", {"A": copy(net)}, f"complement of {net}")
 
     # Changed and new observation points
     base_points = observation_points(base)
@@ -273,7 +363,8 @@ def main():
         instance = dual_registers[register]
         master, pins = dual.instances[instance]
         clock = pins["CLK"]
-        entry = {"name": register, "d": copy(pins["D"])}
+        # A spare flop has only an inverted output, which is named after the register, so it stores the complement.
+        entry = {"name": register, "d": complement(pins["D"])}
         if clock in ("clk", "hclk"):
             entry["clock"] = clock
         else:
@@ -285,7 +376,7 @@ def main():
             if root not in ("clk", "hclk"):
                 sys.exit(f"{register}: clock gate {gate_instance} is not on a root clock")
             enable = base_net(base, base.instances[gate_instance][1]["ENA"])
-            held = patch.gate("INVx1", {"A": {"register": register}}, f"{register} held value")
+            held = patch.inverted(register)
             enable_n = patch.gate("INVx1", {"A": enable}, f"{gate_instance} enable, inverted")
             entry["d"] = patch.gate("AO22x1", {"A1": enable, "A2": entry["d"], "B1": enable_n, "B2": held},
                                     f"{register} hold mux on the enable of {gate_instance}")
@@ -295,6 +386,37 @@ def main():
             entry["fast"] = True
         patch.registers.append(entry)
     buffer_register(patch, "u_cand.dual", {gate["id"] for gate in patch.gates[:hand_written]})
+    drop_unread(patch)
+
+    if arguments.spoil:
+        for gate in patch.gates:
+            if gate.get("net") == "u_cand.factor_step_1":
+                gate["inputs"]["A"] = {"driver": [base_registers["u_cand.param_step[0]"], "QN"]}
+
+    # The whole change, simulated again against the dual netlist: every observation point must agree, and a new
+    # register's spare must load the complement of the dual netlist's D.
+    apply_in_memory(base, patch)
+    apply_ports(base, patch.ports, lambda source: net_of(base, source), "eco.constant0")
+    base.index()
+    checked = simulate(base, functions, new_registers)
+    base_points = observation_points(base)
+    mismatches = []
+    for key, net in sorted(dual_points.items()):
+        name = key.split(":", 1)[1]
+        if key.startswith("D:") and name in new_registers:
+            entry = next(each for each in patch.registers if each["name"] == name)
+            expected = ~dual_values[net]
+            if "gated_by" in entry:
+                enable = dual_values[dual.instances[entry["gated_by"]][1]["ENA"]]
+                expected = (enable & expected) | (~enable & ~checked["eco.reg." + name])
+            if not np.array_equal(checked[net_of(base, entry["d"])], expected):
+                mismatches.append(key)
+        elif not np.array_equal(checked[base_points[key]], dual_values[net]):
+            mismatches.append(key)
+    if mismatches:
+        sys.exit(f"the change does not give the dual netlist's functions at {len(mismatches)} points: "
+                 + " ".join(mismatches[:30]))
+    print(f"checked: all {len(dual_points)} registers, clock gate enables, macro inputs and outputs agree")
 
     result = {"registers": patch.registers, "gates": patch.gates, "rewire": patch.rewire, "ports": patch.ports,
               "splits": patch.splits, "changed": changed}

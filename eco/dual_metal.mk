@@ -28,6 +28,14 @@ $(ECO_DIR)/patch.json: $(STAMPS)/eco_patch.sha
 	@mkdir -p $(LOGS)
 	python3 eco/derive_patch.py $(ECO_DIR)/base_synth.v $(ECO_DIR)/dual_synth.v $@ --layout $(ECO_DIR)/base_final.def | tee $(LOGS)/eco_patch.log
 
+# The same derivation with the factor select taken from the wrong step bit must fail its own check.
+.PHONY: eco-patch-bad
+eco-patch-bad: $(ECO_DIR)/patch.json
+	if python3 eco/derive_patch.py $(ECO_DIR)/base_synth.v $(ECO_DIR)/dual_synth.v $(ECO_DIR)/spoiled.json \
+	    --layout $(ECO_DIR)/base_final.def --spoil > $(LOGS)/eco_patch_bad.log 2>&1; then \
+	    echo "the derivation passed a spoiled select"; exit 1; fi
+	tail -n 1 $(LOGS)/eco_patch_bad.log
+
 # Spares for the change, and the change on the base's synthesized netlist
 INPUTS_eco_map := eco/map_patch.py eco/netlist.py $(ECO_DIR)/patch.json $(ECO_DIR)/base_final.def $(ECO_DIR)/base_synth.v
 $(NETLIST) $(ECO_DIR)/changes.tcl &: $(STAMPS)/eco_map.sha
@@ -43,3 +51,8 @@ $(FINAL) $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(STAMPS)/eco_layout
 	cp build/reports/scan_chains.rpt $(REPORTS_DIR)/scan_chains.rpt
 	grep -E '^eco:|check_drc:|ANT-0002' $(LOGS)/11_eco.log
 endif
+
+# The metal-only revision's layout and own checks, for CI
+.PHONY: dual-metal-checks
+dual-metal-checks:
+	$(MAKE) --no-print-directory REVISION=dual_metal layout eco-patch-bad scan-census gds-diff

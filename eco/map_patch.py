@@ -10,7 +10,11 @@ import math
 import re
 import sys
 
+from derive_patch import apply_ports
 from netlist import Netlist
+
+
+BUFFER_REACH = 20.0
 
 
 def family(kind):
@@ -125,21 +129,63 @@ def main():
             outputs[node_of(entry["to"])].append(("place", pins[entry["port"]]))
 
     # Wanted places: the mean of the neighbours, found by relaxation
-    place = {key: None for key in nodes}
-    for _ in range(30):
-        for key, node in nodes.items():
-            points = []
-            for source in node["inputs"]:
-                other = node_of(source)
-                point = place[other] if other else anchor(source)
-                if point:
-                    points.append(point)
-            for kind, target in outputs[key]:
-                point = place[target] if kind == "node" else target
-                if point:
-                    points.append(point)
-            if points:
-                place[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    def relax(place, fixed=()):
+        for _ in range(30):
+            for key, node in nodes.items():
+                if key in fixed:
+                    continue
+                points = []
+                for source in node["inputs"]:
+                    other = node_of(source)
+                    point = place[other] if other else anchor(source)
+                    if point:
+                        points.append(point)
+                for kind, target in outputs[key]:
+                    point = place[target] if kind == "node" else target
+                    if point:
+                        points.append(point)
+                if points:
+                    place[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        return place
+
+    place = relax({key: None for key in nodes})
+
+    # A base net whose change cells lie farther than BUFFER_REACH from its driver, summed over them, gets a spare
+    # buffer beside the driver, so that the driver, sized for its own loads, sees one more pin and not the wire.
+    readers = {}
+    for key, node in nodes.items():
+        for source in node["inputs"]:
+            if "driver" in source and source["driver"][0] in components:
+                readers.setdefault(tuple(source["driver"]), []).append(key)
+    buffers = 0
+    anchored = set()
+    for driver, keys in sorted(readers.items()):
+        points = [place[key] for key in keys if place[key]]
+        if not points:
+            continue
+        origin = components[driver[0]][1:3]
+        if sum(abs(origin[0] - p[0]) + abs(origin[1] - p[1]) for p in points) <= BUFFER_REACH:
+            continue
+        gate_id = f"eco_buffer_{buffers}"
+        buffers += 1
+        source = {"driver": list(driver)}
+        patch["gates"].append({"id": gate_id, "type": "BUFx4", "inputs": {"A": source},
+                               "note": f"{driver[0]}/{driver[1]} to {len(keys)} far change cells"})
+        key = "gate:" + gate_id
+        nodes[key] = {"inputs": [source], "family": "BUF", "fast": False}
+        outputs[key] = [("node", reader) for reader in keys]
+        for reader in keys:
+            node = nodes[reader]
+            node["inputs"] = [{"new": gate_id} if each == source else each for each in node["inputs"]]
+        for gate in patch["gates"]:
+            if "gate:" + gate["id"] in keys:
+                gate["inputs"] = {pin: {"new": gate_id} if each == source else each for pin, each in gate["inputs"].items()}
+        for register in patch["registers"]:
+            if "reg:" + register["name"] in keys and register["d"] == source:
+                register["d"] = {"new": gate_id}
+        place[key] = origin
+        anchored.add(key)
+    place = relax(place, anchored)
 
     # Spares, nearest first; the factor select takes the fast group, then registers, then gates
     used = {}
@@ -221,7 +267,12 @@ def main():
     lines.append("}")
     lines.append("set eco_ports {")
     for entry in patch["ports"]:
-        lines.append("    " + tcl_list([entry["port"]] + tcl_source(entry["to"], pins[entry["port"]])))
+        if "constant" in entry["to"]:
+            if entry["to"]["constant"] != 0:
+                sys.exit("a port can only turn constant 0")
+            lines.append("    " + tcl_list([entry["port"], "constant"]))
+        else:
+            lines.append("    " + tcl_list([entry["port"]] + tcl_source(entry["to"], pins[entry["port"]])))
     lines.append("}")
     with open(arguments.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -268,39 +319,13 @@ def main():
         if "constant" in entry["to"]:
             used_ties.add(nearest_tie(point))
         base.instances[instance][1][pin] = synth_net(entry["to"], point)
-    # Ports: the old driver lets go, and the new source's driver drives the port's net
-    opened = 0
-    port_ties = []
-    port_drivers = {}
-    for entry in patch["ports"]:
-        port = entry["port"]
-        if port in base.driver:
-            port_drivers[port] = base.driver[port]
-    for entry in patch["ports"]:
-        port = entry["port"]
-        if port in port_drivers:
-            instance, pin = port_drivers[port]
-            if base.instances[instance][1][pin] == port:
-                base.instances[instance][1][pin] = f"eco_open_{opened}"
-                opened += 1
-    for entry in patch["ports"]:
-        port = entry["port"]
-        source = entry["to"]
-        if "constant" in source:
-            tie = nearest_tie(pins[port])
-            if tie in used_ties:
-                sys.exit(f"{tie} would drive both {port} and patch cells")
-            port_ties.append((tie, "TIELOx1_ASAP7_75t_R", {"L": port}))
-            continue
-        instance, pin = source["driver"]
-        if (instance, pin) not in port_drivers.values():
-            sys.exit(f"{port}: only the driver of another changed port can be moved onto it")
-        base.instances[instance][1][pin] = port
+    # Ports: as in the layout, a buffer of the new source drives each changed port
+    low = next(net for net, (instance, _) in sorted(base.driver.items()) if base.instances[instance][0].startswith("TIELO"))
+    apply_ports(base, patch["ports"], lambda source: synth_net(source, (0.0, 0.0)), low)
     for tie in sorted(used_ties):
         added.append((tie, "TIELOx1_ASAP7_75t_R", {"L": tie.replace("_tie", "_low")}))
-    added.extend(port_ties)
 
-    write_verilog(arguments.base_synth, arguments.synth, base, added, opened)
+    write_verilog(arguments.base_synth, arguments.synth, base, added)
 
     # Report
     with open(arguments.report, "w") as handle:
@@ -319,22 +344,32 @@ def main():
     print(f"farthest from its wanted place: {max(node['distance'] for node in nodes.values()):.1f} um")
 
 
+def constant_low(netlist, instance):
+    """Whether a cell is a TIELO, or a buffer of one."""
+    master, pins = netlist.instances[instance]
+    if master.startswith("TIELO"):
+        return True
+    if master.startswith("BUF") and pins.get("A") in netlist.driver:
+        return constant_low(netlist, netlist.driver[pins["A"]][0])
+    return False
+
+
 def verilog_name(name):
     return name if re.match(r"^[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?$", name) else "\\" + name + " "
 
 
-def write_verilog(source, target, netlist, added, opened):
+def write_verilog(source, target, netlist, added):
     text = open(source).read()
     header_end = re.search(r"^\s+\w+\s+(\\\S+|\w+)\s*\(", text[text.index(");") + 2:], re.M)
     start = text.index(");") + 2 + header_end.start()
     declared = set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;", text[:start], re.M))
     declared = {name.lstrip("\\") for name in declared}
     new_nets = set()
-    for _, _, pins in added:
+    for _, pins in list(netlist.instances.values()) + [(master, pins) for _, master, pins in added]:
         for net in pins.values():
-            if net not in declared and net not in netlist.ports:
-                new_nets.add(net)
-    new_nets.update(f"eco_open_{index}" for index in range(opened))
+            for each in (net if isinstance(net, list) else [net]):
+                if each not in declared and each not in netlist.ports:
+                    new_nets.add(each)
     lines = [text[:start].rstrip("\n")]
     lines.append("  // Metal-only change, applied by eco/map_patch.py")
     for net in sorted(new_nets):

@@ -145,12 +145,13 @@ class Simulation:
         return self.compiled[key]
 
     def run(self, sources):
-        """sources: net -> key of its random value. Every other net is computed from its driver."""
+        """sources: net -> key of its random value, or ~key for its complement. Every other net is computed
+        from its driver."""
         ones = np.full(self.words, np.uint64(0xFFFFFFFFFFFFFFFF))
         zeros = np.zeros(self.words, dtype=np.uint64)
         netlist = self.netlist
         for net, key in sources.items():
-            self.values[net] = self.random(key)
+            self.values[net] = ~self.random(key[1:]) if key.startswith("~") else self.random(key)
         pending = []
         for name, (master, pins) in netlist.instances.items():
             kind = cell_type(master)

@@ -81,11 +81,18 @@ set spare_margin 3.0
 set spare_reach 36.0
 set spare_control_units {u_cand 3 u_regs 3 u_seq 1 u_decide 1 u_cost 2}
 set spare_hclk_clusters 4
+# The drop puts a select and its inverter into u_cand's factor operand, whose paths have about 30 ps of slack,
+# so the base's repair after the trees and on global routes keeps a reserve there (design review R19).
+# Every path keeps eco_margin more, for the load that a later change puts on existing nets.
+set setup_uncertainty 27
+set factor_reserve 50
+set eco_margin 15
+set factor_capture {u_cand.factor_sym*/CLK u_cand.factor_direct_fwd*/CLK u_cand.factor_direct_bwd*/CLK}
 set spare_mix {
     general {SDFHx1 2 INVx1 3 INVx2 1 BUFx2 1 BUFx4 1 HB1xp67 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO22x1 1
              AO32x1 1 OAI22x1 1 XOR2x2 1}
     control {SDFHx1 6 INVx1 8 INVx2 1 AO32x1 5 OA332x1 3 AO332x1 2 AO22x1 2 OAI22x1 1 AO21x1 1 AND2x2 1 AND3x1 1
              AND4x1 1 AND5x1 1 OR2x2 1 OR3x1 1 NAND2x1 1 NOR3x1 1 BUFx2 2 BUFx4 1 HB1xp67 2}
     hclk    {SDFHx1 6 INVx1 2 AO32x1 2 BUFx2 1 HB1xp67 1}
-    fast    {SDFHx1 20 AO22x1 20 NOR2x1 3 OR2x2 3 BUFx4 3 INVx2 2}
+    fast    {SDFHx1 20 AO22x1 20 INVx1 24 AND2x2 3 NAND2x1 3 BUFx4 3 INVx2 2}
 }

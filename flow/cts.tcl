@@ -121,6 +121,9 @@ detailed_placement
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 source constraints/func.sdc
+if {$spares} {
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $factor_reserve}] [get_pins $factor_capture]
+}
 estimate_parasitics -placement
 
 report_clock_latency -scenes slow > $reports/cts_latency.rpt
@@ -129,7 +132,7 @@ report_corners $reports/cts_before_repair.rpt
 
 # Repair
 repair_limits
-repair_timing -setup
+repair_timing -setup {*}[expr {$spares ? [list -setup_margin $eco_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

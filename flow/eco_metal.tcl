@@ -153,32 +153,41 @@ foreach load $eco_loads {
     eco_connect $iterm $net
 }
 
-# Ports. A port takes the output buffer of the port whose driver it takes over.
-set port_nets {}
-foreach port $eco_ports {
-    set bterm [$block findBTerm [lindex $port 0]]
-    set net [eco_net [lrange $port 1 end]]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            set buffered [[$inst findITerm Y] getNet]
-            if {$buffered eq "NULL"} continue
-            foreach other [$buffered getBTerms] {
-                if {[lsearch -exact -index 0 $eco_ports [$other getName]] >= 0} { set net $buffered }
-            }
-        }
+# Ports keep their output buffers, and each buffer's input moves to the port's new source. A port that turns
+# constant takes the tie-low net that another changed port's buffer read.
+proc eco_low {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIELO* $master]} { return 1 }
+    if {[string match BUF* $master]} { return [eco_low [[[$driver getInst] findITerm A] getNet]] }
+    return 0
+}
+proc eco_port_buffer {name} {
+    set driver [[[[ord::get_db_block] findBTerm $name] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "eco: port $name has no output buffer"
     }
-    lappend port_nets [list $bterm $net]
+    return [$driver getInst]
 }
-foreach entry $port_nets {
-    lassign $entry bterm net
-    lappend touched [$bterm getNet]
-    $bterm disconnect
+set low NULL
+foreach port $eco_ports {
+    set input [[[eco_port_buffer [lindex $port 0]] findITerm A] getNet]
+    if {[eco_low $input]} { set low $input }
 }
-foreach entry $port_nets {
-    lassign $entry bterm net
-    $bterm connect $net
-    lappend touched $net
+set port_inputs {}
+foreach port $eco_ports {
+    set buffer [eco_port_buffer [lindex $port 0]]
+    if {[lindex $port 1] eq "constant"} {
+        if {$low eq "NULL"} { error "eco: no tie-low net for [lindex $port 0]" }
+        lappend port_inputs [list $buffer $low]
+    } else {
+        lappend port_inputs [list $buffer [eco_net [lrange $port 1 end]]]
+    }
+}
+foreach entry $port_inputs {
+    lassign $entry buffer net
+    eco_connect [$buffer findITerm A] $net
 }
 
 # Routing of every touched net

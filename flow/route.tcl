@@ -3,6 +3,9 @@ source flow/corners.tcl
 read_db $results/9_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+if {$spares} {
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $factor_reserve}] [get_pins $factor_capture]
+}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -19,7 +22,7 @@ report_corners $reports/route_global_timing.rpt
 # Slew, setup and hold move against the placement estimates; the touched nets are routed again.
 global_route -start_incremental
 repair_limits
-repair_timing -setup
+repair_timing -setup {*}[expr {$spares ? [list -setup_margin $eco_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
