@@ -150,27 +150,34 @@ def main():
 
     place = relax({key: None for key in nodes})
 
-    # A base net whose change cells lie farther than BUFFER_REACH from its driver, summed over them, gets a spare
-    # buffer beside the driver, so that the driver, sized for its own loads, sees one more pin and not the wire.
+    # A base net or new register whose change cells lie farther than BUFFER_REACH from its driver, summed over
+    # them, gets a spare buffer beside the driver, so that the driver, sized for its own loads or a spare flop of
+    # the weakest drive, sees one more pin and not the wire.
     readers = {}
     for key, node in nodes.items():
         for source in node["inputs"]:
             if "driver" in source and source["driver"][0] in components:
-                readers.setdefault(tuple(source["driver"]), []).append(key)
+                readers.setdefault(("driver",) + tuple(source["driver"]), []).append(key)
+            elif "register" in source and not nodes["reg:" + source["register"]].get("fast"):
+                readers.setdefault(("register", source["register"]), []).append(key)
     buffers = 0
     anchored = set()
     for driver, keys in sorted(readers.items()):
         points = [place[key] for key in keys if place[key]]
-        if not points:
+        if driver[0] == "driver":
+            origin = components[driver[1]][1:3]
+            source = {"driver": list(driver[1:])}
+        else:
+            origin = place["reg:" + driver[1]]
+            source = {"register": driver[1]}
+        if not points or not origin:
             continue
-        origin = components[driver[0]][1:3]
         if sum(abs(origin[0] - p[0]) + abs(origin[1] - p[1]) for p in points) <= BUFFER_REACH:
             continue
         gate_id = f"eco_buffer_{buffers}"
         buffers += 1
-        source = {"driver": list(driver)}
         patch["gates"].append({"id": gate_id, "type": "BUFx4", "inputs": {"A": source},
-                               "note": f"{driver[0]}/{driver[1]} to {len(keys)} far change cells"})
+                               "note": f"{'/'.join(driver[1:])} to {len(keys)} far change cells"})
         key = "gate:" + gate_id
         nodes[key] = {"inputs": [source], "family": "BUF", "fast": False}
         outputs[key] = [("node", reader) for reader in keys]
@@ -183,6 +190,9 @@ def main():
         for register in patch["registers"]:
             if "reg:" + register["name"] in keys and register["d"] == source:
                 register["d"] = {"new": gate_id}
+        if driver[0] == "register":
+            register_key = "reg:" + driver[1]
+            outputs[register_key] = [each for each in outputs[register_key] if each[1] not in keys] + [("node", key)]
         place[key] = origin
         anchored.add(key)
     place = relax(place, anchored)
