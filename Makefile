@@ -323,11 +323,12 @@ $(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
 # Sign-off of the three revisions from this checkout: for each, the layout to GDS, the hand-off views, the
 # sign-off command and the own scripts, then the abstracts against the base's. Release 1.0's base is built first
 # (SPARES=0), because the base's frozen outline and pins are compared with it; the base goes before the two
-# dual revisions, whose frozen checks start from its routed layout. Every step runs even when one before it
-# fails, and the target fails if any did. SIGNOFF_FLAGS may add --release.
+# dual revisions, whose frozen checks start from its routed layout, and the metal-only one goes next because it
+# also starts from the base's database. Every step runs even when one before it fails, and the target fails if
+# any did. SIGNOFF_FLAGS may add --release.
 .PHONY: signoff signoff-revision
 SIGNOFF_FLAGS ?=
-REVISIONS := base dual dual_metal
+REVISIONS := base dual_metal dual
 SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
     clock-report check-views cell-kinds
 SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \

@@ -307,7 +307,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $report
 
-# Legal places, then held
+# Supplies, legal places, then held
+global_connect
 detailed_placement
 foreach inst $spares {
     $inst setPlacementStatus FIRM
