@@ -50,6 +50,72 @@ have the same outline and the same 485 pins. The scan chains are stitched by
 the same rule on the revision's own placement, so their lengths differ
 (hand-off note, section "Scan").
 
+Metal-only path
+---------------
+
+From release 1.1 the same change can be made on the base's masks, in metal
+and via layers only (``make REVISION=dual_metal layout``). It starts from the
+routed base with spares, so the base's cells, fill and taps, its outline and
+its pins stay as they are, which the sign-off's frozen check confirms against
+the base's routed DEF (base_layers, pins, pin order and outline). The change
+takes 250 of the base's 1,260 spare cells (plan, sections Spare cells and
+Metal-only change):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Spares taken
+     - Cells
+     - For
+   * - scan flops
+     - 47
+     - the drop's registers, 38 on clk and 9 on hclk, each storing its
+       complement so that the net named after the register carries its
+       value; the two behind u_cand's clock gates take a hold mux on the
+       gate's enable
+   * - inverters
+     - 84
+     - those complements, and the inverters of the copied cones
+   * - AO32, OA332, AO332, OAI22, AO21, AND2 to AND5, OR2, OR3, NAND2
+     - 69
+     - the new registers' next-state logic, the refinement's negation and the
+       descriptor mode bits
+   * - AO22
+     - 10
+     - the factor operand select (8, in the fast group) and the two hold muxes
+   * - buffers
+     - 40
+     - dual's readers outside the fast group, and base nets and new registers
+       whose readers lie far from their driver
+
+Of these, 50 sit in the fast group beside the factor operand mux: dual and
+dist_fwd2 among 16 flops, the select and its step-bit inverter, and the
+eight operand AO22s.
+
+The ID's revision byte moves by reconnecting the inputs of the output
+buffers of hrdata[24] and hrdata[25]. The change reroutes only the nets
+whose connections it touches, and the GDS differs from the base's on these
+layers, which are the masks that the change needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers that differ
+     - GDS layer/datatype
+   * - M2, M3, M4, M5, M6, M7
+     - 20/0, 30/0, 40/0, 50/0, 60/0, 70/0
+   * - V1, V2, V3, V4, V5, V6
+     - 21/0, 25/0, 35/0, 45/0, 55/0, 65/0
+
+M1, V0 and every base layer are unchanged, and so are the pin and label
+layers, the 217,152 placed instances of the top cell and their placement
+(run r11).
+
+The comparison is ``make gds-diff REVISION=dual_metal``, an XOR of every
+layer in KLayout, and ``make gds-diff-bad`` shows it failing on a copy of the
+base with one cell moved by a site.
+
 Effect on the figures
 ---------------------
 

@@ -298,9 +298,12 @@ following. Each row names the run or test that now covers it.
      - low
      - The committed picture was the placed layout at 760 pixels, without a
        legend.
-     - ``make picture-routed`` draws the routed layout at 4,142 pixels with
-       units, macros, a legend and maps of cell density and track use.
-     - doc/layout_routed.png, titled with its run and commit.
+     - ``make picture-routed`` draws the routed layout with units, macros, a
+       legend and maps of cell density and track use. From release 1.1 the
+       cells outside the units are drawn by kind, as in the run records' cell
+       counts, and spares in their own colours with their cluster centres.
+     - doc/layout_routed.png and doc/layout_routed_dual_metal.png, titled
+       with their run and commit.
    * - C6
      - medium
      - ``make signoff`` had never run as one command.
@@ -324,3 +327,68 @@ following. Each row names the run or test that now covers it.
        lanes only. The design is unchanged.
      - ``signoff run --only mutants --seed 2``: 27 of 30 and 17 of 20
        (after the change, both revisions); the default draw, 26 of 30, in r09.
+
+Release 1.1: spares and the metal-only change
+---------------------------------------------
+
+The plan's sections Spare cells and Metal-only change were read for the case
+where the drop comes after the base's masks. Each row names the run or check
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16
+     - high
+     - equiv against the dual revision's own synthesis would compare
+       netlists that differ in every unit (2,245 cells, r07), and undecided
+       multiplier points fail equiv.
+     - The change is applied to the base's synthesized netlist too, which is
+       the metal-only configuration's files.synth, and the rtl check proves
+       the result against the dual RTL.
+     - equiv and rtl in the metal-only sign-off run.
+   * - R17
+     - high
+     - A spare flop with a tied clock is an unclocked register, and one joined
+       later to a gated branch adds an unbalanced sink where FF hold between
+       gated branches is +7.4 ps.
+     - Spare flops are leaves of their domain's free-running tree. The drop's
+       two gated registers (u_cand.cur_flags[7] behind u_icg_cur, and
+       u_cand.next_flags[7] behind beat gate 0) map onto free-running spares
+       with a hold mux on the gate's enable net.
+     - constrained and slack in the base and metal-only runs; the mapping in
+       the metal-only run record.
+   * - R18
+     - high
+     - Spares with open outputs sit off the chains, so the drop's 47 registers
+       would be unscanned after the change while the shift simulation still
+       passes.
+     - Spare flops are stitched into chains of their own clock with D tied,
+       hclk spares into chain 15.
+     - ``make scan-sim`` and ``make scan-census`` on every revision; the
+       census counts the flops off the chains.
+   * - R19
+     - high
+     - The drop adds a select on u_cand's factor operand, whose path had about
+       30 ps of slack. Taken from a distant flop through the RTL's full step
+       decode, it missed setup at SS by 152 ps (run r10).
+     - A fast SLVT group beside the operand mux holds dual, dist_fwd2 and the
+       select, which is dual and param_step[1] alone, one gate from
+       registers. dual reaches the rest of the change through a buffer.
+     - setup at SS in the metal-only run; the factor path's slack in its
+       record.
+   * - R20
+     - high
+     - A mix counted from the synthesized change alone has no repair or hold
+       buffers, while the drop's held set crosses over 100 um from u_regs to
+       u_cand.
+     - The mix also counts the 15 repair and 6 hold buffers that the routed
+       dual revision carries on the same cones, and every cluster holds
+       buffers and a hold delay cell.
+     - hold at FF and electrical in the metal-only run; spare use by type in
+       its record.

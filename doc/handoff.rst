@@ -5,9 +5,12 @@ Mataura-IMD is hardened as one flat block, ``mataura_imd``, in ASAP7, with a
 die of 384.48 x 97.2 um. The encoder places it as a hard macro from its LEF
 abstract and times it through its Liberty models. It comes in two revisions,
 the base and the dual-hypothesis revision, which is built from the patch in
-``eco/``. Both have the same outline, the same pins at the same places and the
-same register map, and the ID register tells them apart (Mataura-IMD interface,
-section "Dual-hypothesis revision"). The ports and registers are specified in
+``eco/``. From release 1.1 the dual-hypothesis revision is delivered two ways:
+laid out afresh (``dual``), and as a change of metal and via layers only on
+the base's routed layout (``dual_metal``), which the base's spare cells make
+possible. All three have the same outline, the same pins at the same places
+and the same register map, and the ID register tells the base from the other
+two (Mataura-IMD interface, section "Dual-hypothesis revision"). The ports and registers are specified in
 the interface document, and the integration notes (Mataura-IMD integration
 notes) give the picture split, the streams and the software sequence.
 
@@ -16,12 +19,12 @@ Views
 
 Make writes every view from the routed database of a revision, and runs
 the flow first where that database is missing or out of date. ``make views``
-writes those of the base and ``make views REVISION=dual`` those of the
-dual-hypothesis revision. The abstract, the timing models and the integration
-constraints are kept in the repository under ``views/base`` and
-``views/dual``. The netlists, DEF, parasitics and GDS stay in the build
-folder, ``build/`` for the base and ``build/dual/`` for the other revision
-(the table gives the base's paths). Make rebuilds them from the checkout,
+writes those of the base, and ``make views REVISION=dual`` and
+``REVISION=dual_metal`` those of the other two. The abstract, the timing
+models and the integration constraints are kept in the repository under
+``views/base``, ``views/dual`` and ``views/dual_metal``. The netlists, DEF,
+parasitics and GDS stay in the build folder, ``build/``, ``build/dual/`` and
+``build/dual_metal/`` (the table gives the base's paths). Make rebuilds them from the checkout,
 because the repository holds no netlist, GDS or parasitics.
 
 .. list-table::
@@ -224,6 +227,45 @@ and the vector store, 36 mW in all for the SRAMs, with the cells' power taken
 from the sustained workload's activity. The SRAMs have typical views only, so
 every figure that rests on them (their timing, the power and the IR drop) is
 an estimate.
+
+Spare cells
+-----------
+
+From release 1.1 the base holds 1,260 spare cells in 54 clusters, so that a
+later fix needs new metal and via masks only (Mataura-IMD plan, section Spare
+cells). Their inputs are tied low through each cluster's own TIELO, their
+outputs are left unconnected, and they are held in place (FIRM) through
+every stage. Every logic cell lies within 35.1 um (Manhattan) of a full
+cluster. The 182 spare flops are scan flops on the free-running trees of
+clk (158) and hclk (24), stitched into the chains of their clock with D tied
+low, so the chains and ``make scan-sim`` include them and a mapped register
+keeps its scan. The spare cells cost 161.6 um2 of cells, and the base fills
+44.8% of the core less the macros, against 43.4% in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Count
+     - Placed
+   * - general
+     - 39
+     - a 48 x 24 um grid over the free core, and where a logic cell was
+       farther than 36 um from a full cluster
+   * - control
+     - 10
+     - at u_cand (3), u_regs (3), u_seq, u_decide and u_cost (2)
+   * - hclk
+     - 4
+     - beside u_regs, with 6 hclk flops each
+   * - fast
+     - 1
+     - SLVT cells at u_cand's factor operand mux
+
+The dual-hypothesis revision's metal-only form (``dual_metal``) uses 250 of
+them, and its masks differ from the base's on M2 to M7 and V1 to V6 only
+(change note, section Metal-only path). Its pins, abstract, clocks and scan
+chains are those of the base, and its views are kept in ``views/dual_metal``.
 
 Figures of both revisions
 -------------------------

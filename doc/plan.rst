@@ -767,6 +767,128 @@ macro places. The sign-off's frozen table holds the pins, pin order and
 outline against the routed base. The base reserves every register bit, record
 bit and decision code that the patch uses, so the ports do not change.
 
+Spare cells
+-----------
+
+From release 1.1 the base carries spare cells, so that a fix after its masks
+are made needs metal and via layers only. The first such change is the
+dual-hypothesis drop itself (section Metal-only change).
+
+The mix is taken from the drop's cones. ``eco/derive_patch.py`` finds the
+gate-level change between the two synthesized netlists, and its first form
+(run r10) counted 47 new
+registers (38 on clk, two of them behind u_cand's clock gates, and 9 on
+hclk), 9 registers whose next state changes, two ports and 133 gates. By
+function the gates are 53 inverters, 29 AO32, 13 OA332, 10 AO22, 6 AO332, 6
+OAI22, 5 AND2, 4 OR2, one each of AND3, AND4, AND5, AO21, NOR2, OR3 and a
+buffer. ``eco/cone_buffers.py`` counts what the routed dual revision (r07)
+added on the same cones: 15 repair buffers and 6 hold buffers. A later fix
+looks like a small one of these, so every type gets two to three times its
+count, and every cluster also holds buffers and a hold delay cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Count
+     - Contents
+   * - general
+     - 39
+     - 2 scan flops on clk, 3 INVx1, INVx2, BUFx2, BUFx4, HB1xp67, NAND2,
+       NOR2, AND2, OR2, AO22, AO32, OAI22, XOR2
+   * - control
+     - 10
+     - 6 scan flops on clk, 8 INVx1, INVx2, 5 AO32, 3 OA332, 2 AO332, 2
+       AO22, OAI22, AO21, AND2, AND3, AND4, AND5, OR2, OR3, NAND2, NOR3, 2
+       BUFx2, BUFx4, 2 HB1xp67
+   * - hclk
+     - 4
+     - 6 scan flops on hclk, 2 INVx1, 2 AO32, BUFx2, HB1xp67
+   * - fast (SLVT)
+     - 1
+     - 20 scan flops on clk, 20 AO22, 3 NOR2, 3 OR2, 3 BUFx4, 2 INVx2
+
+Each cluster also has its own TIELO. The control clusters sit at the centres
+of u_cand (3), u_regs (3), u_seq, u_decide and u_cost (2) as global
+placement leaves them, split by x, and the hclk clusters beside u_regs. The
+general clusters sit on a 48 x 24 um grid over the free core, and more are
+added at the logic cell farthest from a full cluster until none is farther
+than 36 um (Manhattan). Placed, the farthest logic cell is 35.1 um from a
+full cluster. The fast group sits at the loads of u_cand.dist_bwd, which are
+the factor operand mux (design review R19).
+
+A spare flop is a scan flop with its D tied low, a leaf of its own domain's
+free-running tree, and stitched into a chain of its clock right behind the
+nearest flop of that domain (hclk spares into chain 15), so that a change
+moves only D and the output's loads (R17, R18). A register of a change that
+sits behind a clock gate is mapped onto a free-running spare with a hold mux
+on that gate's enable net. Every other input is tied to the cluster's TIELO,
+and outputs are left without a net, which the sign-off's structure check
+accepts with no entry.
+
+The placement stage places the spares after global placement, legalizes them
+with the rest and then holds them FIRM, with the gates dont_touch, through
+repair, the trees, routing and fill. The flops are left without dont_touch,
+because the tree builder must reach their clock pins. The base has 1,260
+spare cells in 54 clusters (182 flops), 161.6 um2 of cells, 1.2% of the
+placed area. Routed, release 1.1's base holds 86,953 placed cells and 13,597
+um2, against 82,978 and 13,147 um2 in release 1.0, and fills 44.8% of the
+core less the macros (43.4% before). Besides the spares, the growth lies in
+hold buffers (608 against 399 um2), the clock tree (256 against 183 um2,
+with 182 more sinks) and the sizing for the reserve and margin below.
+``make SPARES=0`` builds release 1.0's
+base in build/base_1.0, and its routed DEF and netlist equal those of run
+r08.
+
+Metal-only change
+-----------------
+
+``make REVISION=dual_metal layout`` delivers the drop on the routed base with
+no new cell. The gate-level change comes from simulating both synthesized
+netlists from the same random register, input and SRAM values (16,384
+patterns). Every register, clock gate enable, SRAM input and output port
+whose function differs gets the dual netlist's cone, copied back to the
+first nets that the base already has and that the routed base still drives.
+Nine registers change: u_cand.stage1_negate and the mode bits of the four
+descriptor entries in u_cost. Two ports change: the ID's revision byte moves
+from hrdata[24] to hrdata[25].
+
+The factor operand is written by hand, because a copied cone would hold the
+whole multiplier. u_cand.dist_bwd feeds only the operand mux, so a spare AO22
+goes between each of its eight flops and their loads and selects dist_fwd2
+instead. The product is taken only in steps 3, 4 and 5, and bit 1 of the step
+tells step 3 from step 5, so the select is dual and param_step[1] alone: an
+AND2 and a NAND2 on dual and an inverted param_step[1]. dual and dist_fwd2
+sit on fast-group flops, and dual reaches the rest of the change through a
+buffer of its own. With the RTL's full step decode and dual on a distant
+flop, this path missed setup by 152 ps (run r10). The base keeps room for
+the select: from release 1.1 its repair after the trees and on global routes
+holds a 50 ps reserve on the factor registers and a 15 ps margin on every
+path, for the load that a later change adds to existing nets. Release 1.0's
+base is built without either.
+
+The sign-off pairs a register by the name of its output net and takes that
+net as the register's value, while a spare flop has only an inverted output.
+Each spare that becomes a register therefore stores the complement, with an
+inverter ahead of D where the copied cone does not end in one, and readers
+that want the complement share one inverter. A changed output port keeps
+its output buffer and only the buffer's input moves: the ID decode moves
+from hrdata[24]'s buffer to hrdata[25]'s, and hrdata[24]'s buffer takes the
+tie-low net that hrdata[25]'s read. A base net or new register whose new
+readers lie far from it, summed over them, drives them through a spare
+buffer beside it. Before any of this is mapped, the derivation simulates the
+whole change against the dual netlist and stops if any of its 17,404
+registers, clock gate enables, SRAM inputs and outputs disagrees.
+
+``eco/map_patch.py`` puts each cell of the change on the nearest free spare
+of its function, the fast group first, then registers, then gates. It writes
+the layout changes as Tcl data, the same change applied to the base's
+synthesized netlist (files.synth of the sign-off configuration), and a report
+of the spares used. ``flow/eco_metal.tcl`` lets the used spares go of
+dont_touch, reconnects them, names each output after the register or net
+that it now is, destroys the wires of every touched net and routes them again
+on M2 to M7. No cell is added, removed, moved or resized.
+
 Power grid
 ----------
 

@@ -29,3 +29,18 @@ mataura_imd_dual,setup_slack_ns,0.027392
 mataura_imd_dual,synth_cells,69814
 mataura_imd_dual,timed_endpoints,67138
 mataura_imd_dual,wire_length_um,494148
+mataura_imd_dual_metal,bench_cycles,26083
+mataura_imd_dual_metal,bench_cycles_per_cu,512
+mataura_imd_dual_metal,cell_area_um2,13596.6
+mataura_imd_dual_metal,core_area_um2,36852.4
+mataura_imd_dual_metal,die_area_um2,37371.5
+mataura_imd_dual_metal,excepted_endpoints,212
+mataura_imd_dual_metal,exceptions,14
+mataura_imd_dual_metal,hold_slack_ns,0.008152
+mataura_imd_dual_metal,max_delays_ns,0.909
+mataura_imd_dual_metal,period_ns,0.909
+mataura_imd_dual_metal,power_mw,100.156
+mataura_imd_dual_metal,setup_slack_ns,0.041456
+mataura_imd_dual_metal,synth_cells,72310
+mataura_imd_dual_metal,timed_endpoints,67408
+mataura_imd_dual_metal,wire_length_um,516269

@@ -8,85 +8,105 @@ partitions, refines the symmetric mode, and returns the best partition with
 its modes, vectors and costs. It is one flat block, `mataura_imd`, in ASAP7 at
 1.1 GHz, with 10 SRAM macros. It comes in two revisions in one outline: the
 base, and the dual-hypothesis revision, which adds dual-hypothesis prediction
-for forward-only pictures through a patch in eco/.
+for forward-only pictures through a patch in eco/. From release 1.1 the base
+carries spare cells, and the dual-hypothesis revision is delivered two ways:
+laid out afresh (`dual`), and as a change of metal and via layers only on the
+base's routed layout (`dual_metal`).
 
-![Placed base: forward interpolator west, backward east, cost, decision and candidates in the center, window banks along the north edge](doc/layout.png)
+![Routed base of release 1.1: units by colour, cells outside the units by kind, spares in black with their cluster centres ringed](doc/layout_routed.png)
 
-The picture is the placed base in the frozen outline of 384.48 x 97.2 um
-(`make picture`, run r08). doc/layout_routed.png shows the routed base at
-full size, with units, macros, a legend and maps of cell density and track
-use (`make picture-routed`, run r06, commit d645ff1).
+The picture is the routed base of release 1.1 in the frozen outline of
+384.48 x 97.2 um (`make picture-routed`, run r13). doc/layout_routed_dual_metal.png
+shows the metal-only revision, with the 250 spares it uses in cyan (run r13).
+
+## Release 1.1
+
+RELEASE11
+
+Release 1.1 adds 1,260 spare cells in 54 clusters to the base (plan, section
+Spare cells), and the drop as a metal-only change that takes 250 of them and
+reroutes M2 to M7 (plan, section Metal-only change; change note). The
+base keeps release 1.0's die, core, pins and pin order (the frozen check
+against release 1.0's routed base, and check-lef-pair against its
+abstract), and `make SPARES=0` still builds release 1.0's base bit for bit.
 
 ## Release 1.0
 
-Release 1.0 holds both revisions at commit 82faf46, and later commits change
-documents only. `make signoff SIGNOFF_FLAGS=--release`, run from a clean
-checkout with an empty build folder (run r09, 83 minutes), rebuilt both
-revisions from RTL to GDS with their hand-off views and gave SIGNOFF PASS
-with the release bars for each, with nothing open and no pending row, and
-every own script passed. Its figures lie within 2% of runs/signoff.csv (the
-sign-off's record check), and both routed layouts were bit for bit those of
-runs r07 and r08. The hand-off note (doc/handoff.rst) lists what the
-integrators receive, and the change note (doc/change_dual.rst) what the late
-drop changed.
+Release 1.0 holds the base and the relaid dual revision at commit 82faf46.
+`make signoff SIGNOFF_FLAGS=--release`, run from a clean checkout with an
+empty build folder (run r09, 83 minutes), gave SIGNOFF PASS with the release
+bars for both. Its figures stay in runs/ (records r07 to r09).
 
 ## Targets and results
 
-Each figure names the run in runs/ that measured it. Runs r08 (base) and r07
-(dual) are whole sign-off runs, and r09 is `make signoff` from a clean
-checkout.
+Each figure names the run in runs/ that measured it. Runs r12 (base with
+spares), r07 (dual, relaid) and r11 (dual, metal-only) are whole sign-off
+runs; RELEASERUN
 
-| Target | Specification | Base | Dual hypothesis | Status |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +24.3 ps (r08) | +27.4 ps (r07) | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.4 ps (r08) | +9.0 ps (r07) | met |
-| Scan shift, 10 ns | slack >= 0 | setup +361 ps, hold +7.4 ps (r08) | setup +391 ps, hold +9.0 ps (r07) | met |
-| Port budgets and port-register skew | the specification's budgets | sdc, constrained and clocks checks pass, port skew 7.9 ps (r08) | the same, port skew 9.9 ps (r07) | met |
-| Sustained throughput | at most 563 cycles a CU | 512 (workload, r08) | 512 (dual workload, r07) | met |
-| Cells | about 48,000 (base), about 8% more after the drop | 72,059 synthesized, 82,978 placed (r08) | 69,814 synthesized (-3.1%), 81,492 placed, +47 registers (r07) | base: planned size corrected (plan, section Sizes); dual: the 8% is not reached, see open items |
-| Utilization, plan's definition | 44% (base), about 48% (dual) | 43.4% routed, outline set at 44% (r08) | 43.3% routed (r07) | base met; dual open, see open items |
-| Outline and pins | die at most 37,372 um2; both revisions in one outline with the same pins | 384.48 x 97.2 um (goals check, r08) | same die, core, pin shapes and pin order (frozen check, r07); same abstract outline and 485 pins (check-lef-pair) | met |
-| SLVT share | at most 35% of cells | 7.5% (vt-share, r08 layout) | 6.4% (r07) | met |
-| Static IR drop | at most 3% a rail | 1.76% (r08, estimate) | 1.76% (r07, estimate) | met |
-| Signal layers, DRC | M1 to M7, no DRC | routed on M2 to M7, 0 DRC (r08) | the same (r07) | met |
-| Power on the workload, TT | reported | 101.3 mW (r08, estimate) | 98.8 mW (r07, estimate) | figure only |
-| Coverage | 90% of lines and branches | 99.7%, 98.1% (r08) | 99.7%, 98.1% (r07) | met |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r08) | 26 of 30, 18 of 20 (r07) | met; margin, see open items |
-| Hand-off views | GDS, netlists, DEF, SPEF, SDC, LEF, Liberty at SS, TT and FF | built by make, equal to views/base, view checks pass (r09) | the same, and both abstracts equal in outline and pins (r09) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r08, aa91586); with the release bars from a clean checkout (r09, 82faf46) | SIGNOFF PASS, 30 checks (r07, d9d177b); with the release bars (r09, 82faf46) | met |
+| Target | Specification | Base, release 1.1 | Dual, relaid | Dual, metal-only | Status |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | B_SETUP (r12) | +27.4 ps (r07) | M_SETUP (r11) | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | B_HOLD (r12) | +9.0 ps (r07) | M_HOLD (r11) | met |
+| Scan shift, 10 ns | slack >= 0 | B_SHIFT (r12) | setup +391 ps, hold +9.0 ps (r07) | M_SHIFT (r11) | met |
+| Port budgets and port-register skew | the specification's budgets | sdc, constrained and clocks checks pass (r12) | the same, port skew 9.9 ps (r07) | the same (r11) | met |
+| Sustained throughput | at most 563 cycles a CU | 512 (workload, r12) | 512 (dual workload, r07) | 512 (dual workload, r11) | met |
+| Cells | about 48,000 (base), about 8% more after the drop | 72,059 synthesized, 85,831 placed with 1,260 spares (r12) | 69,814 synthesized (-3.1%), 81,492 placed (r07) | the base's cells, 250 spares in use (r11) | base: planned size corrected (plan, section Sizes); dual: the 8% is not reached, see open items |
+| Utilization, plan's definition | 44% (base), about 48% (dual) | B_UTIL routed (r12) | 43.3% routed (r07) | the base's | base met; dual open, see open items |
+| Outline and pins | die at most 37,372 um2; all revisions in one outline with the same pins | 384.48 x 97.2 um, frozen against release 1.0 (r12) | frozen against the base (r07) | frozen against the base, with base_layers (r11) | met |
+| Metal-only change | metal and via layers only | - | - | M2 to M7 and V1 to V6 differ, no cell added, moved or resized (frozen base_layers and gds-diff, r11) | met |
+| Scan | full scan | 16,514 scan flops, all on the 16 chains (scan-census, r12) | 16,379, all on the chains | 16,514, all on the chains, the drop's 47 registers among them (r11) | met |
+| SLVT share | at most 35% of cells | B_SLVT (vt-share) | 6.4% (r07) | M_SLVT (vt-share) | met |
+| Static IR drop | at most 3% a rail | B_IR (r12, estimate) | 1.76% (r07, estimate) | M_IR (r11, estimate) | met |
+| Signal layers, DRC | M1 to M7, no DRC | routed on M2 to M7, 0 DRC (r12) | the same (r07) | the same (r11) | met |
+| Power on the workload, TT | reported | B_POWER (r12, estimate) | 98.8 mW (r07, estimate) | M_POWER (r11, estimate) | figure only |
+| Coverage | 90% of lines and branches | 99.7%, 98.1% (r12) | 99.7%, 98.1% (r07) | 99.7%, 98.1% (r11) | met |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r12) | 26 of 30, 18 of 20 (r07) | 26 of 30, 18 of 20 (r11) | met; margin, see open items |
+| Hand-off views | GDS, netlists, DEF, SPEF, SDC, LEF, Liberty at SS, TT and FF, in both modes | built by make, equal to views/base, view checks pass | the same (views/dual) | the same (views/dual_metal); abstract equal to the base's | met |
+| Sign-off | SIGNOFF PASS | B_SIGNOFF | SIGNOFF PASS (r07); RELEASE_DUAL | M_SIGNOFF | STATUS_SIGNOFF |
 
 ## Open items
 
-These stay open in release 1.0. None is a sign-off item, so signoff/pending
-is empty.
+None of these is a sign-off item, so signoff/pending is empty.
 
 - Size of the late drop. The specification expected about 8% more logic and
   utilization near 48% after the drop. The function as specified reuses the
   symmetric path and adds 47 registers and the factor's selection, and
   synthesis moved the whole count by -3.1% for reasons outside the patch
   (run r07). No logic is added to reach a size, so both figures stay as
-  measured.
-- Mutant margin. The default draw catches 26 of 30, exactly the bar, in both
-  revisions. A second draw (`--seed 2`) caught 25 of 30 before the edges case
-  was extended and 27 of 30 after. The remaining survivors change nothing at
-  the ports that any input reaches, except the SATD lane's input enable,
-  which only the 6- and 7-lane runs catch (design review, row C7).
+  measured. The metal-only form needs 250 spare cells.
+- Mutant margin. The default draw catches 26 of 30, exactly the bar, in every
+  revision. A second draw (`--seed 2`) caught 27 of 30 on release 1.0. The
+  remaining survivors change nothing at the ports that any input reaches,
+  except the SATD lane's input enable, which only the 6- and 7-lane runs
+  catch (design review, row C7).
 - Estimates. Power, IR drop and the SRAM paths rest on typical-only SRAM
   views.
-- Hand-off views. The timing models hold the functional mode only and cannot
-  carry the rst_n bound, and the three SPEF files are equal because the kit
-  has one RC model (hand-off note, section "Open items").
+- Hand-off views. The timing models cannot carry the rst_n bound, and the
+  three SPEF files are equal because the kit has one RC model (hand-off note,
+  section "Open items").
+- The metal-only form's select on the factor operand relies on the factor
+  registers loading only in steps 3, 4 and 5 (it is dual and param_step[1],
+  not the RTL's dual and step 3). The sign-off's rtl check proves the change
+  register by register against the dual RTL, and the spares' scan chains
+  shift in the shift simulation, but no pattern set tests the changed logic
+  for stuck-at faults.
+- The relaid dual revision carries no spares, like release 1.0's base.
 - The sign-off's lock check compares with the specification's locked limits
-  where they are present, and had nothing to compare in the clean checkout
-  of r09. Runs r07 and r08, in the working tree, passed it.
+  where they are present, and has nothing to compare in a clean checkout
+  without them. Runs in the working tree pass it.
 
 ## Building
 
     make place                  # synthesis through global placement, build/
     make layout                 # on to clock trees, routing, fill and GDS
     make views                  # netlists, DEF, SPEF, LEF abstract, Liberty, integration SDC
-    make signoff                # both revisions: layout, views, the sign-off command, own scripts
-    make REVISION=dual layout   # the dual-hypothesis revision, in build/dual/
+    make signoff                # release 1.0's base, then base, dual and dual_metal: layout, views,
+                                # the sign-off command, own scripts, and the abstracts against the base's
+    make REVISION=dual layout   # the dual-hypothesis revision laid out afresh, in build/dual/
+    make REVISION=dual_metal layout  # the same as a metal-only change of the base, in build/dual_metal/
+    make SPARES=0 layout        # release 1.0's base without spares, in build/base_1.0/
+    make gds-diff REVISION=dual_metal  # GDS layers that the metal-only change alters
+    make scan-census            # scan flops on and off the chains
     make check-floorplan        # utilization, keep-outs, pins, macro orientation, chains
     make scan-sim               # shift a pattern through all 16 chains
     make check-views            # the views against the routed block
@@ -95,7 +115,10 @@ is empty.
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its inputs changes. The dual revision's RTL is built by `make dual-rtl`
-from rtl/ and eco/dual_hypothesis.patch.
+from rtl/ and eco/dual_hypothesis.patch. The metal-only revision's change is
+derived by eco/derive_patch.py from the base's and the dual revision's
+synthesized netlists, put onto spares by eco/map_patch.py, and applied to the
+routed base by flow/eco_metal.tcl.
 
 ## Tools
 
@@ -110,7 +133,7 @@ with NumPy runs the reference model, and pytest its tests.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL of the base, one module a file |
-| eco/ | the dual-hypothesis revision as a patch to rtl/, its make rules and unit bench |
+| eco/ | the dual-hypothesis revision as a patch to rtl/, its make rules and unit bench, and the metal-only change's derivation and mapping |
 | models/ | simulation models of the SRAM macros and the clock gate cell |
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model and case generator |
@@ -118,7 +141,7 @@ with NumPy runs the reference model, and pytest its tests.
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | layout and view scripts, one a stage |
 | scripts/ | own checks, pictures and the pin table |
-| signoff/ | sign-off configurations of both revisions and the locked limits |
+| signoff/ | sign-off configurations of the three revisions and the locked limits |
 | views/ | hand-off LEF, Liberty and integration SDC of each revision |
 | doc/ | plan, interface, integration notes, hand-off note, change note, design review |
 | runs/ | table of runs and their records |
