@@ -109,8 +109,8 @@ layers, which are the masks that the change needs:
      - 21/0, 25/0, 35/0, 45/0, 55/0, 65/0
 
 M1, V0 and every base layer are unchanged, and so are the pin and label
-layers, the 217,152 placed instances of the top cell and their placement
-(run r11).
+layers, the 217,616 placed instances of the top cell and their placement
+(run r13).
 
 The comparison is ``make gds-diff REVISION=dual_metal``, an XOR of every
 layer in KLayout, and ``make gds-diff-bad`` shows it failing on a copy of the

@@ -351,7 +351,7 @@ that covers it.
      - The change is applied to the base's synthesized netlist too, which is
        the metal-only configuration's files.synth, and the rtl check proves
        the result against the dual RTL.
-     - equiv and rtl in the metal-only sign-off run.
+     - equiv and rtl pass in the metal-only sign-off runs r11 and r13.
    * - R17
      - high
      - A spare flop with a tied clock is an unclocked register, and one joined
@@ -361,8 +361,8 @@ that covers it.
        two gated registers (u_cand.cur_flags[7] behind u_icg_cur, and
        u_cand.next_flags[7] behind beat gate 0) map onto free-running spares
        with a hold mux on the gate's enable net.
-     - constrained and slack in the base and metal-only runs; the mapping in
-       the metal-only run record.
+     - constrained and slack pass in r12 (base) and r13 (metal-only); the
+       mapping of the two gated registers in record r11.
    * - R18
      - high
      - Spares with open outputs sit off the chains, so the drop's 47 registers
@@ -370,8 +370,9 @@ that covers it.
        passes.
      - Spare flops are stitched into chains of their own clock with D tied,
        hclk spares into chain 15.
-     - ``make scan-sim`` and ``make scan-census`` on every revision; the
-       census counts the flops off the chains.
+     - ``make scan-census``: 16,514 scan flops on the chains and none off
+       them in the base and the metal-only revision, the drop's 47 registers
+       among them; ``make scan-sim``: 16 chains, 1,178 shifts (r12, r13).
    * - R19
      - high
      - The drop adds a select on u_cand's factor operand, whose path had about
@@ -380,8 +381,9 @@ that covers it.
      - A fast SLVT group beside the operand mux holds dual, dist_fwd2 and the
        select, which is dual and param_step[1] alone, one gate from
        registers. dual reaches the rest of the change through a buffer.
-     - setup at SS in the metal-only run; the factor path's slack in its
-       record.
+     - setup at SS in r11 and r13; the factor paths' slack (+30.4 ps in the
+       flow's own analysis) and the trials that led there in records r10 and
+       r11.
    * - R20
      - high
      - A mix counted from the synthesized change alone has no repair or hold
@@ -390,5 +392,6 @@ that covers it.
      - The mix also counts the 15 repair and 6 hold buffers that the routed
        dual revision carries on the same cones, and every cluster holds
        buffers and a hold delay cell.
-     - hold at FF and electrical in the metal-only run; spare use by type in
-       its record.
+     - hold at FF and electrical pass in r11 and r13 (two earlier runs failed
+       electrical on long nets to far change cells, record r10); spare use by
+       type in record r11.

@@ -180,32 +180,87 @@ its ends lie near the scan pins on the west edge.
 
 The ASAP7 scan flop stores the inverse of SI, so every stage inverts. A chain
 of odd length gives its pattern back inverted at scan_out, and one of even
-length gives it back as sent. The chains of the routed base:
+length gives it back as sent. The chains of the routed base, release 1.1,
+with its spare flops, which the metal-only revision shares:
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flops each
+     - Flops
      - At scan_out
-   * - 0, 3, 6, 9, 12
+   * - 0
      - clk
      - 1,081
      - inverted
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+   * - 1
+     - clk
+     - 1,098
+     - as sent
+   * - 2
+     - clk
+     - 1,084
+     - as sent
+   * - 3
+     - clk
+     - 1,081
+     - inverted
+   * - 4
+     - clk
+     - 1,090
+     - as sent
+   * - 5
+     - clk
+     - 1,106
+     - as sent
+   * - 6
+     - clk
+     - 1,081
+     - inverted
+   * - 7
      - clk
      - 1,082
      - as sent
+   * - 8
+     - clk
+     - 1,092
+     - as sent
+   * - 9
+     - clk
+     - 1,095
+     - inverted
+   * - 10
+     - clk
+     - 1,094
+     - as sent
+   * - 11
+     - clk
+     - 1,114
+     - as sent
+   * - 12
+     - clk
+     - 1,097
+     - inverted
+   * - 13
+     - clk
+     - 1,090
+     - as sent
+   * - 14
+     - clk
+     - 1,098
+     - as sent
    * - 15
      - hclk
-     - 107
+     - 131
      - inverted
 
-The base has 16,332 scan flops, and the longest chain sets 1,082 shifts a
-load. The dual-hypothesis revision is stitched by the same rule on its own
-placement, so its chain lengths differ (1,084 or 1,085 flops on clk and 116 on
-hclk in its stitched layout). A test program must take the lengths of the
+The base has 16,514 scan flops, 182 of them spare flops stitched behind the
+nearest flop of their own clock, and the longest chain sets 1,114 shifts a
+load. Release 1.0's base had 1,081 or 1,082 flops on each clk chain and 107
+on hclk. The relaid dual-hypothesis revision is stitched by the same rule on
+its own placement, without spares (1,084 or 1,085 flops on clk and 116 on
+hclk). A test program must take the lengths of the
 revision that it tests.
 
 Power
@@ -267,62 +322,82 @@ them, and its masks differ from the base's on M2 to M7 and V1 to V6 only
 (change note, section Metal-only path). Its pins, abstract, clocks and scan
 chains are those of the base, and its views are kept in ``views/dual_metal``.
 
-Figures of both revisions
--------------------------
+Figures of the three revisions
+------------------------------
 
-From the whole sign-off runs of each revision (runs/, r08 for the base on
-commit aa91586 and r07 for the dual revision on commit d9d177b). Figures
-that rest on the SRAMs' typical-only views (power, IR drop, paths through
-the SRAMs) are estimates.
+From the whole sign-off runs of each revision (runs/, r12 for the base and
+r13 for the metal-only revision, both on commit 0105ed2, and r07 for the
+relaid dual revision, whose layout is that of release 1.0). Figures that
+rest on the SRAMs' typical-only views (power, IR drop, paths through the
+SRAMs) are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base
-     - Dual hypothesis
+     - Dual, relaid
+     - Dual, metal-only
    * - ID register
      - 0x01494D44
      - 0x02494D44
+     - 0x02494D44
    * - die (um)
+     - 384.48 x 97.2
      - 384.48 x 97.2
      - 384.48 x 97.2
    * - synthesized cells, registers
      - 72,059, 16,334
      - 69,814, 16,381
+     - the base's with the change, 16,381
    * - placed cells, cell area (um2)
-     - 82,978, 13,147
+     - 87,007, 13,587
      - 81,492, 13,118
+     - 87,007, 13,587
+   * - spare cells, of them used
+     - 1,260, 0
+     - none
+     - 1,260, 250
    * - utilization, plan's definition
-     - 43.4%
+     - 44.8%
      - 43.3%
+     - 44.8%
    * - setup slack, func, SS / TT / FF (ps)
-     - +24.3 / +162.4 / +224.5
+     - +41.8 / +173.0 / +229.1
      - +27.4 / +169.6 / +231.4
+     - +42.2 / +172.9 / +229.3
    * - hold slack, func, SS / TT / FF (ps)
-     - +27.8 / +16.2 / +7.4
+     - +26.6 / +15.8 / +7.0
      - +27.7 / +17.3 / +9.0
+     - +27.1 / +15.8 / +6.8
    * - shift setup SS, hold FF (ps)
-     - +361.0, +7.4
+     - +395.5, +7.0
      - +390.8, +9.0
+     - +164.5, +6.8
    * - clock insertion at SS, skew, port-register skew (ps)
-     - 324.5, 24.3, 7.9
+     - 354.7, 19.8, 6.2
      - 320.1, 22.1, 9.9
+     - 355.5, 19.7, 6.3
    * - power on the workload, TT (mW)
-     - 101.3
+     - 102.9
      - 98.8
+     - 100.1
    * - static IR drop (of the block's own grid)
      - 1.76%
      - 1.76%
+     - 1.76%
    * - SLVT share of cells
-     - 7.5%
+     - 9.9%
      - 6.4%
+     - 9.9%
    * - cycles a CU, sustained workload
      - 512
      - 512
+     - 512
    * - scan chains, flops a chain (clk, hclk)
-     - 1,081 to 1,082, 107
+     - 1,081 to 1,114, 131
      - 1,084 to 1,085, 116
+     - the base's
 
 Open items
 ----------

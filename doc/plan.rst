@@ -831,10 +831,10 @@ with the rest and then holds them FIRM, with the gates dont_touch, through
 repair, the trees, routing and fill. The flops are left without dont_touch,
 because the tree builder must reach their clock pins. The base has 1,260
 spare cells in 54 clusters (182 flops), 161.6 um2 of cells, 1.2% of the
-placed area. Routed, release 1.1's base holds 86,953 placed cells and 13,597
+placed area. Routed, release 1.1's base holds 87,007 placed cells and 13,587
 um2, against 82,978 and 13,147 um2 in release 1.0, and fills 44.8% of the
 core less the macros (43.4% before). Besides the spares, the growth lies in
-hold buffers (608 against 399 um2), the clock tree (256 against 183 um2,
+hold buffers (611 against 399 um2), the clock tree (256 against 183 um2,
 with 182 more sinks) and the sizing for the reserve and margin below.
 ``make SPARES=0`` builds release 1.0's
 base in build/base_1.0, and its routed DEF and netlist equal those of run
@@ -915,4 +915,9 @@ register read, and one of its runs is the sustained workload, which prints
 ``FIGURE cycles_per_cu`` and gives the activity for power. Own scripts cover
 what sign-off does not: the scan shift simulation through every chain, the
 four-state check that no control output is unknown after reset, the SLVT
-share, the floorplan rules and the lane check (design review R1).
+share, the floorplan rules and the lane check (design review R1). For release
+1.1 they also count the scan flops on and off the chains of each routed
+netlist (``make scan-census``), list the GDS layers that the metal-only change
+alters (``make gds-diff``), and simulate the derived change against the dual
+netlist before it is mapped (``make eco-patch``). Each has a twin on a spoiled
+input that must fail.

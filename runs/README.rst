@@ -98,3 +98,39 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - 13,147 base, 13,118 dual
+   * - r10
+     - 332061b to 62133cb
+     - trial mappings of the drop onto the base's spares, one whole sign-off
+     - -152.3 to +30.5 (metal-only, flow's own)
+     - -4.44 to 0.00
+     - +7.6 to +8.3 (flow's own)
+     - 0
+     - 0
+     - 13,468 to 13,597 (placed, base)
+   * - r11
+     - 584b8f9
+     - metal-only change, whole sign-off, SIGNOFF PASS
+     - +41.5 (setup, func, SS)
+     - 0.00
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 13,597 (placed, the base's)
+   * - r12
+     - 0105ed2
+     - base with spares, whole sign-off, SIGNOFF PASS
+     - +41.8 (setup, func, SS)
+     - 0.00
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 13,587 (placed)
+   * - r13
+     - 0105ed2
+     - metal-only change on r12's base, whole sign-off, SIGNOFF PASS
+     - +42.2 (setup, func, SS)
+     - 0.00
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 13,587 (placed, the base's)

@@ -4,9 +4,8 @@ r10: spares in the base, and trial mappings of the drop onto them
 Release 1.1's base was laid out with spares several times, and after each
 layout the drop was mapped onto them and routed as a metal-only change
 (``make REVISION=dual_metal layout``). The figures below are the flow's own
-slow-corner setup and fast-corner hold after extraction, and one whole
-sign-off of the metal-only revision (on commit 332061b plus the work tree of
-the first fixes). Each miss was traced to its cause and fixed in the mapping
+slow-corner setup and fast-corner hold after extraction, and two whole
+sign-off runs of the metal-only revision (on commits 332061b and 62133cb). Each miss was traced to its cause and fixed in the mapping
 or in the base before the next trial.
 
 .. list-table::
@@ -46,7 +45,7 @@ or in the base before the next trial.
      - see r11 and r12
      -
 
-The first whole sign-off of the metal-only revision passed 21 checks,
+The first whole sign-off of the metal-only revision (332061b) passed 21 checks,
 among them slack, frozen (base_layers, pins, pin order, outline), DRC, LVS,
 bench and coverage, and failed seven:
 
@@ -59,7 +58,12 @@ bench and coverage, and failed seven:
     FAIL  rtl          69 of 16431 registers' next states differ from the RTL: u_cand.factor_sym[0], ...
     FAIL  gatesim      (and power, ir) register read at 000: expected 02494d44, got 00494d44
 
-Three causes lay behind them. The ID's revision byte moved by reconnecting the
+A second whole run, on 62133cb, failed electrical alone: five pins over the
+slew limit (worst 0.3225 ns against 0.32) on the net of u_regs.held_dist[23],
+a spare flop whose readers lay in three clusters. New registers with far
+readers now drive them through a buffer too (584b8f9), and r11 passed.
+
+Three causes lay behind the first run's failures. The ID's revision byte moved by reconnecting the
 ports' nets, so the net named hrdata[24] ended on the port hrdata[25], and a
 netlist read from the DEF joins a port to the net of its name. The base's
 synthesis also drives the ID's other set bits (2, 6, 8, 10, 11, 14, 16, 19

@@ -45,7 +45,7 @@ REVISION=dual_metal``: 12 of 38 layers, 0 placed instances moved).
      - 356.4, 20.0, 6.7
    * - placed cells, cell area (um2)
      - 81,492, 13,118
-     - 86,953, 13,597 (the base's, with its spares)
+     - 86,953, 13,597 (the base's of 584b8f9, with its spares)
    * - power on the workload, TT (mW)
      - 98.8
      - 100.2
@@ -78,6 +78,9 @@ dual and an inverted param_step[1] ahead of the operand AO22; the base gave
 them a 50 ps reserve. The worst path at sign-off, +41.5 ps, lies elsewhere.
 
 The record wrote 15 figures for mataura_imd_dual_metal to runs/signoff.csv.
+A later fix (commit 0105ed2) connects the spares' supplies at placement, which
+moved the base's placement slightly, so the released layouts are those of
+r12 and r13, not this one.
 The scan census counts 16,514 scan flops, all on the 16 chains, among them
 the drop's 47 registers. Not run here: the own scan shift simulation and
 the views' checks, which run in ``make signoff`` (r13).

@@ -1,19 +1,19 @@
 name,figure,value
 mataura_imd,bench_cycles,26083
 mataura_imd,bench_cycles_per_cu,512
-mataura_imd,cell_area_um2,13147.5
+mataura_imd,cell_area_um2,13586.9
 mataura_imd,core_area_um2,36852.4
 mataura_imd,die_area_um2,37371.5
 mataura_imd,excepted_endpoints,176
 mataura_imd,exceptions,14
-mataura_imd,hold_slack_ns,0.007423
+mataura_imd,hold_slack_ns,0.006967
 mataura_imd,max_delays_ns,0.909
 mataura_imd,period_ns,0.909
-mataura_imd,power_mw,101.271
-mataura_imd,setup_slack_ns,0.024299
+mataura_imd,power_mw,102.89
+mataura_imd,setup_slack_ns,0.041756
 mataura_imd,synth_cells,72059
-mataura_imd,timed_endpoints,66950
-mataura_imd,wire_length_um,496701
+mataura_imd,timed_endpoints,67314
+mataura_imd,wire_length_um,508421
 mataura_imd_dual,bench_cycles,26083
 mataura_imd_dual,bench_cycles_per_cu,512
 mataura_imd_dual,cell_area_um2,13117.7
@@ -31,16 +31,16 @@ mataura_imd_dual,timed_endpoints,67138
 mataura_imd_dual,wire_length_um,494148
 mataura_imd_dual_metal,bench_cycles,26083
 mataura_imd_dual_metal,bench_cycles_per_cu,512
-mataura_imd_dual_metal,cell_area_um2,13596.6
+mataura_imd_dual_metal,cell_area_um2,13586.9
 mataura_imd_dual_metal,core_area_um2,36852.4
 mataura_imd_dual_metal,die_area_um2,37371.5
 mataura_imd_dual_metal,excepted_endpoints,212
 mataura_imd_dual_metal,exceptions,14
-mataura_imd_dual_metal,hold_slack_ns,0.008152
+mataura_imd_dual_metal,hold_slack_ns,0.006844
 mataura_imd_dual_metal,max_delays_ns,0.909
 mataura_imd_dual_metal,period_ns,0.909
-mataura_imd_dual_metal,power_mw,100.156
-mataura_imd_dual_metal,setup_slack_ns,0.041456
+mataura_imd_dual_metal,power_mw,100.131
+mataura_imd_dual_metal,setup_slack_ns,0.042173
 mataura_imd_dual_metal,synth_cells,72310
 mataura_imd_dual_metal,timed_endpoints,67408
-mataura_imd_dual_metal,wire_length_um,516269
+mataura_imd_dual_metal,wire_length_um,516383

@@ -16,8 +16,8 @@ base's routed layout (`dual_metal`).
 ![Routed base of release 1.1: units by colour, cells outside the units by kind, spares in black with their cluster centres ringed](doc/layout_routed.png)
 
 The picture is the routed base of release 1.1 in the frozen outline of
-384.48 x 97.2 um (`make picture-routed`, run r13). doc/layout_routed_dual_metal.png
-shows the metal-only revision, with the 250 spares it uses in cyan (run r13).
+384.48 x 97.2 um (`make picture-routed`, run r12). doc/layout_routed_dual_metal.png
+shows the metal-only revision, with the 250 spares it uses in cyan (run r12).
 
 ## Release 1.1
 
@@ -40,29 +40,30 @@ bars for both. Its figures stay in runs/ (records r07 to r09).
 ## Targets and results
 
 Each figure names the run in runs/ that measured it. Runs r12 (base with
-spares), r07 (dual, relaid) and r11 (dual, metal-only) are whole sign-off
-runs; RELEASERUN
+spares), r07 (dual, relaid) and r13 (dual, metal-only) are whole sign-off
+runs with the record; r14 is `make signoff` with the release bars from a
+clean checkout (section Release 1.1).
 
 | Target | Specification | Base, release 1.1 | Dual, relaid | Dual, metal-only | Status |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | B_SETUP (r12) | +27.4 ps (r07) | M_SETUP (r11) | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | B_HOLD (r12) | +9.0 ps (r07) | M_HOLD (r11) | met |
-| Scan shift, 10 ns | slack >= 0 | B_SHIFT (r12) | setup +391 ps, hold +9.0 ps (r07) | M_SHIFT (r11) | met |
-| Port budgets and port-register skew | the specification's budgets | sdc, constrained and clocks checks pass (r12) | the same, port skew 9.9 ps (r07) | the same (r11) | met |
-| Sustained throughput | at most 563 cycles a CU | 512 (workload, r12) | 512 (dual workload, r07) | 512 (dual workload, r11) | met |
-| Cells | about 48,000 (base), about 8% more after the drop | 72,059 synthesized, 85,831 placed with 1,260 spares (r12) | 69,814 synthesized (-3.1%), 81,492 placed (r07) | the base's cells, 250 spares in use (r11) | base: planned size corrected (plan, section Sizes); dual: the 8% is not reached, see open items |
-| Utilization, plan's definition | 44% (base), about 48% (dual) | B_UTIL routed (r12) | 43.3% routed (r07) | the base's | base met; dual open, see open items |
-| Outline and pins | die at most 37,372 um2; all revisions in one outline with the same pins | 384.48 x 97.2 um, frozen against release 1.0 (r12) | frozen against the base (r07) | frozen against the base, with base_layers (r11) | met |
-| Metal-only change | metal and via layers only | - | - | M2 to M7 and V1 to V6 differ, no cell added, moved or resized (frozen base_layers and gds-diff, r11) | met |
-| Scan | full scan | 16,514 scan flops, all on the 16 chains (scan-census, r12) | 16,379, all on the chains | 16,514, all on the chains, the drop's 47 registers among them (r11) | met |
-| SLVT share | at most 35% of cells | B_SLVT (vt-share) | 6.4% (r07) | M_SLVT (vt-share) | met |
-| Static IR drop | at most 3% a rail | B_IR (r12, estimate) | 1.76% (r07, estimate) | M_IR (r11, estimate) | met |
-| Signal layers, DRC | M1 to M7, no DRC | routed on M2 to M7, 0 DRC (r12) | the same (r07) | the same (r11) | met |
-| Power on the workload, TT | reported | B_POWER (r12, estimate) | 98.8 mW (r07, estimate) | M_POWER (r11, estimate) | figure only |
-| Coverage | 90% of lines and branches | 99.7%, 98.1% (r12) | 99.7%, 98.1% (r07) | 99.7%, 98.1% (r11) | met |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r12) | 26 of 30, 18 of 20 (r07) | 26 of 30, 18 of 20 (r11) | met; margin, see open items |
+| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +41.8 ps (r12) | +27.4 ps (r07) | +42.2 ps (r13) | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.0 ps (r12) | +9.0 ps (r07) | +6.8 ps (r13) | met |
+| Scan shift, 10 ns | slack >= 0 | setup +395.5 ps, hold +7.0 ps (r12) | setup +391 ps, hold +9.0 ps (r07) | setup +164.5 ps, hold +6.8 ps (r13) | met |
+| Port budgets and port-register skew | the specification's budgets | sdc, constrained and clocks checks pass, port skew 6.2 ps (r12) | the same, port skew 9.9 ps (r07) | the same, port skew 6.3 ps (r13) | met |
+| Sustained throughput | at most 563 cycles a CU | 512 (workload, r12) | 512 (dual workload, r07) | 512 (dual workload, r13) | met |
+| Cells | about 48,000 (base), about 8% more after the drop | 72,059 synthesized, 87,007 placed with 1,260 spares (r12) | 69,814 synthesized (-3.1%), 81,492 placed (r07) | the base's cells, 250 spares in use (r13) | base: planned size corrected (plan, section Sizes); dual: the 8% is not reached, see open items |
+| Utilization, plan's definition | 44% (base), about 48% (dual) | 44.8% routed (r12) | 43.3% routed (r07) | the base's | base met; dual open, see open items |
+| Outline and pins | die at most 37,372 um2; all revisions in one outline with the same pins | 384.48 x 97.2 um, frozen against release 1.0 (r12) | frozen against the base (r07) | frozen against the base, with base_layers (r13) | met |
+| Metal-only change | metal and via layers only | - | - | M2 to M7 and V1 to V6 differ, no cell added, removed, moved or resized, 414 nets rerouted (frozen base_layers and gds-diff, r13) | met |
+| Scan | full scan | 16,514 scan flops, all on the 16 chains (scan-census, r12) | 16,379, all on the chains | 16,514, all on the chains, the drop's 47 registers among them (r13) | met |
+| SLVT share | at most 35% of cells | 9.9% (vt-share, r12 layout) | 6.4% (r07) | 9.9% (vt-share, r13 layout) | met |
+| Static IR drop | at most 3% a rail | 1.76% (r12, estimate) | 1.76% (r07, estimate) | 1.76% (r13, estimate) | met |
+| Signal layers, DRC | M1 to M7, no DRC | routed on M2 to M7, 0 DRC (r12) | the same (r07) | the same (r13) | met |
+| Power on the workload, TT | reported | 102.9 mW (r12, estimate) | 98.8 mW (r07, estimate) | 100.1 mW (r13, estimate) | figure only |
+| Coverage | 90% of lines and branches | 99.7%, 98.1% (r12) | 99.7%, 98.1% (r07) | 99.7%, 98.1% (r13) | met |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r12) | 26 of 30, 18 of 20 (r07) | 26 of 30, 18 of 20 (r13) | met; margin, see open items |
 | Hand-off views | GDS, netlists, DEF, SPEF, SDC, LEF, Liberty at SS, TT and FF, in both modes | built by make, equal to views/base, view checks pass | the same (views/dual) | the same (views/dual_metal); abstract equal to the base's | met |
-| Sign-off | SIGNOFF PASS | B_SIGNOFF | SIGNOFF PASS (r07); RELEASE_DUAL | M_SIGNOFF | STATUS_SIGNOFF |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (r12, 0105ed2) | SIGNOFF PASS (r07); RELEASE_DUAL | SIGNOFF PASS, 30 checks (r13, 0105ed2); first pass r11 | STATUS_SIGNOFF |
 
 ## Open items
 
