@@ -42,7 +42,7 @@ or in the base before the next trial.
    * - 6
      - base: repair keeps a 15 ps margin everywhere; mapping: buffers for far
        readers sit beside the base driver
-     - see r11 and r12
+     - see r11 and r13
      -
 
 The first whole sign-off of the metal-only revision (332061b) passed 21 checks,

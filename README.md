@@ -21,14 +21,23 @@ shows the metal-only revision, with the 250 spares it uses in cyan (run r12).
 
 ## Release 1.1
 
-RELEASE11
-
-Release 1.1 adds 1,260 spare cells in 54 clusters to the base (plan, section
-Spare cells), and the drop as a metal-only change that takes 250 of them and
-reroutes M2 to M7 (plan, section Metal-only change; change note). The
-base keeps release 1.0's die, core, pins and pin order (the frozen check
-against release 1.0's routed base, and check-lef-pair against its
-abstract), and `make SPARES=0` still builds release 1.0's base bit for bit.
+Release 1.1 is commit 4019205 (the flow and scripts of 0105ed2; the
+commits after it change documents only). Its base and its metal-only
+revision each gave SIGNOFF PASS with 30 checks in whole runs with the
+record (r12 and r13), and a clean checkout of cb7a1f1 rebuilt the base's
+routed DEF and views bit for bit. The relaid dual revision is release 1.0's
+layout (r07). `make signoff SIGNOFF_FLAGS=--release`, run from a clean
+checkout of 4019205 with an empty build folder and an empty HOME (run r14),
+rebuilt release 1.0's base and the base with spares, and gave SIGNOFF PASS
+with the release bars for the base (30 checks; the record check matched
+r12's figures, and setup and hold came out exactly as in r12), and all 12 of
+the base's own scripts passed (check-floorplan, scan-sim and its twin,
+scan-census and its twin, sim-xcheck, sim-lanes, sim-lanes-runs,
+clock-report, check-views, cell-kinds, vt-share). The metal-only and relaid
+dual revisions were still being signed off in that run when this was
+written, so their release verdicts stay open until its record lands. CI
+(.ci/run) passed on 4019205 from a clean clone with an empty HOME, 19 steps,
+the metal-only layout and its checks among them.
 
 ## Release 1.0
 
@@ -63,7 +72,7 @@ clean checkout (section Release 1.1).
 | Coverage | 90% of lines and branches | 99.7%, 98.1% (r12) | 99.7%, 98.1% (r07) | 99.7%, 98.1% (r13) | met |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r12) | 26 of 30, 18 of 20 (r07) | 26 of 30, 18 of 20 (r13) | met; margin, see open items |
 | Hand-off views | GDS, netlists, DEF, SPEF, SDC, LEF, Liberty at SS, TT and FF, in both modes | built by make, equal to views/base, view checks pass | the same (views/dual) | the same (views/dual_metal); abstract equal to the base's | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (r12, 0105ed2) | SIGNOFF PASS (r07); RELEASE_DUAL | SIGNOFF PASS, 30 checks (r13, 0105ed2); first pass r11 | STATUS_SIGNOFF |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (r12, 0105ed2) | SIGNOFF PASS, 30 checks (r07); release 1.0 bars (r09) | SIGNOFF PASS, 30 checks (r13, 0105ed2); first pass r11 | met; release bars of 1.1, see Release 1.1 |
 
 ## Open items
 
