@@ -134,3 +134,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - 13,587 (placed, the base's)
+   * - r14 (all)
+     - 4019205
+     - make signoff from a clean checkout, release bars, SIGNOFF PASS for all three
+     - +41.8 base, +42.2 metal-only, +27.4 dual
+     - 0.00
+     - +7.0 base, +6.8 metal-only, +9.0 dual
+     - 0
+     - 0
+     - 13,587 base and metal-only, 13,118 dual

@@ -27,17 +27,14 @@ revision each gave SIGNOFF PASS with 30 checks in whole runs with the
 record (r12 and r13), and a clean checkout of cb7a1f1 rebuilt the base's
 routed DEF and views bit for bit. The relaid dual revision is release 1.0's
 layout (r07). `make signoff SIGNOFF_FLAGS=--release`, run from a clean
-checkout of 4019205 with an empty build folder and an empty HOME (run r14),
-rebuilt release 1.0's base and the base with spares, and gave SIGNOFF PASS
-with the release bars for the base (30 checks; the record check matched
-r12's figures, and setup and hold came out exactly as in r12), and all 12 of
-the base's own scripts passed (check-floorplan, scan-sim and its twin,
-scan-census and its twin, sim-xcheck, sim-lanes, sim-lanes-runs,
-clock-report, check-views, cell-kinds, vt-share). The metal-only and relaid
-dual revisions were still being signed off in that run when this was
-written, so their release verdicts stay open until its record lands. CI
-(.ci/run) passed on 4019205 from a clean clone with an empty HOME, 19 steps,
-the metal-only layout and its checks among them.
+checkout of 4019205 with an empty build folder and an empty HOME (run r14,
+132 minutes), rebuilt release 1.0's base and all three revisions from RTL to
+GDS with their views, and gave SIGNOFF PASS with the release bars for each
+(30 checks each, nothing open, no pending row, record checks passed), every
+own script passed, and the three abstracts equal the base's, and release
+1.0's, in outline and pins. The routed layouts were bit for bit those of
+r12, r13 and r07. CI (.ci/run) passed on 4019205 from a clean clone with an
+empty HOME, 19 steps, the metal-only layout and its checks among them.
 
 ## Release 1.0
 
@@ -51,7 +48,7 @@ bars for both. Its figures stay in runs/ (records r07 to r09).
 Each figure names the run in runs/ that measured it. Runs r12 (base with
 spares), r07 (dual, relaid) and r13 (dual, metal-only) are whole sign-off
 runs with the record; r14 is `make signoff` with the release bars from a
-clean checkout (section Release 1.1).
+clean checkout, which passed for all three (section Release 1.1).
 
 | Target | Specification | Base, release 1.1 | Dual, relaid | Dual, metal-only | Status |
 |---|---|---|---|---|---|
@@ -71,8 +68,8 @@ clean checkout (section Release 1.1).
 | Power on the workload, TT | reported | 102.9 mW (r12, estimate) | 98.8 mW (r07, estimate) | 100.1 mW (r13, estimate) | figure only |
 | Coverage | 90% of lines and branches | 99.7%, 98.1% (r12) | 99.7%, 98.1% (r07) | 99.7%, 98.1% (r13) | met |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r12) | 26 of 30, 18 of 20 (r07) | 26 of 30, 18 of 20 (r13) | met; margin, see open items |
-| Hand-off views | GDS, netlists, DEF, SPEF, SDC, LEF, Liberty at SS, TT and FF, in both modes | built by make, equal to views/base, view checks pass | the same (views/dual) | the same (views/dual_metal); abstract equal to the base's | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (r12, 0105ed2) | SIGNOFF PASS, 30 checks (r07); release 1.0 bars (r09) | SIGNOFF PASS, 30 checks (r13, 0105ed2); first pass r11 | met; release bars of 1.1, see Release 1.1 |
+| Hand-off views | GDS, netlists, DEF, SPEF, SDC, LEF, Liberty at SS, TT and FF, in both modes | built by make, equal to views/base, view checks pass (r14) | the same (views/dual, r14) | the same (views/dual_metal, r14); all three abstracts equal the base's and release 1.0's (check-lef-pair, r14) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (r12, 0105ed2); with the release bars from a clean checkout (r14, 4019205) | SIGNOFF PASS, 30 checks (r07); with the release bars (r09, and r14 against the base with spares) | SIGNOFF PASS, 30 checks (r13, 0105ed2; first pass r11); with the release bars (r14, 4019205) | met |
 
 ## Open items
 
