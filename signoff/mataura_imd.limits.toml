@@ -91,3 +91,9 @@ max = 563
 [[goal]]
 figure = "die_area_um2"
 max = 37372
+
+# Power recovery: the cells' part of the power on the workload at TT, at least 15% below the base of release 1.1 (about 32.8 mW)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 27.9
