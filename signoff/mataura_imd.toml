@@ -75,6 +75,12 @@ scheme = "qualified"
 from = ["u_regs.held_lambda", "u_regs.held_dist", "u_regs.held_enable"]
 reason = "the held set is stable while the request is high, and the core copies it only after the synchronized request"
 
+# Release 1.2 goals
+# Leakage no higher than release 1.1's (r12); the cells' power bound of 27.9 mW is the specification's, in the limits
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.3845
+
 [power]
 workload = "test=workload"
 

@@ -75,6 +75,18 @@ scheme = "qualified"
 from = ["u_regs.held_lambda", "u_regs.held_dist", "u_regs.held_enable"]
 reason = "the held set is stable while the request is high, and the core copies it only after the synchronized request"
 
+# Release 1.2 goals
+# The cells' power on the workload at TT at least 15% below release 1.1's, from the relaid dual revision's sign-off of release 1.1 (28.713 mW)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.4
+
+# Leakage no higher than release 1.1's
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.357
+
 [power]
 workload = "+test=workload +case=dual_workload"
 
