@@ -7,28 +7,45 @@ SHELL := /bin/bash
 
 TOP := mataura_imd
 
-# Revisions: the base, the dual-hypothesis revision built from the base RTL and the patch in eco/, and the same
-# drop as a metal-only change of the base's routed layout. The base carries spare cells from release 1.1 on;
-# SPARES=0 builds release 1.0's base in a folder of its own.
+# Releases and revisions
+# RELEASE selects a release's sources, patches, flow settings and build folders; the newest is built in build/,
+# older ones beside it, so that their layouts can be rebuilt and compared with their release runs.
+#   1.0  base without spares (build/base_1.0, the frozen reference) and the relaid dual revision
+#   1.1  base with spares, the drop as a metal-only change of it, and the relaid dual revision of 1.0
+#   1.2  power and area recovery of the base, with both dual revisions built on it
+# REVISION is base, dual (the dual-hypothesis RTL laid out afresh) or dual_metal (the drop as a metal-only change
+# of the base's routed layout).
+RELEASE ?= 1.2
 REVISION ?= base
-SPARES ?= $(if $(filter base,$(REVISION)),1,0)
-ifeq ($(REVISION)-$(SPARES),base-1)
-BUILD := build
-DESIGN := design.json
-SIGNOFF_CONFIG := signoff/mataura_imd.toml
-else ifeq ($(REVISION),base)
-BUILD := build/base_1.0
+ifeq ($(RELEASE),1.2)
+RELEASE_ROOT := build
+else ifeq ($(RELEASE),1.1)
+RELEASE_ROOT := build/release_1.1
+else ifeq ($(RELEASE),1.0)
+RELEASE_ROOT := build/release_1.0
+ifeq ($(REVISION),dual_metal)
+$(error release 1.0 has no metal-only revision)
+endif
+else
+$(error RELEASE is 1.0, 1.1 or 1.2)
+endif
+# Spares are in the base from release 1.1 on; the relaid dual revision has none.
+SPARES := $(if $(filter base,$(REVISION)),$(if $(filter 1.0,$(RELEASE)),0,1),0)
+BASE_BUILD := $(if $(filter 1.0,$(RELEASE)),build/base_1.0,$(RELEASE_ROOT))
+ifeq ($(REVISION),base)
+BUILD := $(BASE_BUILD)
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/mataura_imd.toml
 else ifeq ($(REVISION),dual_metal)
-BUILD := build/dual_metal
+BUILD := $(RELEASE_ROOT)/dual_metal
 DESIGN := design_dual.json
 SIGNOFF_CONFIG := signoff/mataura_imd_dual_metal.toml
 else
-BUILD := build/$(REVISION)
+BUILD := $(RELEASE_ROOT)/$(REVISION)
 DESIGN := design_$(REVISION).json
 SIGNOFF_CONFIG := signoff/mataura_imd_$(REVISION).toml
 endif
+export RELEASE
 export REVISION
 SYNTH_DIR := $(BUILD)/synth
 export RESULTS_DIR := $(BUILD)/layout
@@ -39,7 +56,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
 
 # Sources: the list of design.json once it exists
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_FILES ?= $(patsubst build/%,$(RELEASE_ROOT)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'))
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join("+incdir+" + d for d in json.load(open("$(DESIGN)")).get("inc") or []))')
 
 FLOW_SETUP := flow/setup.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
@@ -88,6 +105,7 @@ $(BUILD)/lanes%/synth/$(TOP).v: $(STAMPS)/synth.sha
 # Layout stages, each from the database of the one before
 define stage
 INPUTS_$(2) := flow/$(2).tcl $(FLOW_SETUP) $(3)
+WORDS_$(2) += RELEASE=$(RELEASE)
 $(RESULTS_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).sha
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
 	SPARES=$(SPARES) $$(call layout,flow/$(2).tcl) > $(LOGS)/$(1)_$(2).log 2>&1
@@ -100,7 +118,7 @@ $(eval $(call stage,5,pins,$(RESULTS_DIR)/4_macros.odb))
 $(eval $(call stage,6,grid,$(RESULTS_DIR)/5_pins.odb))
 $(eval $(call stage,7,stitch,$(RESULTS_DIR)/6_grid.odb))
 $(eval $(call stage,8,place,$(RESULTS_DIR)/7_stitch.odb constraints/func.sdc flow/spares.tcl))
-WORDS_place := SPARES=$(SPARES)
+WORDS_place := SPARES=$(SPARES) RELEASE=$(RELEASE)
 
 endif
 
@@ -288,7 +306,7 @@ pin-table-bad:
 CORNERS_SETUP := flow/corners.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
 FINAL := $(RESULTS_DIR)/final.odb
 ifneq ($(REVISION),dual_metal)
-$(eval $(call stage,9,cts,$(CORNERS_SETUP) $(PLACED) constraints/func.sdc))
+$(eval $(call stage,9,cts,$(CORNERS_SETUP) $(PLACED) constraints/func.sdc flow/scan_order.tcl))
 $(eval $(call stage,10,route,$(CORNERS_SETUP) $(RESULTS_DIR)/9_cts.odb constraints/func.sdc))
 cts: $(RESULTS_DIR)/9_cts.odb
 route: $(RESULTS_DIR)/10_route.odb
@@ -320,9 +338,19 @@ $(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
 	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(call layout,scripts/clock_report.tcl) > $(LOGS)/clock_report.log 2>&1
 	cat $@
 
-# Sign-off of the three revisions from this checkout: for each, the layout to GDS, the hand-off views, the
-# sign-off command and the own scripts, then the abstracts against the base's. Release 1.0's base is built first
-# (SPARES=0), because the base's frozen outline and pins are compared with it; the base goes before the two
+# Power estimate of a layout stage at TT on the activity of the last sign-off run (flow/power.tcl)
+POWER_LAYOUT ?= $(RESULTS_DIR)/final.odb
+POWER_ACTIVITY ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/activity/activity.tcl
+.PHONY: power-estimate
+power-estimate:
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	POWER_LAYOUT=$(POWER_LAYOUT) POWER_ACTIVITY=$(POWER_ACTIVITY) $(call layout,flow/power.tcl) > $(LOGS)/power_estimate.log 2>&1 \
+	    || { tail -n 5 $(LOGS)/power_estimate.log; exit 1; }
+	cat $(REPORTS_DIR)/power_estimate.rpt
+
+# Sign-off of the newest release's three revisions from this checkout: for each, the layout to GDS, the hand-off
+# views, the sign-off command and the own scripts, then the abstracts against the base's. Release 1.0's base is
+# built first, because the base's frozen outline and pins are compared with it; the base goes before the two
 # dual revisions, whose frozen checks start from its routed layout, and the metal-only one goes next because it
 # also starts from the base's database. Every step runs even when one before it fails, and the target fails if
 # any did. SIGNOFF_FLAGS may add --release.
@@ -341,7 +369,7 @@ PAIRS := base_1.0 dual dual_metal
 signoff:
 	@mkdir -p $(LOGS); status=0; \
 	echo "== base, release 1.0"; \
-	$(MAKE) --no-print-directory layout views REVISION=base SPARES=0 > $(LOGS)/signoff_base_1.0.log 2>&1 \
+	$(MAKE) --no-print-directory layout views REVISION=base RELEASE=1.0 > $(LOGS)/signoff_base_1.0.log 2>&1 \
 	    && echo "ok    layout views" || { echo "FAIL  layout views ($(LOGS)/signoff_base_1.0.log)"; status=1; }; \
 	for revision in $(REVISIONS); do \
 	    echo "== $$revision"; \
@@ -373,6 +401,44 @@ include eco/dual_metal.mk
 # Hand-off views and their checks
 include views.mk
 include audit.mk
+include census.mk
+
+# Released layouts rebuilt from this checkout through RELEASE, and compared with their release runs
+# (runs/released.sha256): release 1.0's base (r08) and relaid dual revision (r07), release 1.1's base (r12) and
+# metal-only revision (r13).
+RELEASED := r08:1.0:base r07:1.0:dual r12:1.1:base r13:1.1:dual_metal
+.PHONY: rebuild-released rebuild-released-bad build-folder
+build-folder:
+	@echo $(BUILD)
+
+rebuild-released:
+	@mkdir -p $(LOGS); status=0; \
+	for entry in $(RELEASED); do \
+	    IFS=: read run release revision <<< "$$entry"; \
+	    folder=$$($(MAKE) --no-print-directory -s build-folder RELEASE=$$release REVISION=$$revision); \
+	    $(MAKE) --no-print-directory layout RELEASE=$$release REVISION=$$revision > $(LOGS)/rebuild_$$run.log 2>&1 \
+	        || { echo "FAIL  $$run: make layout RELEASE=$$release REVISION=$$revision ($(LOGS)/rebuild_$$run.log)"; status=1; continue; }; \
+	    scripts/compare_released.py runs/released.sha256 $$run $$folder || status=1; \
+	done; \
+	exit $$status
+
+# The comparison must fail against digests with one of r12's changed.
+rebuild-released-bad:
+	@mkdir -p $(BUILD)/released
+	sed -E '/^r12 .* layout\/final.def /s/[0-9a-f]{64}$$/$(subst $(eval) ,,$(foreach i,1 2 3 4 5 6 7 8,00000000))/' \
+	    runs/released.sha256 > $(BUILD)/released/spoiled.sha256
+	! cmp -s runs/released.sha256 $(BUILD)/released/spoiled.sha256
+	if scripts/compare_released.py $(BUILD)/released/spoiled.sha256 r12 \
+	    $$($(MAKE) --no-print-directory -s build-folder RELEASE=1.1 REVISION=base); then \
+	    echo "the comparison passed a wrong digest"; exit 1; fi
+
+# Where this release and revision build, and from which sources
+.PHONY: where
+where:
+	@echo "release $(RELEASE) revision $(REVISION) spares $(SPARES)"
+	@echo "build   $(BUILD) (base in $(BASE_BUILD))"
+	@echo "design  $(DESIGN) sign-off $(SIGNOFF_CONFIG)"
+	@echo "sources $(RTL_FILES)"
 
 clean:
 	rm -rf $(BUILD)/*

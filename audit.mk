@@ -4,7 +4,7 @@
 .PHONY: gds-diff gds-diff-bad cell-kinds cell-kinds-bad
 
 # GDS layers that differ from the base's, which must be metal and via layers only
-GDS_DIFF_BASE ?= build/layout/final.gds
+GDS_DIFF_BASE ?= $(BASE_BUILD)/layout/final.gds
 GDS_DIFF_CHANGED ?= $(RESULTS_DIR)/final.gds
 gds-diff:
 	@mkdir -p $(REPORTS_DIR)

@@ -89,7 +89,7 @@ check-lef-bad: $(VIEW_LEF) $(VIEWS_DIR)/$(TOP).def $(RESULTS_DIR)/final.gds
 # This revision's abstract against another's: the same outline and the same pins on the same edge, layer and place
 # The other revision's abstract comes from its own build folder, so make views must have run for both.
 PAIR_REVISION ?= dual
-PAIR_LEF := $(if $(filter base,$(PAIR_REVISION)),build,build/$(PAIR_REVISION))/views/handoff/$(TOP).lef
+PAIR_LEF := $(if $(filter base,$(PAIR_REVISION)),$(BASE_BUILD),$(if $(filter base_1.0,$(PAIR_REVISION)),build/base_1.0,$(RELEASE_ROOT)/$(PAIR_REVISION)))/views/handoff/$(TOP).lef
 check-lef-pair: $(VIEW_LEF)
 	test -f $(PAIR_LEF) || { echo "FAIL $(PAIR_LEF) is not built: run make views REVISION=$(PAIR_REVISION)"; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/check_lef.py pair $(VIEW_LEF) $(PAIR_LEF) 2>&1 | tee $(LOGS)/check_lef_pair.log

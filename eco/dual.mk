@@ -1,6 +1,6 @@
 # Dual-hypothesis revision: the frozen rtl/ with eco/dual_hypothesis.patch applied
 
-DUAL_DIR     := build/dual
+DUAL_DIR     := $(RELEASE_ROOT)/dual
 DUAL_PATCH   := eco/dual_hypothesis.patch
 DUAL_SOURCES := $(sort $(wildcard rtl/*.sv))
 DUAL_RTL     := $(DUAL_SOURCES:rtl/%=$(DUAL_DIR)/rtl/%)

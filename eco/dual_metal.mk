@@ -6,7 +6,7 @@
 
 ifeq ($(REVISION),dual_metal)
 ECO_DIR := $(BUILD)/eco
-ECO_BASE := build/layout/final.odb
+ECO_BASE := $(BASE_BUILD)/layout/final.odb
 
 .PHONY: eco-patch
 eco-patch: $(ECO_DIR)/patch.json
@@ -18,9 +18,9 @@ $(1): FORCE
 	$$(MAKE) --no-print-directory REVISION=$(2) $(3)
 	cmp -s $(4) $$@ || cp $(4) $$@
 endef
-$(eval $(call from_revision,$(ECO_DIR)/base_synth.v,base,synth,build/synth/$(TOP).v))
-$(eval $(call from_revision,$(ECO_DIR)/dual_synth.v,dual,synth,build/dual/synth/$(TOP).v))
-$(eval $(call from_revision,$(ECO_DIR)/base_final.def,base,layout,build/layout/final.def))
+$(eval $(call from_revision,$(ECO_DIR)/base_synth.v,base,synth,$(BASE_BUILD)/synth/$(TOP).v))
+$(eval $(call from_revision,$(ECO_DIR)/dual_synth.v,dual,synth,$(RELEASE_ROOT)/dual/synth/$(TOP).v))
+$(eval $(call from_revision,$(ECO_DIR)/base_final.def,base,layout,$(BASE_BUILD)/layout/final.def))
 
 # Gate-level change
 INPUTS_eco_patch := eco/derive_patch.py eco/netlist.py $(ECO_DIR)/base_synth.v $(ECO_DIR)/dual_synth.v $(ECO_DIR)/base_final.def
@@ -48,7 +48,7 @@ INPUTS_eco_layout = flow/eco_metal.tcl $(CORNERS_SETUP) $(ECO_DIR)/changes.tcl $
 $(FINAL) $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(STAMPS)/eco_layout.sha
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
 	ECO_BASE=$(ECO_BASE) ECO_CHANGES=$(ECO_DIR)/changes.tcl $(call layout,flow/eco_metal.tcl) > $(LOGS)/11_eco.log 2>&1
-	cp build/reports/scan_chains.rpt $(REPORTS_DIR)/scan_chains.rpt
+	cp $(BASE_BUILD)/reports/scan_chains.rpt $(REPORTS_DIR)/scan_chains.rpt
 	grep -E '^eco:|check_drc:|ANT-0002' $(LOGS)/11_eco.log
 endif
 

@@ -1,5 +1,9 @@
 # Flow settings by stage
 
+# Release: 1.0 and 1.1 keep their settings, so that their layouts can be built again; release 1.2's changes are
+# at the end.
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.2"}]
+
 # Kit
 set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
@@ -56,6 +60,9 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set trunk_spacing 100.0
 set clock_max_skew 30
 set hold_margin 10
+set sram_clock_lift 0
+set hold_cells {}
+set scan_order 0
 
 # Routing
 # Global routing keeps back part of each layer for pin access and detailed routing, most on M2 and M3. M6 keeps
@@ -95,4 +102,18 @@ set spare_mix {
              AND4x1 1 AND5x1 1 OR2x2 1 OR3x1 1 NAND2x1 1 NOR3x1 1 BUFx2 2 BUFx4 1 HB1xp67 2}
     hclk    {SDFHx1 6 INVx1 2 AO32x1 2 BUFx2 1 HB1xp67 1}
     fast    {SDFHx1 20 AO22x1 20 INVx1 24 AND2x2 3 NAND2x1 3 BUFx4 3 INVx2 2}
+}
+
+# Release 1.2: power and area recovery (plan, section Release 1.2)
+if {$release >= 1.2} {
+    # Chains are ordered along the tree once it stands, so that a scan hop stays below one leaf; 5,824 of release
+    # 1.1's 7,656 hold buffers guarded scan inputs, most between flops behind different gates.
+    set scan_order 1
+    # Hold repair may use the kit's hold delay cells.
+    set hold_cells {*/HB*xp67_ASAP7_75t_R}
+    # The tree's buffers are RVT: 0.55 mW less than LVT on the workload at the same skew.
+    set clock_buffers [string map {_L _R} $clock_buffers]
+    # The SRAMs' inputs have 350 ps or more of setup slack at SS and their read paths 500 ps, while their views
+    # ask 50 ps of hold: each SRAM is clocked one tree level above its nearest leaf.
+    set sram_clock_lift 1
 }

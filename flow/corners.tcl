@@ -62,3 +62,10 @@ proc report_corners {file} {
     close $report
 }
 
+# Hold repair. From release 1.2 it may use the kit's hold delay cells, which setup and slew repair may not.
+proc repair_hold {} {
+    if {$::hold_cells ne ""} { unset_dont_use [get_lib_cells $::hold_cells] }
+    repair_timing -hold -hold_margin $::hold_margin
+    if {$::hold_cells ne ""} { set_dont_use [get_lib_cells $::hold_cells] }
+}
+

@@ -107,15 +107,33 @@ foreach iterm $sram_clocks {
         }
     }
     set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
-    $iterm connect [[$leaf findITerm A] getNet]
-    lassign [center [$leaf getBBox]] leaf_x leaf_y
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin -location [list $leaf_x $leaf_y] \
+    # From release 1.2 the SRAM is clocked early, from sram_clock_lift tree levels above that leaf, and its
+    # buffer stands at its clock pin.
+    set source [[$leaf findITerm A] getNet]
+    set lifted 0
+    while {$lifted < $sram_clock_lift} {
+        set driver [[$source getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$driver getMaster] getName]] || [string match clk_trunk* [$driver getName]]} break
+        set source [[$driver findITerm A] getNet]
+        incr lifted
+    }
+    $iterm connect $source
+    if {$sram_clock_lift} {
+        lassign [center [$iterm getBBox]] place_x place_y
+    } else {
+        lassign [center [$leaf getBBox]] place_x place_y
+    }
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin -location [list $place_x $place_y] \
         -buffer_name clk_sram -net_name clk_sram
-    puts $report [format "%-32s %-5s beside %-28s %.1f um away" [$sram getName] [[$iterm getMTerm] getName] \
-        [$leaf getName] $best]
+    puts $report [format "%-32s %-5s beside %-28s %.1f um away, %d levels above it" [$sram getName] \
+        [[$iterm getMTerm] getName] [$leaf getName] $best $lifted]
 }
 close $report
 detailed_placement
+
+if {$scan_order} {
+    source flow/scan_order.tcl
+}
 
 # Constraints again
 # Port delays now count from the mean arrival at the registers.
@@ -133,7 +151,7 @@ report_corners $reports/cts_before_repair.rpt
 # Repair
 repair_limits
 repair_timing -setup {*}[expr {$spares ? [list -setup_margin $eco_margin] : {}}]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -23,7 +23,7 @@ report_corners $reports/route_global_timing.rpt
 global_route -start_incremental
 repair_limits
 repair_timing -setup {*}[expr {$spares ? [list -setup_margin $eco_margin] : {}}]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
