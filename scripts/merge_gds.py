@@ -56,7 +56,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.delete_cell_rec(cell.cell_index())
 
-    layout.write(target)
+    # No time stamps, so that the same layout gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(target, options)
     used = len(list(top.each_child_cell()))
     print(f"{target}: {used} cells under {top.name}, {os.path.getsize(target)} bytes")
 
