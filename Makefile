@@ -358,7 +358,7 @@ power-estimate:
 SIGNOFF_FLAGS ?=
 REVISIONS := base dual_metal dual
 SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
-    clock-report check-views cell-kinds
+    clock-report check-views cell-kinds hold-limit-bad
 SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
     dual-unit-bad clock-report check-views cell-kinds
 SIGNOFF_STEPS_dual_metal := scan-sim scan-census sim-xcheck gds-diff gds-diff-bad check-views cell-kinds

@@ -27,10 +27,21 @@ gds-diff-bad:
 	grep -q '^FAIL placement' $(BUILD)/gds_diff/moved_cell.log
 
 # Placed cells by kind for the run records
+# From release 1.2 the base carries at most half of release 1.1's 7,656 hold buffers (r12).
 DEF ?= $(RESULTS_DIR)/final.def
+HOLD_BUFFER_LIMIT ?= $(if $(and $(filter base,$(REVISION)),$(filter 1.2,$(RELEASE))),3828)
 cell-kinds:
 	@mkdir -p $(REPORTS_DIR)
-	scripts/cell_kinds.py $(DEF) $(NETLIST) $(REPORTS_DIR)/cell_kinds.rst
+	scripts/cell_kinds.py $(DEF) $(NETLIST) $(REPORTS_DIR)/cell_kinds.rst $(if $(HOLD_BUFFER_LIMIT),--max-hold $(HOLD_BUFFER_LIMIT))
+
+# The limit must fail a layout with one hold buffer more than it allows: the same layout against its count less one.
+.PHONY: hold-limit-bad
+hold-limit-bad:
+	@mkdir -p $(BUILD)/cell_kinds
+	count=$$(grep -cE '^ *- hold[0-9]+ ' $(DEF)); test $$count -gt 0; \
+	if scripts/cell_kinds.py $(DEF) $(NETLIST) --max-hold $$((count - 1)) > $(BUILD)/cell_kinds/hold_limit.log 2>&1; then \
+	    echo "the limit passed $$count hold buffers against $$((count - 1))"; exit 1; fi
+	tail -n 1 $(BUILD)/cell_kinds/hold_limit.log
 
 # A buffer renamed to no known kind must fail the table. A buffer is taken because its kind comes from its
 # name, where fill, flops, ties and macros are known by their master.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Placed cells of a routed layout by kind, as a reStructuredText table.
-Usage: cell_kinds.py ROUTED.def SYNTHESIZED.v [TABLE.rst]"""
+Usage: cell_kinds.py ROUTED.def SYNTHESIZED.v [TABLE.rst] [--max-hold N]
+With --max-hold, the table fails when the layout has more than N hold buffers."""
 
 import glob
 import os
@@ -117,9 +118,17 @@ def kind_of(instance, master, synthesized, block):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        fail("usage: cell_kinds.py ROUTED.def SYNTHESIZED.v [TABLE.rst]")
-    layout, netlist = sys.argv[1:3]
+    arguments = sys.argv[1:]
+    max_hold = None
+    if "--max-hold" in arguments:
+        at = arguments.index("--max-hold")
+        if at + 1 >= len(arguments) or not arguments[at + 1].isdigit():
+            fail("--max-hold takes a count")
+        max_hold = int(arguments[at + 1])
+        del arguments[at:at + 2]
+    if len(arguments) not in (2, 3):
+        fail("usage: cell_kinds.py ROUTED.def SYNTHESIZED.v [TABLE.rst] [--max-hold N]")
+    layout, netlist = arguments[:2]
     for path in (layout, netlist):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
@@ -169,10 +178,15 @@ def main():
     lines += ["", f"Of the {len(synthesized):,} synthesized instances, {missing:,} are not in the layout."]
 
     text = "\n".join(lines) + "\n"
-    if len(sys.argv) == 4:
-        with open(sys.argv[3], "w") as handle:
+    if len(arguments) == 3:
+        with open(arguments[2], "w") as handle:
             handle.write(text)
     print(text, end="")
+    if max_hold is not None:
+        held = counts["hold buffers"][0]
+        if held > max_hold:
+            fail(f"FAIL {held:,} hold buffers, more than the limit of {max_hold:,}")
+        print(f"ok   {held:,} hold buffers, within the limit of {max_hold:,}")
 
 
 if __name__ == "__main__":
