@@ -358,10 +358,10 @@ power-estimate:
 SIGNOFF_FLAGS ?=
 REVISIONS := base dual_metal dual
 SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
-    clock-report check-views cell-kinds hold-limit-bad
+    clock-report check-views cell-kinds hold-limit-bad spare-census spare-census-bad
 SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
     dual-unit-bad clock-report check-views cell-kinds
-SIGNOFF_STEPS_dual_metal := scan-sim scan-census sim-xcheck gds-diff gds-diff-bad check-views cell-kinds
+SIGNOFF_STEPS_dual_metal := scan-sim scan-census sim-xcheck gds-diff gds-diff-bad check-views cell-kinds spare-census
 SIGNOFF_ARGS_dual := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_metal := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 PAIRS := base_1.0 dual dual_metal

@@ -55,6 +55,25 @@ cell-kinds-bad:
 	cat $(BUILD)/cell_kinds/mystery_cell.log
 	grep -q 'mystery_cell_0' $(BUILD)/cell_kinds/mystery_cell.log
 
+# Spares by cluster, master and flavour against the plan's mix, in the base and the metal-only revision (whose
+# used spares keep their masters)
+.PHONY: spare-census spare-census-bad
+SPARE_REPORT := $(BASE_BUILD)/reports/spares.rpt
+spare-census:
+	scripts/spare_census.py $(DEF) $(SPARE_REPORT) flow/config.tcl > $(REPORTS_DIR)/spare_census.rpt \
+	    || { grep FAIL $(REPORTS_DIR)/spare_census.rpt; exit 1; }
+	tail -n 1 $(REPORTS_DIR)/spare_census.rpt
+
+# One fast-group flop made RVT must fail the census.
+spare-census-bad:
+	@mkdir -p $(BUILD)/spare_census
+	awk '!done && /^ *- spare_f[0-9]+_sdfhx1_[0-9]+ SDFHx1_ASAP7_75t_SL / { sub(/_SL /, "_R "); done = 1 } 1' $(DEF) \
+	    > $(BUILD)/spare_census/swapped.def
+	! cmp -s $(DEF) $(BUILD)/spare_census/swapped.def
+	if scripts/spare_census.py $(BUILD)/spare_census/swapped.def $(SPARE_REPORT) flow/config.tcl \
+	    > $(BUILD)/spare_census/swapped.log 2>&1; then echo "the census passed a swapped spare"; exit 1; fi
+	grep -m 2 FAIL $(BUILD)/spare_census/swapped.log
+
 # Picture of the routed layout: where it goes, and the report that the metal-only change writes of the spares
 # it uses. The picture must find exactly these spares in use.
 PICTURE_OUT ?= doc/layout_routed.png
