@@ -2,7 +2,7 @@
 
 SIM_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-SIM_RTL     := rtl/imd_pkg.sv $(filter-out rtl/imd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL     ?= rtl/imd_pkg.sv $(filter-out rtl/imd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS  := $(sort $(wildcard models/*.v))
 SIM_BENCH   := tb/imd_tb_pkg.sv tb/imd_tb_stream.sv tb/imd_tb_monitor.sv tb/imd_tb_ahb.sv tb/mataura_imd_tb.sv
 SIM_TOP     := mataura_imd_tb
