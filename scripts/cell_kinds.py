@@ -15,7 +15,7 @@ APART_KINDS = ["SRAM macros", "fill", "decap", "tap cells"]
 # Instance names given by the layout steps
 CLOCK_TREE = re.compile(r"clkbuf_.*|clkload\d+|clk_trunk_buffer_\d+|clk_sram\d*")
 HOLD = re.compile(r"hold\d+")
-REPAIR_BUFFERS = re.compile(r"(rebuffer|split|wire|max_length|load_slew|input|output)\d+")
+REPAIR_BUFFERS = re.compile(r"(rebuffer|split|wire|max_length|max_cap|load_slew|input|output)\d+")
 # Setup repair puts new gates, named remap*, in place of some synthesized ones.
 REPAIR_LOGIC = re.compile(r"remap\d+")
 

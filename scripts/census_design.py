@@ -16,7 +16,7 @@ TRUNK = re.compile(r"clk_trunk_buffer_\d+")
 SRAM_CLOCK = re.compile(r"clk_sram\d*")
 CLOCK_LOAD = re.compile(r"clkload\d+")
 TIMING_REPAIR = re.compile(r"(rebuffer|split)\d+")
-DESIGN_REPAIR = re.compile(r"(max_length|wire|load_slew)\d+")
+DESIGN_REPAIR = re.compile(r"(max_length|max_cap|wire|load_slew)\d+")
 PORT_BUFFER = re.compile(r"(input|output)\d+")
 
 

@@ -766,7 +766,7 @@ def repair_section(layout, power, work, report):
         sums = [sum(power[buffer][index] for buffer in members) for index in range(1, 5)]
         by_kind[kind] = (members, sums)
         table.add(kind, len(members), *[mw(value) for value in sums])
-    report.line("Repair buffers by kind: rebuffer and split are timing repair, max_length, wire and load_slew")
+    report.line("Repair buffers by kind: rebuffer and split are timing repair, max_length, max_cap, wire and load_slew")
     report.line("design repair, input and output the port buffers. Power in mW.")
     report.line()
     report.table(table)
