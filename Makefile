@@ -46,6 +46,22 @@ DESIGN := design_$(REVISION).json
 SIGNOFF_CONFIG := signoff/mataura_imd_$(REVISION).toml
 endif
 export RELEASE
+
+# Sources of the base: rtl/ as frozen, and from release 1.2 a copy of it with the release's own RTL patch. The
+# dual change applies on top of the base's sources of its release.
+RTL_SOURCES := rtl/imd_pkg.sv $(filter-out rtl/imd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(RELEASE),1.2)
+BASE_PATCH := eco/power_gating.patch
+BASE_RTL_DIR := $(RELEASE_ROOT)/rtl
+ifeq ($(REVISION),base)
+DESIGN := design_gated.json
+endif
+else
+BASE_PATCH :=
+BASE_RTL_DIR := rtl
+endif
+BASE_RTL := $(RTL_SOURCES:rtl/%=$(BASE_RTL_DIR)/%)
+SIM_RTL := $(BASE_RTL)
 export REVISION
 SYNTH_DIR := $(BUILD)/synth
 export RESULTS_DIR := $(BUILD)/layout
@@ -78,6 +94,22 @@ $(STAMPS)/%.sha: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(INPUTS_$*); echo '$(WORDS_$*)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Patched copy of the base's sources; the patch must apply without fuzz.
+ifneq ($(BASE_PATCH),)
+BASE_RTL_STAMP := $(RELEASE_ROOT)/stamps/base_rtl.sha
+$(BASE_RTL_STAMP): $(BASE_PATCH) $(RTL_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(BASE_PATCH) $(RTL_SOURCES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BASE_RTL) &: $(BASE_RTL_STAMP)
+	rm -rf $(BASE_RTL_DIR)
+	mkdir -p $(BASE_RTL_DIR)
+	cp $(RTL_SOURCES) $(BASE_RTL_DIR)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -r - -d $(RELEASE_ROOT) < $(BASE_PATCH)
+.PHONY: base-rtl
+base-rtl: $(BASE_RTL)
+endif
 
 # Synthesis
 INPUTS_synth := tools/synth.tcl constraints/func.sdc $(RTL_FILES)
@@ -249,7 +281,7 @@ ci:
 model-test:
 	python3 -m pytest -q model
 
-function:
+function: $(BASE_RTL)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function-$(REVISION) -j $(SIGNOFF_CORES)
 
 # The same checks on the dual-hypothesis revision's RTL and bench

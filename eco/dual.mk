@@ -1,10 +1,11 @@
-# Dual-hypothesis revision: the frozen rtl/ with eco/dual_hypothesis.patch applied
+# Dual-hypothesis revision: the base's sources of the release (the frozen rtl/, from release 1.2 with its own
+# patch) with eco/dual_hypothesis.patch applied
 
 DUAL_DIR     := $(RELEASE_ROOT)/dual
 DUAL_PATCH   := eco/dual_hypothesis.patch
-DUAL_SOURCES := $(sort $(wildcard rtl/*.sv))
-DUAL_RTL     := $(DUAL_SOURCES:rtl/%=$(DUAL_DIR)/rtl/%)
-DUAL_SIM_RTL := $(SIM_RTL:rtl/%=$(DUAL_DIR)/rtl/%)
+DUAL_SOURCES := $(sort $(BASE_RTL))
+DUAL_RTL     := $(addprefix $(DUAL_DIR)/rtl/,$(notdir $(DUAL_SOURCES)))
+DUAL_SIM_RTL := $(addprefix $(DUAL_DIR)/rtl/,$(notdir $(SIM_RTL)))
 DUAL_EDIT    := $(DUAL_DIR)/edit
 
 .PHONY: dual-rtl dual-edit dual-patch dual-lint dual-sim-base dual-sim-cases dual-sim-lanes dual-unit dual-unit-bad
@@ -24,7 +25,7 @@ $(DUAL_RTL) &: $(STAMPS)/dual_rtl.sha
 dual-edit: $(DUAL_RTL)
 	if [ -e $(DUAL_EDIT) ]; then echo "$(DUAL_EDIT) exists, remove it to start again from the patch"; exit 1; fi
 	mkdir -p $(DUAL_EDIT)/a $(DUAL_EDIT)/b
-	cp -r rtl $(DUAL_EDIT)/a/rtl
+	cp -r $(BASE_RTL_DIR) $(DUAL_EDIT)/a/rtl
 	cp -r $(DUAL_DIR)/rtl $(DUAL_EDIT)/b/rtl
 
 dual-patch:

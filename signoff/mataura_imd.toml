@@ -1,6 +1,6 @@
 # Sign-off of mataura_imd, the base revision
 include = "signoff/mataura_imd.limits.toml"
-design = "design.json"
+design = "design_gated.json"
 patience = 3
 
 [files]
