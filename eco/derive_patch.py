@@ -129,6 +129,37 @@ def drop_unread(patch):
         patch.complements = {name: source for name, source in patch.complements.items() if source["new"] in read}
 
 
+# Gates whose function no spare master has, rewritten into masters of the spare mix. A spare input that a rule
+# leaves unused stays on its cluster's tie-low net, which a constant 0 names.
+LOW = {"constant": 0}
+
+
+def fit_to_spares(patch):
+    rewritten = {}
+    for gate in list(patch.gates):
+        kind = re.sub(r"(x\d+(p\d+)?|xp\d+)$", "", gate["type"])
+        pins = gate["inputs"]
+        if kind == "OA222":
+            gate["type"] = "OA332x1"
+            gate["inputs"] = {"A1": pins["A1"], "A2": pins["A2"], "A3": LOW, "B1": pins["B1"], "B2": pins["B2"],
+                              "B3": LOW, "C1": pins["C1"], "C2": pins["C2"]}
+        elif kind == "OA331":
+            gate["type"] = "OA332x1"
+            gate["inputs"] = dict(pins, C2=LOW)
+        elif kind == "OAI21":
+            gate["type"] = "OAI22x1"
+            gate["inputs"] = {"A1": pins["A1"], "A2": pins["A2"], "B1": pins["B"], "B2": LOW}
+        elif kind == "AO222":
+            first = patch.gate("AO22x1", {"A1": pins["A1"], "A2": pins["A2"], "B1": pins["B1"], "B2": pins["B2"]},
+                               f"{gate['note']}, first two terms")
+            gate["type"] = "AO32x1"
+            gate["inputs"] = {"A1": first, "A2": first, "A3": first, "B1": pins["C1"], "B2": pins["C2"]}
+        else:
+            continue
+        rewritten[kind] = rewritten.get(kind, 0) + 1
+    return rewritten
+
+
 def net_of(netlist, source):
     if "constant" in source:
         return f"eco.constant{source['constant']}"
@@ -227,12 +258,40 @@ def observation_points(netlist):
     return points
 
 
+def write_taps(result, path):
+    """Base pins on the change's paths: the drivers that its cells read and the loads that it moves."""
+    drivers = set()
+
+    def walk(item):
+        if isinstance(item, dict):
+            if "driver" in item and isinstance(item["driver"], list):
+                drivers.add(tuple(item["driver"]))
+            for key, value in item.items():
+                if key != "was":
+                    walk(value)
+        elif isinstance(item, list):
+            for value in item:
+                walk(value)
+
+    walk({key: result[key] for key in ("gates", "registers", "ports", "rewire")})
+    loads = {tuple(entry["load"]) for entry in result["rewire"]}
+    with open(path, "w") as handle:
+        handle.write("# Base pins on the metal-only change's paths, written by eco/derive_patch.py\n")
+        for instance, pin in sorted(drivers):
+            handle.write(f"driver {instance} {pin}\n")
+        for instance, pin in sorted(loads):
+            handle.write(f"load {instance} {pin}\n")
+    print(f"taps: {len(drivers)} drivers, {len(loads)} moved loads")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
     parser.add_argument("dual")
     parser.add_argument("patch")
     parser.add_argument("--layout", help="routed base DEF: nets whose driver it lacks are not reused")
+    parser.add_argument("--taps", help="write the base pins that the change reads (drivers) and the base loads that it "
+                        "moves, for the base's threshold recovery, which leaves their cones as they are")
     parser.add_argument("--spoil", action="store_true", help="take the select from step bit 0, which the check must find")
     arguments = parser.parse_args()
 
@@ -387,6 +446,7 @@ def main():
         patch.registers.append(entry)
     buffer_register(patch, "u_cand.dual", {gate["id"] for gate in patch.gates[:hand_written]})
     drop_unread(patch)
+    rewritten = fit_to_spares(patch)
 
     if arguments.spoil:
         for gate in patch.gates:
@@ -422,6 +482,8 @@ def main():
               "splits": patch.splits, "changed": changed}
     with open(arguments.patch, "w") as handle:
         json.dump(result, handle, indent=1)
+    if arguments.taps:
+        write_taps(result, arguments.taps)
     kinds = {}
     for gate in patch.gates:
         kinds[gate["type"]] = kinds.get(gate["type"], 0) + 1
@@ -430,6 +492,8 @@ def main():
     print(f"new registers: {len(patch.registers)}  gates: {len(patch.gates)}  rewired pins: {len(patch.rewire)}"
           f"  ports: {len(patch.ports)}")
     print("gates by type: " + " ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    print("rewritten for the spare mix: " + (" ".join(f"{kind} {count}" for kind, count in sorted(rewritten.items()))
+                                             or "none"))
 
 
 if __name__ == "__main__":

@@ -174,6 +174,10 @@ def main():
             continue
         if sum(abs(origin[0] - p[0]) + abs(origin[1] - p[1]) for p in points) <= BUFFER_REACH:
             continue
+        # The factor select's own gates stand in the fast group beside the multiplier, whose paths keep only the
+        # factor reserve: a buffer there costs more than the driver's longer wire.
+        if all(nodes[key].get("fast") for key in keys):
+            continue
         gate_id = f"eco_buffer_{buffers}"
         buffers += 1
         patch["gates"].append({"id": gate_id, "type": "BUFx4", "inputs": {"A": source},
