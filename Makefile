@@ -343,11 +343,32 @@ $(eval $(call stage,10,route,$(CORNERS_SETUP) $(RESULTS_DIR)/9_cts.odb constrain
 cts: $(RESULTS_DIR)/9_cts.odb
 route: $(RESULTS_DIR)/10_route.odb
 
+# Pins on the metal-only change's paths in release 1.2's base: the change derived from the two synthesized
+# netlists on the routed (not yet finished) base, whose cells the finish only swaps. The threshold recovery of
+# the finish leaves their cones as they are, so that the change meets timing on the base as it would without it.
+ifeq ($(RELEASE)$(REVISION),1.2base)
+TAPS_DIR := $(BUILD)/taps
+RECOVERY_TAPS := $(TAPS_DIR)/taps.txt
+$(TAPS_DIR)/dual_synth.v: FORCE
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory REVISION=dual synth
+	cmp -s $(RELEASE_ROOT)/dual/synth/$(TOP).v $@ || cp $(RELEASE_ROOT)/dual/synth/$(TOP).v $@
+INPUTS_taps := eco/derive_patch.py eco/netlist.py $(NETLIST) $(TAPS_DIR)/dual_synth.v $(RESULTS_DIR)/10_route.odb
+$(RECOVERY_TAPS): $(STAMPS)/taps.sha
+	python3 eco/derive_patch.py $(NETLIST) $(TAPS_DIR)/dual_synth.v $(TAPS_DIR)/patch.json \
+	    --layout $(RESULTS_DIR)/10_route.def --taps $@ > $(LOGS)/eco_taps.log 2>&1 || { tail -n 5 $(LOGS)/eco_taps.log; exit 1; }
+	tail -n 1 $(LOGS)/eco_taps.log
+else
+RECOVERY_TAPS :=
+endif
+
 # Fill and the final database, DEF, netlist and parasitics
-INPUTS_finish := flow/finish.tcl $(CORNERS_SETUP) $(RESULTS_DIR)/10_route.odb constraints/func.sdc
+INPUTS_finish := flow/finish.tcl flow/vt_recovery.tcl $(CORNERS_SETUP) $(RESULTS_DIR)/10_route.odb constraints/func.sdc \
+    $(RECOVERY_TAPS)
+WORDS_finish := SPARES=$(SPARES) RELEASE=$(RELEASE)
 finish: $(FINAL)
 $(FINAL): $(STAMPS)/finish.sha
-	$(call layout,flow/finish.tcl) > $(LOGS)/11_finish.log 2>&1
+	SPARES=$(SPARES) RECOVERY_TAPS=$(RECOVERY_TAPS) $(call layout,flow/finish.tcl) > $(LOGS)/11_finish.log 2>&1
 	grep -E 'check_drc:|ANT-0002' $(LOGS)/11_finish.log
 $(RESULTS_DIR)/final.def: $(FINAL)
 endif

@@ -63,6 +63,10 @@ set hold_margin 10
 set sram_clock_lift 0
 set hold_cells {}
 set scan_order 0
+# Threshold recovery on the routed wires (flow/finish.tcl), keeping eco_margin and recovery_guard more
+set vt_recovery 0
+set recovery_guard 5
+set recovery_steps {SL L}
 
 # Routing
 # Global routing keeps back part of each layer for pin access and detailed routing, most on M2 and M3. M6 keeps
@@ -116,4 +120,8 @@ if {$release >= 1.2} {
     # The SRAMs' inputs have 350 ps or more of setup slack at SS and their read paths 500 ps, while their views
     # ask 50 ps of hold: each SRAM is clocked one tree level above its nearest leaf.
     set sram_clock_lift 1
+    # Setup repair leaves SLVT and LVT cells on paths that have slack again once routed and extracted. The guard
+    # covers the fill and the final extraction, which lowered the worst slack by 3.2 ps after a recovery to the
+    # bare margin in a trial layout.
+    set vt_recovery 1
 }

@@ -5,6 +5,38 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 
+# Threshold recovery (release 1.2)
+# On the routed and extracted wires, with the factor registers' reserve and every path's margin for a later
+# metal-only change kept (flow/vt_recovery.tcl).
+if {$vt_recovery} {
+    source flow/vt_recovery.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/recovery.spef
+    read_spef $results/recovery.spef
+    # After the parasitics, which a reserve set before them did not survive in a trial
+    if {$spares} {
+        set_clock_uncertainty -setup [expr {$setup_uncertainty + $factor_reserve}] [get_pins $factor_capture]
+    }
+    report_corners $reports/finish_before_recovery.rpt
+    # The factor registers' inputs, and the pins on the metal-only change's paths (RECOVERY_TAPS), keep their cones
+    set kept_pins [expr {$spares ? [get_pins [string map {/CLK /D} $factor_capture]] : {}}]
+    set kept_loads {}
+    if {[info exists ::env(RECOVERY_TAPS)] && $::env(RECOVERY_TAPS) ne ""} {
+        set handle [open $::env(RECOVERY_TAPS)]
+        foreach line [split [read $handle] \n] {
+            if {![regexp {^(driver|load) (\S+) (\S+)$} $line -> kind instance pin]} continue
+            set found [get_pins -quiet [regsub -all {([][])} "[string map {\\ {}} $instance]/$pin" {\\\1}]]
+            if {$found eq ""} continue
+            if {$kind eq "driver"} { lappend kept_pins {*}$found } else { lappend kept_loads {*}$found }
+        }
+        close $handle
+    }
+    recover_thresholds [expr {$eco_margin + $recovery_guard}] $recovery_steps $reports/vt_recovery.rpt $kept_pins \
+        $kept_loads
+    report_corners $reports/finish_recovered.rpt
+    read_sdc constraints/func.sdc
+}
+
 # Fill
 filler_placement $fill_cells
 check_placement -verbose
