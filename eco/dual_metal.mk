@@ -38,10 +38,12 @@ eco-patch-bad: $(ECO_DIR)/patch.json
 
 # Spares for the change, and the change on the base's synthesized netlist
 INPUTS_eco_map := eco/map_patch.py eco/netlist.py $(ECO_DIR)/patch.json $(ECO_DIR)/base_final.def $(ECO_DIR)/base_synth.v
+ECO_MAP_FLAGS := $(if $(filter 1.2,$(RELEASE)),--fast-unbuffered)
+WORDS_eco_map := $(ECO_MAP_FLAGS)
 $(NETLIST) $(ECO_DIR)/changes.tcl &: $(STAMPS)/eco_map.sha
 	@mkdir -p $(SYNTH_DIR) $(REPORTS_DIR)
 	python3 eco/map_patch.py $(ECO_DIR)/patch.json $(ECO_DIR)/base_final.def $(ECO_DIR)/base_synth.v \
-	    --tcl $(ECO_DIR)/changes.tcl --synth $(NETLIST) --report $(REPORTS_DIR)/spare_use.rpt | tee $(LOGS)/eco_map.log
+	    --tcl $(ECO_DIR)/changes.tcl --synth $(NETLIST) --report $(REPORTS_DIR)/spare_use.rpt $(ECO_MAP_FLAGS) | tee $(LOGS)/eco_map.log
 
 # Layout: the routed base with the spares reconnected and the touched nets routed again
 INPUTS_eco_layout = flow/eco_metal.tcl $(CORNERS_SETUP) $(ECO_DIR)/changes.tcl $(ECO_DIR)/base_final.def constraints/func.sdc

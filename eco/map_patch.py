@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--synth", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--fast-unbuffered", action="store_true",
+                        help="no reach buffer for a driver whose change cells are all in the fast group (release 1.2)")
     arguments = parser.parse_args()
 
     patch = json.load(open(arguments.patch))
@@ -174,9 +176,9 @@ def main():
             continue
         if sum(abs(origin[0] - p[0]) + abs(origin[1] - p[1]) for p in points) <= BUFFER_REACH:
             continue
-        # The factor select's own gates stand in the fast group beside the multiplier, whose paths keep only the
-        # factor reserve: a buffer there costs more than the driver's longer wire.
-        if all(nodes[key].get("fast") for key in keys):
+        # From release 1.2: the factor select's own gates stand in the fast group beside the multiplier, whose
+        # paths keep only the factor reserve, and a buffer there cost more than the driver's longer wire.
+        if arguments.fast_unbuffered and all(nodes[key].get("fast") for key in keys):
             continue
         gate_id = f"eco_buffer_{buffers}"
         buffers += 1
