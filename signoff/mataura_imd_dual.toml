@@ -77,9 +77,9 @@ reason = "the held set is stable while the request is high, and the core copies 
 
 # Release 1.2 goals
 # The cells' power on the workload at TT at least 15% below release 1.1's, from the relaid dual revision's sign-off of release 1.1 (28.713 mW)
+# The figure is the limits' formula (power_mw - macro_power_mw), whose own bound of 27.9 mW holds here too.
 [[goal]]
 figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
 max = 24.4
 
 # Leakage no higher than release 1.1's
