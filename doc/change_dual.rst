@@ -178,5 +178,6 @@ and that path (mvin_valid into u_vec, which the patch does not touch) came
 out 28 ps shorter in the revision's estimate. The interpolators, which the
 patch does not touch either, account for most of the difference. Power
 is measured on each revision's own workload (the dual one forward-only, with
-its refinement in dual steps), and 70 mW of it is the SRAMs' assumed power in
-both, so the 2.5 mW difference lies in the cells.
+its refinement in dual steps), and 70 mW of it is the SRAMs' in both (their
+views' own power, 34 mW, and the 36 mW that the limits assume on top), so the
+2.5 mW difference lies in the cells.

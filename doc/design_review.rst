@@ -395,3 +395,74 @@ that covers it.
      - hold at FF and electrical pass in r11 and r13 (two earlier runs failed
        electrical on long nets to far change cells, record r10); spare use by
        type in record r11.
+
+Release 1.2: power and area recovery
+------------------------------------
+
+The plan's section "Release 1.2: power and area recovery" was read in one
+hunt across ordinary operation, mode changes and budgets. Each row names
+the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R21
+     - high
+     - Power edits in rtl/, carried into the dual patch, change the sources
+       of every earlier build, so that release 1.0's and 1.1's layouts can
+       no longer be made again while the base's frozen check still passes.
+     - rtl/ and the dual patch stay as released; release 1.2's edits are
+       eco/power_gating.patch, applied to a copy of rtl/ in the release's
+       build folder, with the dual change on top; ``RELEASE`` selects a
+       release's sources, patches, settings and build folders.
+     - ``make rebuild-released``: r08's and r12's bases, r13's metal-only
+       revision and r07's relaid dual revision rebuilt from HEAD, DEF, GDS
+       and netlists equal to the release runs' digests (r18).
+   * - R22
+     - high
+     - A shorter trunk does not cut hold buffers: it is common to every
+       pair. The worst hold paths are scan hops between flops behind
+       different gates.
+     - Insertion is not used as a lever; the chains are ordered along the
+       tree once it stands (hops that change leaf 9,444 to 1,971 in r17), and the
+       tree's power is worked on by its cells.
+     - Hold-buffered paths by divergence level on release 1.1 (r15); on
+       release 1.2's base 3,193 hold buffers (7,656), 1,488 of them on scan
+       inputs (5,824), hold at FF +8.4 ps, skew in the sign-off's clocks
+       check (r16, r17).
+   * - R23
+     - high
+     - The SRAM views' 50 ps hold on 743 inputs was estimated at 2,200 to
+       3,000 buffers, beyond any listed lever.
+     - SRAM inputs are counted as a class, and each SRAM is clocked one tree
+       level above its nearest leaf.
+     - The census found 330 buffers on SRAM inputs in release 1.1 (r15)
+       and 221 in release 1.2 (r16); SRAM input setup at SS and hold at FF
+       in the sign-off's slack check (r17).
+   * - R24
+     - medium
+     - The mutant draw sits at the bar with the bench locked, so a survivor
+       drawn from a new gating expression cannot get a better test.
+     - Enable-style gates only, each register keeping its own load
+       condition; mutants on base and dual with both draws before the patch
+       landed.
+     - Mutants before commit 70b88aa: base 26 of 30 and 28 of 30, control
+       18 and 17 of 20; dual the same; no survivor on a new gate's enable
+       (one mutant on a new enable, u_seq's entry load, was caught). The
+       whole sign-off runs draw again (r17).
+   * - R25
+     - medium
+     - Downsizing and threshold swaps by slack pick the spare flops first
+       and break the planned mix and the factor path.
+     - Spares are under dont_touch and out of the threshold recovery, which
+       also leaves out the factor registers' cones and the cones of the
+       metal-only change's paths.
+     - ``make spare-census`` on the base and the metal-only revision: the
+       plan's mix, 1,242 spares in 53 clusters, farthest logic cell 34.7 um
+       (r17); factor paths at SS +91.0 ps in the base and +27.0 ps in the
+       metal-only revision, whose setup is +8.6 ps (r16, r17).

@@ -276,17 +276,52 @@ The specification's static IR limit is 3% a rail, from the chip's supply down
 to the cells. The drops of the two levels add, so the limit is shared between
 them. The block's sign-off feeds each supply at its M7 pins, so its figure
 covers only the drop inside the block, and the top's grid down to the straps
-may take only what that figure leaves of the 3%. The block's power assumes
-4 mW for each of the eight window banks and 2 mW each for the source buffer
-and the vector store, 36 mW in all for the SRAMs, with the cells' power taken
-from the sustained workload's activity. The SRAMs have typical views only, so
-every figure that rests on them (their timing, the power and the IR drop) is
-an estimate.
+may take only what that figure leaves of the 3%. The SRAMs have typical
+views only, so every figure that rests on them (their timing, the power and
+the IR drop) is an estimate.
+
+The power figure (``power_mw``, about 100 mW) is the sign-off's, on the
+sustained workload at TT and 1.1 GHz. About 70 mW of it is the SRAMs'
+(``macro_power_mw``), in two parts: the SRAM views' own power from their
+Liberty files on the workload's activity (34.0 mW, nearly all internal), and
+the power that the specification's limits assume for each SRAM on top of its
+view (4 mW for each of the eight window banks, 2 mW each for the source
+buffer and the vector store, 36 mW in all). Earlier notes named only the
+second part. The rest is the cells' power, ``cell_power_mw = power_mw -
+macro_power_mw``, which release 1.2 was judged on.
+
+Release 1.2's base spends its 30.0 mW of cells' power so (run r17, ``make
+power-census``; release 1.1's base, r12, in brackets): registers 12.5 mW
+(13.7), whole internal power with their clock pins; clock tree 5.8 mW
+(6.8), of it 947 tree buffers 5.5 mW, 82 clock gates 0.09 mW and the 11
+SRAM clock buffers 0.2 mW; combinational logic 8.5 mW (8.8); timing,
+design and port repair buffers 2.8 mW (2.8); hold buffers 0.13 mW (0.51);
+spares 0.23 mW; leakage 0.05 mW (0.10). 14,920 of the 16,514 flops are
+behind a clock gate. The interpolators and the cost unit take 25.0 mW of
+the 30.0, and their gates are open in 36 to 94% of the workload's cycles.
+
+The clock tree. clk enters at the west pin, runs on an LVT trunk to the
+die's centre and branches there into an RVT tree (24x LVT roots, 12x and
+16x RVT leaf drivers) that the tree builder balances, gated branches
+against free ones, to 36 ps of skew at SS (insertion 392 ps mean). From
+release 1.2 the scan chains follow the tree's leaves, so that most scan
+hops stay under one leaf buffer, and the hold repair may use the kit's
+delay cells: the base carries 3,193 hold buffers against release 1.1's
+7,656.
+
+SRAM clocking. Each SRAM clock pin has a buffer of its own beside the leaf
+buffer nearest to it; from release 1.2 that buffer is driven one level above
+the leaf, so the SRAMs are clocked 14 to 45 ps ahead of the registers' mean
+at SS. Their inputs keep 315 ps or more of setup slack at SS, and their
+hold at FF is +11.4 ps at the worst with 221 hold buffers on SRAM inputs
+(330 in release 1.1).
 
 Spare cells
 -----------
 
-From release 1.1 the base holds 1,260 spare cells in 54 clusters, so that a
+From release 1.1 the base holds spare cells (1,260 in 54 clusters in release
+1.1, 1,242 in 53 in release 1.2, whose logic needs one coverage cluster
+fewer), so that a
 later fix needs new metal and via masks only (Mataura-IMD plan, section Spare
 cells). Their inputs are tied low through each cluster's own TIELO, their
 outputs are left unconnected, and they are held in place (FIRM) through
@@ -322,8 +357,78 @@ them, and its masks differ from the base's on M2 to M7 and V1 to V6 only
 (change note, section Metal-only path). Its pins, abstract, clocks and scan
 chains are those of the base, and its views are kept in ``views/dual_metal``.
 
-Figures of the three revisions
-------------------------------
+Figures of release 1.2
+----------------------
+
+From the whole sign-off runs of release 1.2 (runs/r17: the base on commit
+ec43245, the two dual revisions on 9a89494, layouts from the flow of
+9a89494), with the census of each (``make power-census``). Each gave SIGNOFF
+OPEN: 29 checks passed and the goal on the cells' power is open (listed in
+signoff/pending). Figures that rest on the SRAMs' typical-only views are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Dual, relaid
+     - Dual, metal-only
+   * - cells' power on the workload, TT (mW; release 1.1)
+     - 30.01 (32.84)
+     - 27.28 (28.71)
+     - 27.38 (30.09)
+   * - power on the workload, TT, of it SRAMs (mW)
+     - 100.0, 70.0
+     - 97.3, 70.1
+     - 97.4, 70.0
+   * - leakage (mW)
+     - 1.340
+     - 1.336
+     - 1.340
+   * - hold buffers (release 1.1)
+     - 3,193 (7,656)
+     - 3,213 (5,627)
+     - the base's
+   * - clock gates, tree buffers
+     - 82, 947
+     - 82, 1,087
+     - the base's
+   * - spare cells, of them used
+     - 1,242, 0
+     - none
+     - 1,242, 258
+   * - setup slack, func, SS / TT / FF (ps)
+     - +19.8 / +151.7 / +220.9
+     - +20.9 / +154.8 / +215.4
+     - +8.6 / +151.7 / +221.1
+   * - hold slack, func, SS / TT / FF (ps)
+     - +18.9 / +14.0 / +8.4
+     - +22.7 / +16.7 / +10.1
+     - +18.7 / +14.0 / +8.4
+   * - shift setup SS, hold FF (ps)
+     - +452.1, +8.4
+     - +460.6, +10.1
+     - +233.5, +8.4
+   * - clk port-register skew at SS (ps)
+     - 21.0
+     - 12.4
+     - 21.1
+   * - static IR drop
+     - 1.75%
+     - 1.76%
+     - 1.75%
+   * - SLVT share of cells
+     - 2.7%
+     - 2.1%
+     - 2.7%
+   * - cycles a CU, sustained workload
+     - 512
+     - 512
+     - 512
+
+Figures of release 1.1
+----------------------
 
 From the whole sign-off runs of each revision (runs/, r12 for the base and
 r13 for the metal-only revision, both on commit 0105ed2, and r07 for the
@@ -401,6 +506,18 @@ SRAMs) are estimates.
 
 Open items
 ----------
+
+- Release 1.2's goals on the cells' power, 15% below release 1.1's, are
+  missed in all three revisions (8.6%, 5.0% and 9.0% below; runs r16, r17).
+  What is left is mostly the registers' and the tree's clock power in the
+  interpolators and the cost unit, whose gates are open in most cycles.
+- Release 1.2's threshold recovery gives the slack of paths outside the
+  metal-only change's cones back for power, down to a 15 ps margin at SS
+  (+19.8 ps at the worst in the base). A later metal-only change other than
+  the dual drop has that margin to work with outside those cones.
+- The equivalence checker decides no point of the metal-only revision's
+  netlist against the dual RTL (its new registers are spare flops holding
+  complements); the relaid dual revision and the base are proved (r18).
 
 - The dual-hypothesis revision adds 47 registers and the factor's selection,
   not the 8% of logic that the specification expected, so its utilization

@@ -889,6 +889,118 @@ dont_touch, reconnects them, names each output after the register or net
 that it now is, destroys the wires of every touched net and routes them again
 on M2 to M7. No cell is added, removed, moved or resized.
 
+Release 1.2: power and area recovery
+------------------------------------
+
+Four engines share the encoder, so the block's cell power counts four times.
+Release 1.2 lays the base out again, and both dual revisions on it, without a
+change of function, outline, pins or the metal-only path. One make variable,
+``RELEASE`` (1.0, 1.1 or 1.2), selects a release's sources, patches, flow
+settings and build folders: the newest is built in build/, release 1.1 in
+build/release_1.1 and release 1.0 in build/base_1.0 and build/release_1.0.
+rtl/ and the dual patch stay as released, and ``make rebuild-released``
+rebuilds r08's and r12's bases, r13's metal-only revision and r07's dual
+revision and compares their netlists, DEF and GDS with the digests recorded
+from those runs (design review R21). GDS files are written without time
+stamps from release 1.2 on; the release runs' GDS digests leave the time
+stamps out.
+
+Where the power goes. The census (run r15, ``make power-census``) splits the
+sign-off's power on the workload at TT. The sign-off's macro figure holds
+the SRAM views' own power from their Liberty files (34.1 mW) and adds the
+limits' assumed 4 mW for each window bank and 2 mW for each other SRAM
+(36 mW), 70.1 mW in all, which does not move with the design; release 1.2 is
+judged on the rest, the cells' part (32.8 mW in r12's base). Registers take
+13.7 mW of it, the clock tree 6.8, logic 8.8, repair buffers 2.8 and hold
+buffers 0.5. 5,824 of the 7,656 hold buffers protect scan inputs, whose hold
+is timed in both modes, because the chains were stitched by place before the
+tree existed and a hop joined flops behind different gates. 330 protect SRAM
+inputs, whose data paths already take 58.6 ps on average against the views'
+50 ps hold.
+
+Flow changes, each at its cause:
+
+- Scan order. Once the tree stands, each chain keeps its flops, its first and
+  its last, and the flops of one leaf net follow each other
+  (``flow/scan_order.tcl``). Hops that change leaf fall from 9,444 to 1,971
+  in the base of r17, and with them the scan-in hold buffers.
+- Hold delay cells. Hold repair may use the kit's HB delay cells, which setup
+  and slew repair still may not.
+- Tree cells. The tree's buffers are RVT (trunk and root stay LVT): 0.55 mW
+  less on the workload at the same skew, in trial layouts. Coarser sink
+  clusters (32, 40 and 48 sinks, 30 and 60 um) and a list without the 16x
+  buffer moved the tree's power by -0.4 to +0.2 mW, none better than RVT
+  alone, and were left.
+- SRAM clocks. Each SRAM is clocked one tree level above the leaf nearest its
+  clock pin, with its buffer at the pin. Their inputs have 346 ps or more of
+  setup slack at SS and their read paths 500 ps, so the inputs' hold gains
+  at no risk, though the census shows that this class was small (design
+  review R23).
+- Sizing on slack. ``repair_timing -recover_power`` after the tree's repair
+  or after the repair on global routes, with the spares under dont_touch,
+  changed the trial layouts' power by 0 and +0.06 mW: the setup repair
+  already sizes every cell for area where paths meet, and swaps thresholds
+  (13,252 threshold changes in one run). On the routed database it changes
+  nothing. It is left out. Pricing the repairs by the workload's power
+  (the router's power test on a VCD of the ports, with slack spent on power)
+  gave a larger tree (1,382 buffers against 960) and 1 mW more in a trial,
+  and was left out too; so were smaller leaf and root cells for the tree
+  (1,498 buffers and 0.7 mW more with 4x to 8x leaf drivers, 0.3 mW more
+  with a 12x root for each gate's branch; power estimates of trial layouts on
+  the same activity).
+- Threshold recovery. Once routed and extracted, the setup repair's SLVT
+  cells mostly sit on paths with slack again. The finish swaps each such
+  logic cell to LVT, same size and outline, so that no wire moves, where
+  every path through it keeps the 15 ps margin and 5 ps more for the fill
+  and the final extraction, and takes back any swap that breaks that
+  (``flow/vt_recovery.tcl``). It leaves out the tree, the registers, the
+  spares, the cones of the factor registers' inputs and the cones of the
+  base pins that the metal-only change reads or moves, which
+  ``eco/derive_patch.py --taps`` derives from the two synthesized netlists on
+  the routed base before the finish. A recovery that also took LVT to RVT,
+  or that kept only the factor registers' cones, left the metal-only change
+  48 to 120 ps short at SS on the reset and factor paths that it lengthens;
+  with the cones kept and SLVT to LVT alone it meets timing.
+
+RTL clock gating. The census's free-running quiet registers (run r15) get
+16 more gates, as ``eco/power_gating.patch``, which the Makefile applies to a
+copy of rtl/ in the release's build folder, the dual change on top of it
+(design review R21). Each gate is enable-style: its registers keep their own
+load condition, so a gate that opens more often than it must changes no
+value, and no combinational isolation is added (design review R24). The
+patch's header names the census line of each gate: the sequencer's window
+buffer (256 flops, the largest line), the source and vector stage
+registers, and the candidate generator's and decider's held vectors. The
+rest of the quiet free-running registers, 1,193 flops that toggle in under
+10% of cycles (1.48 mW with their flops' own power, in the census of the
+gated base), among them the interpolators' column and lane phases (105 and
+40 flops each) and the register block's parameters, are not gated in this
+release and stay open.
+
+The metal-only change on the new base. The gated base's drop cones, as
+synthesis maps them, hold four gates whose function no spare master has
+(OA222, OA331, OAI21, AO222). The derivation rewrites them into masters of
+the mix with the unused inputs on the cluster's tie-low (an OA332 for
+OA222 and OA331, an OAI22 for OAI21, an AO22 and an AO32 for AO222), inside
+its own simulated check of every register, gate enable, macro pin and port.
+From release 1.2 the factor select's fast gates take no reach buffer: on
+the gated base a BUFx4 before the select cost 70 ps of the factor path's
+50 ps reserve, and the driver's longer wire costs less.
+
+Margins that stay, with their reason: the 10 ps hold margin at the tree and
+on global routes (the route and the metal-only change's reroute move hold by
+a few ps; the release 1.1 base signed off at +7.0 ps with it), the 15 ps setup
+margin on every path and the 50 ps reserve on the factor registers, both for
+the metal-only change (design review R19). The 27 ps setup uncertainty is the
+specification's.
+
+Spares keep their masters (design review R25): the spare gates are under
+dont_touch through every repair, and the spare flops, which the tree builder
+must be free to reach, meet no timing path (D tied low), so no repair sizes
+them. ``make spare-census`` compares the spares of the routed base and of the
+metal-only revision, by cluster kind, master and flavour, with the mix in
+``flow/config.tcl`` and the clusters placed, and fails on any difference.
+
 Power grid
 ----------
 

@@ -143,3 +143,39 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - 13,587 base and metal-only, 13,118 dual
+   * - r15
+     - 88e731f
+     - power census of release 1.1's three signed-off layouts (no new layout)
+     - +41.8 base (r12)
+     - 0.00
+     - +7.0 base (r12)
+     - 0
+     - 0
+     - 13,587 (placed, r12)
+   * - r16
+     - 70b88aa to 9c86704
+     - release 1.2's trials, each laid out to GDS and judged by the flow's power estimate and timing
+     - +11.3 to +40.4 (flow, by trial)
+     - 0.00
+     - +7.4 to +10.4 (flow)
+     - 0
+     - 0
+     - not recorded
+   * - r17 (all)
+     - ec43245 base, 9a89494 dual revisions
+     - release 1.2, whole sign-off with the record, SIGNOFF OPEN (cells' power goals) for all three
+     - +19.8 base, +20.9 dual, +8.6 metal-only
+     - 0.00
+     - +8.4 base, +10.1 dual, +8.4 metal-only
+     - 0
+     - 0
+     - 13,118 base and metal-only, 12,949 dual
+   * - r18
+     - 9a89494
+     - released layouts rebuilt bit for bit; equivalence of the dual revisions' routed netlists
+     - as released
+     - 0.00
+     - as released
+     - 0
+     - 0
+     - as released

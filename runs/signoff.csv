@@ -1,46 +1,49 @@
 name,figure,value
 mataura_imd,bench_cycles,26083
 mataura_imd,bench_cycles_per_cu,512
-mataura_imd,cell_area_um2,13586.9
+mataura_imd,cell_area_um2,13117.5
+mataura_imd,cell_power_mw,30.0128
 mataura_imd,core_area_um2,36852.4
 mataura_imd,die_area_um2,37371.5
 mataura_imd,excepted_endpoints,176
 mataura_imd,exceptions,14
-mataura_imd,hold_slack_ns,0.006967
+mataura_imd,hold_slack_ns,0.008375
 mataura_imd,max_delays_ns,0.909
 mataura_imd,period_ns,0.909
-mataura_imd,power_mw,102.89
-mataura_imd,setup_slack_ns,0.041756
-mataura_imd,synth_cells,72059
-mataura_imd,timed_endpoints,67314
-mataura_imd,wire_length_um,508421
+mataura_imd,power_mw,100.02
+mataura_imd,setup_slack_ns,0.019771
+mataura_imd,synth_cells,71635
+mataura_imd,timed_endpoints,67342
+mataura_imd,wire_length_um,520400
 mataura_imd_dual,bench_cycles,26083
 mataura_imd_dual,bench_cycles_per_cu,512
-mataura_imd_dual,cell_area_um2,13117.7
+mataura_imd_dual,cell_area_um2,12948.6
+mataura_imd_dual,cell_power_mw,27.2815
 mataura_imd_dual,core_area_um2,36852.4
 mataura_imd_dual,die_area_um2,37371.5
 mataura_imd_dual,excepted_endpoints,212
 mataura_imd_dual,exceptions,14
-mataura_imd_dual,hold_slack_ns,0.009037
+mataura_imd_dual,hold_slack_ns,0.010136
 mataura_imd_dual,max_delays_ns,0.909
 mataura_imd_dual,period_ns,0.909
-mataura_imd_dual,power_mw,98.759
-mataura_imd_dual,setup_slack_ns,0.027392
-mataura_imd_dual,synth_cells,69814
-mataura_imd_dual,timed_endpoints,67138
-mataura_imd_dual,wire_length_um,494148
+mataura_imd_dual,power_mw,97.3325
+mataura_imd_dual,setup_slack_ns,0.020867
+mataura_imd_dual,synth_cells,69378
+mataura_imd_dual,timed_endpoints,67170
+mataura_imd_dual,wire_length_um,509596
 mataura_imd_dual_metal,bench_cycles,26083
 mataura_imd_dual_metal,bench_cycles_per_cu,512
-mataura_imd_dual_metal,cell_area_um2,13586.9
+mataura_imd_dual_metal,cell_area_um2,13117.5
+mataura_imd_dual_metal,cell_power_mw,27.3834
 mataura_imd_dual_metal,core_area_um2,36852.4
 mataura_imd_dual_metal,die_area_um2,37371.5
 mataura_imd_dual_metal,excepted_endpoints,212
 mataura_imd_dual_metal,exceptions,14
-mataura_imd_dual_metal,hold_slack_ns,0.006844
+mataura_imd_dual_metal,hold_slack_ns,0.008375
 mataura_imd_dual_metal,max_delays_ns,0.909
 mataura_imd_dual_metal,period_ns,0.909
-mataura_imd_dual_metal,power_mw,100.131
-mataura_imd_dual_metal,setup_slack_ns,0.042173
-mataura_imd_dual_metal,synth_cells,72310
-mataura_imd_dual_metal,timed_endpoints,67408
-mataura_imd_dual_metal,wire_length_um,516383
+mataura_imd_dual_metal,power_mw,97.3794
+mataura_imd_dual_metal,setup_slack_ns,0.008586
+mataura_imd_dual_metal,synth_cells,71897
+mataura_imd_dual_metal,timed_endpoints,67436
+mataura_imd_dual_metal,wire_length_um,530767

@@ -13,11 +13,39 @@ carries spare cells, and the dual-hypothesis revision is delivered two ways:
 laid out afresh (`dual`), and as a change of metal and via layers only on the
 base's routed layout (`dual_metal`).
 
-![Routed base of release 1.1: units by colour, cells outside the units by kind, spares in black with their cluster centres ringed](doc/layout_routed.png)
+![Routed base of release 1.2: units by colour, cells outside the units by kind, spares in black with their cluster centres ringed](doc/layout_routed.png)
 
-The picture is the routed base of release 1.1 in the frozen outline of
-384.48 x 97.2 um (`make picture-routed`, run r12). doc/layout_routed_dual_metal.png
-shows the metal-only revision, with the 250 spares it uses in cyan (run r12).
+The picture is the routed base of release 1.2 in the frozen outline of
+384.48 x 97.2 um (`make picture-routed`, run r17). doc/layout_routed_dual_metal.png
+shows the metal-only revision of release 1.2, with the 259 spares it uses in
+cyan (run r17).
+
+## Release 1.2
+
+Release 1.2 is a power and area respin of the base, with both dual-hypothesis
+revisions built again on it, in the same outline, pins, function and
+metal-only path. Release 1.2 is commit 9a89494 (RTL patch, flow, scripts,
+configurations and views); the commits after it add records and documents
+only. Its base
+carries 16 more clock gates (eco/power_gating.patch, applied to a copy of
+rtl/), scan chains ordered along the clock tree, hold repair with the kit's
+delay cells, an RVT tree, SRAMs clocked one tree level early and a threshold
+recovery on the routed wires (plan, section "Release 1.2: power and area
+recovery").
+
+Each revision was signed off whole with the record (run r17): SIGNOFF OPEN
+for all three, 29 checks passed and one open, the goal on the cells' power
+(`cell_power_mw = power_mw - macro_power_mw`), which is listed in
+signoff/pending. The cells' power fell 8.6% in the base (32.84 to 30.01 mW),
+5.0% in the relaid dual revision (28.71 to 27.28) and -9.0% in the metal-only
+one (30.09 to 27.38), against the 15% of the goals; three attempts (the
+flow and the tree, RTL clock gating, threshold recovery and a power-priced
+repair) are recorded in r16, and the target stays open. Every other target
+of release 1.1 holds, and the base carries 3,193 hold buffers, under its
+limit of 3,828 (7,656 in release 1.1). `make rebuild-released` rebuilt the
+four released layouts from this checkout bit for bit (r18). Release 1.2 is
+therefore not signed off as a whole: with the release bars (`--release`)
+nothing may be open, and the cells' power is.
 
 ## Release 1.1
 
@@ -45,10 +73,42 @@ bars for both. Its figures stay in runs/ (records r07 to r09).
 
 ## Targets and results
 
-Each figure names the run in runs/ that measured it. Runs r12 (base with
-spares), r07 (dual, relaid) and r13 (dual, metal-only) are whole sign-off
-runs with the record; r14 is `make signoff` with the release bars from a
-clean checkout, which passed for all three (section Release 1.1).
+Each figure names the run in runs/ that measured it. Release 1.2's figures
+come from the whole sign-off runs with the record of r17 (the base on commit
+ec43245, the two dual revisions on 9a89494, all three layouts from the flow of
+9a89494); release 1.1's from r12, r07 and r13 (section "Release 1.1 figures"
+below) and the census of r15.
+
+| Target | Specification | Base, 1.2 | Dual, relaid, 1.2 | Dual, metal-only, 1.2 | Release 1.1 (base / relaid / metal-only) | Status |
+|---|---|---|---|---|---|---|
+| Cells' power on the workload, TT (`power_mw - macro_power_mw`) | 15% below release 1.1's: base at most 27.9 mW, relaid 24.40, metal-only 25.57 | 30.01 mW, -8.6% (r17) | 27.28 mW, -5.0% (r17) | 27.38 mW, -9.0% (r17) | 32.84 / 28.71 / 30.09 mW (r15) | open: missed after three attempts (r16), listed in signoff/pending |
+| Hold buffers (`make cell-kinds`) | base at most half of release 1.1's, 3,828 | 3,193 (r17) | 3,213 (r17) | the base's 3,193 | 7,656 / 5,627 / 7,656 (r15) | met |
+| Leakage on the workload, TT | not higher than release 1.1's | 1.340 mW (at most 1.3845, r17) | 1.336 mW (at most 1.357, r17) | 1.340 mW (at most 1.3849, r17) | 1.3845 / 1.357 / 1.3849 | met |
+| Power on the workload, TT | reported | 100.0 mW, of it 70.0 for the SRAMs (r17, estimate) | 97.3 mW (r17, estimate) | 97.4 mW (r17, estimate) | 102.9 / 98.8 / 100.1 mW | figure only |
+| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +19.8 ps (r17) | +20.9 ps (r17) | +8.6 ps (r17) | +41.8 / +27.4 / +42.2 ps | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.4 ps (r17) | +10.1 ps (r17) | +8.4 ps (r17) | +7.0 / +9.0 / +6.8 ps | met |
+| Scan shift, 10 ns | slack >= 0 | setup +452.1 ps, hold +8.4 ps (r17) | setup +460.6 ps, hold +10.1 ps (r17) | setup +233.5 ps, hold +8.4 ps (r17) | setup +395.5 / +391 / +164.5 ps | met |
+| Port budgets and port-register skew | the specification's budgets | sdc, constrained and clocks checks pass, port skew 21.0 ps of 45.5 (r17) | the same, 12.4 ps (r17) | the same, 21.1 ps (r17) | 6.2 / 9.9 / 6.3 ps | met |
+| SLVT share | at most 35% of cells, and no higher than release 1.1's | 2.7% (vt-share, r17) | 2.1% (r17) | 2.7% (r17) | 9.9% / 6.4% / 9.9% | met |
+| Static IR drop | at most 3% a rail | 1.75% (r17, estimate) | 1.76% (r17, estimate) | 1.75% (r17, estimate) | 1.76% each | met |
+| Sustained throughput | at most 563 cycles a CU | 512 (r17) | 512 (r17) | 512 (r17) | 512 each | met |
+| Coverage | 90% of lines and branches | 99.7%, 95.4% (r17) | 99.7%, 95.4% (r17) | the dual RTL's, 99.7%, 95.4% (r17) | 99.7%, 98.1% each | met; the gating patch's kept load conditions add 16 unreachable branches, see open items |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` (before 70b88aa) | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` | 26 of 30, 18 of 20 (r17) | 26 of 30, 18 of 20 each | met |
+| Scan | full scan | 16,514 scan flops, all on the 16 chains; chains shift (scan-census, scan-sim, r17) | 16,379, all on the chains (r17) | 16,514, all on the chains (r17) | the same | met |
+| Outline, pins and pin order | frozen against release 1.0 | frozen check passes; abstract equal to release 1.0's (check-lef-pair) | frozen against the base; abstract equal to the base's | frozen with base_layers; abstract equal to the base's | the same | met |
+| Metal-only change | metal and via layers only, timing closed with spares and routing | - | - | M2 to M7 and V1 to V6 differ, no cell added, removed, moved or resized, 258 spares taken and 355 nets routed again (frozen base_layers and gds-diff, r17) | 250 spares, 414 nets (r13) | met |
+| Spare plan | the plan's mix by master and flavour, coverage distance | 1,242 in 53 clusters, the plan's mix exactly, farthest logic cell 34.7 um of 36 (spare-census, r17); one coverage cluster fewer than release 1.1's, since the plan adds them only beyond the reach | none | the same, 258 in use (spare-census, r17) | 1,260 in 54, 35.1 um; 250 in use (r13) | met |
+| Signal layers, DRC | M1 to M7, no DRC | M2 to M7, 0 DRC, 0 opens (r17) | the same (r17) | the same (r17) | the same | met |
+| Equivalence with the RTL | proved | placed base EQUIVALENT, 1,198 points (`make equivalence`, r18) | routed netlist EQUIVALENT, 1,198 points (r18) | INCONCLUSIVE, no point decided (r18); the sign-off's rtl and equiv checks pass (r17) | base only | open for the metal-only netlist, see open items |
+| Released layouts rebuilt | r08, r12, r13, r07 from HEAD, bit for bit | DEF, GDS and netlists equal for all four (`make rebuild-released`, r18) | | | | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, goals open (r17, ec43245) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494) | SIGNOFF PASS each (r12, r07, r13; r14 with the release bars) | open: the cells' power goals |
+
+### Release 1.1 figures
+
+Runs r12 (base with spares), r07 (dual, relaid) and r13 (dual, metal-only)
+are whole sign-off runs with the record; r14 is `make signoff` with the
+release bars from a clean checkout, which passed for all three (section
+Release 1.1).
 
 | Target | Specification | Base, release 1.1 | Dual, relaid | Dual, metal-only | Status |
 |---|---|---|---|---|---|
@@ -73,7 +133,36 @@ clean checkout, which passed for all three (section Release 1.1).
 
 ## Open items
 
-None of these is a sign-off item, so signoff/pending is empty.
+signoff/pending lists the first, the cells' power goals of release 1.2; the
+others are not sign-off items.
+
+- Cells' power (release 1.2). The goals of 15% below release 1.1 are missed
+  in all three revisions: 30.01 mW against 27.9 in the base, 27.28 against
+  24.40 in the relaid dual revision, 27.38 against 25.57 in the metal-only one
+  (r17). Three attempts are recorded in r16: the flow (scan order, hold
+  delay cells, RVT tree, early SRAM clocks; 32.84 to 31.82 mW), 16 RTL
+  clock gates (to 30.26) and threshold recovery (to 30.01); smaller tree
+  cells and a repair priced by the workload's power cost more. What is left
+  is the registers' own power (12.5 mW) and the tree (5.8 mW) of pipelines
+  whose gates are open in 36 to 94% of cycles, the interpolators and the
+  cost unit taking 25.0 of the 30.0 mW. The census's classes price 1.75 mW
+  more, 1.48 of it in 1,193 quiet free-running flops (the interpolators'
+  phases, the register block's parameters) that this release did not gate.
+- Equivalence of the metal-only netlist (release 1.2). The checker finds no
+  pairing of its registers with the dual RTL's (the change's spare flops
+  hold complements) and decides no point, with and without the resets
+  named (r18). The sign-off's own rtl and equiv checks pass on it (r17).
+- Slack spent on power (release 1.2). The threshold recovery takes setup
+  slack at SS down to the margin that the metal-only change needs (15 ps
+  and a 5 ps guard in the flow's timing): the base's worst slack is +19.8 ps
+  against +41.8 in release 1.1. The factor registers' cones and the cones of
+  the metal-only change's paths keep theirs, and the metal-only revision
+  meets timing at +8.6 ps (r17). A later metal-only change other than the
+  dual drop has only the 15 ps margin on paths outside those cones.
+- Branch coverage (release 1.2). Each register behind a new clock gate keeps
+  its own load condition, whose else-branch the gated clock never reaches:
+  16 such branches are uncovered, and branch coverage is 95.4% against 98.1%
+  in release 1.1 (bar 90%).
 
 - Size of the late drop. The specification expected about 8% more logic and
   utilization near 48% after the drop. The function as specified reuses the
@@ -111,18 +200,25 @@ None of these is a sign-off item, so signoff/pending is empty.
                                 # the sign-off command, own scripts, and the abstracts against the base's
     make REVISION=dual layout   # the dual-hypothesis revision laid out afresh, in build/dual/
     make REVISION=dual_metal layout  # the same as a metal-only change of the base, in build/dual_metal/
-    make SPARES=0 layout        # release 1.0's base without spares, in build/base_1.0/
+    make RELEASE=1.0 layout     # release 1.0's base without spares, in build/base_1.0/ (RELEASE=1.1: release_1.1/)
+    make rebuild-released       # r08's and r12's bases, r13's metal-only and r07's dual rebuilt and compared
+    make power-census           # power by group and unit, gating, hold and repair buffers of a signed-off layout
+    make power-estimate         # the flow's power of a layout stage on a sign-off run's workload activity
+    make spare-census           # spares by cluster, master and flavour against the plan's mix
     make gds-diff REVISION=dual_metal  # GDS layers that the metal-only change alters
     make scan-census            # scan flops on and off the chains
     make check-floorplan        # utilization, keep-outs, pins, macro orientation, chains
     make scan-sim               # shift a pattern through all 16 chains
     make check-views            # the views against the routed block
-    make equivalence            # placed netlist against the RTL
+    make equivalence            # placed netlist against the RTL (EQUIVALENCE_LAYOUT for another, tools/README.rst)
     bash .ci/run                # what CI runs
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
-of its inputs changes. The dual revision's RTL is built by `make dual-rtl`
-from rtl/ and eco/dual_hypothesis.patch. The metal-only revision's change is
+of its inputs changes. `RELEASE` (1.0, 1.1 or 1.2, the default) selects a
+release's sources, patches, flow settings and build folders. From release 1.2
+the base's RTL is rtl/ with eco/power_gating.patch, in build/rtl, and the
+dual revision's RTL, built by `make dual-rtl`, is that with
+eco/dual_hypothesis.patch on top. The metal-only revision's change is
 derived by eco/derive_patch.py from the base's and the dual revision's
 synthesized netlists, put onto spares by eco/map_patch.py, and applied to the
 routed base by flow/eco_metal.tcl.
