@@ -45,7 +45,10 @@ of release 1.1 holds, and the base carries 3,193 hold buffers, under its
 limit of 3,828 (7,656 in release 1.1). `make rebuild-released` rebuilt the
 four released layouts from this checkout bit for bit (r18). Release 1.2 is
 therefore not signed off as a whole: with the release bars (`--release`)
-nothing may be open, and the cells' power is.
+nothing may be open, and the cells' power is. The whole `make signoff`
+target was not run as one command for release 1.2: r17 ran its step for
+each revision (`make signoff-revision`) on the built release 1.0 base, and
+`make check-lef-pair` compared the three abstracts with the base's.
 
 ## Release 1.1
 
