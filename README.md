@@ -48,7 +48,10 @@ therefore not signed off as a whole: with the release bars (`--release`)
 nothing may be open, and the cells' power is. The whole `make signoff`
 target was not run as one command for release 1.2: r17 ran its step for
 each revision (`make signoff-revision`) on the built release 1.0 base, and
-`make check-lef-pair` compared the three abstracts with the base's.
+`make check-lef-pair` compared the three abstracts with the base's. CI
+(.ci/run) passed on ba3bc13 from a clean clone with an empty HOME, 19 steps
+and none failed, the metal-only layout and its checks among them (about 26
+minutes).
 
 ## Release 1.1
 
