@@ -68,11 +68,15 @@ define equivalence_job
 	  echo "log_file: eqcheck.log"; } > $(1)/job.yaml
 endef
 
-.PHONY: equivalence equivalence-bad
+.PHONY: equivalence equivalence-bad equivalence-routed
 equivalence: $(EQUIVALENCE_NEEDS)
 	$(call equivalence_job,$(EQUIVALENCE_DIR))
 	cd $$(realpath $(EQUIVALENCE_DIR)); status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	    tail -5 run.log; exit $$status
+
+# The routed netlist against the revision's RTL
+equivalence-routed:
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_LAYOUT=$(RESULTS_DIR)/final.odb EQUIVALENCE_DIR=$(BUILD)/eqcheck_routed
 
 # The same job with two decision bits swapped in the netlist must not pass. The checker ends it with no answer
 # (2) rather than as not equivalent (1), because no register pairing survives the swap, so either counts. A
