@@ -14,9 +14,20 @@ TOP := mataura_imd
 #   1.1  base with spares, the drop as a metal-only change of it, and the relaid dual revision of 1.0
 #   1.2  power and area recovery of the base, with both dual revisions built on it
 # REVISION is base, dual (the dual-hypothesis RTL laid out afresh) or dual_metal (the drop as a metal-only change
-# of the base's routed layout).
+# of the base's routed layout). Release 1.3 adds a 1.25 GHz speed grade of release 1.2's sources as two more
+# revisions: fast (the base) and dual_fast (the dual revision laid out afresh), built in build/fast and
+# build/dual_fast with RELEASE at 1.2.
 RELEASE ?= 1.2
 REVISION ?= base
+GRADE := $(if $(filter fast dual_fast,$(REVISION)),fast)
+ifneq ($(GRADE),)
+ifneq ($(RELEASE),1.2)
+$(error the 1.25 GHz grade builds on release 1.2's sources only)
+endif
+endif
+# Functional constraints of the grade
+FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
+export GRADE FUNC_SDC
 ifeq ($(RELEASE),1.2)
 RELEASE_ROOT := build
 else ifeq ($(RELEASE),1.1)
@@ -29,8 +40,9 @@ endif
 else
 $(error RELEASE is 1.0, 1.1 or 1.2)
 endif
-# Spares are in the base from release 1.1 on; the relaid dual revision has none.
-SPARES := $(if $(filter base,$(REVISION)),$(if $(filter 1.0,$(RELEASE)),0,1),0)
+# Spares are in the base from release 1.1 on, and in both revisions of the 1.25 GHz grade; the relaid dual
+# revision of the 1.1 GHz grade has none.
+SPARES := $(if $(filter base fast dual_fast,$(REVISION)),$(if $(filter 1.0,$(RELEASE)),0,1),0)
 BASE_BUILD := $(if $(filter 1.0,$(RELEASE)),build/base_1.0,$(RELEASE_ROOT))
 ifeq ($(REVISION),base)
 BUILD := $(BASE_BUILD)
@@ -62,6 +74,10 @@ BASE_RTL_DIR := rtl
 endif
 BASE_RTL := $(RTL_SOURCES:rtl/%=$(BASE_RTL_DIR)/%)
 SIM_RTL := $(BASE_RTL)
+# The bench's clock in the grade's own simulations
+ifneq ($(GRADE),)
+SIM_PERIOD := 0.8
+endif
 export REVISION
 SYNTH_DIR := $(BUILD)/synth
 export RESULTS_DIR := $(BUILD)/layout
@@ -112,14 +128,14 @@ base-rtl: $(BASE_RTL)
 endif
 
 # Synthesis
-INPUTS_synth := tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+INPUTS_synth := tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 WORDS_synth := $(TOP) $(RTL_INCLUDES) $(RTL_FILES)
 synth: $(NETLIST)
 ifneq ($(REVISION),dual_metal)
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(call synthesize,$(TOP),$(SYNTH_DIR),constraints/func.sdc,$(RTL_INCLUDES) $(RTL_FILES)) > $(LOGS)/1_synth.log 2>&1
+	$(call synthesize,$(TOP),$(SYNTH_DIR),$(FUNC_SDC),$(RTL_INCLUDES) $(RTL_FILES)) > $(LOGS)/1_synth.log 2>&1
 	tools/synth_summary.sh $(SYNTH_DIR) | tee $(REPORTS_DIR)/synth.rpt
 endif
 
@@ -130,7 +146,7 @@ synth-lanes: $(foreach lanes,$(LANES_SYNTH),$(BUILD)/lanes$(lanes)/synth/$(TOP).
 $(BUILD)/lanes%/synth/$(TOP).v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
 	rm -rf $(@D)/stages
-	SYNTH_PARAMETERS=LANES=$* $(call synthesize,$(TOP),$(@D),constraints/func.sdc,$(RTL_INCLUDES) $(RTL_FILES)) \
+	SYNTH_PARAMETERS=LANES=$* $(call synthesize,$(TOP),$(@D),$(FUNC_SDC),$(RTL_INCLUDES) $(RTL_FILES)) \
 	    > $(LOGS)/1_synth_lanes$*.log 2>&1
 	tools/synth_summary.sh $(@D) | tee $(REPORTS_DIR)/synth_lanes$*.rpt
 
@@ -143,13 +159,13 @@ $(RESULTS_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).sha
 	SPARES=$(SPARES) $$(call layout,flow/$(2).tcl) > $(LOGS)/$(1)_$(2).log 2>&1
 endef
 ifneq ($(REVISION),dual_metal)
-$(eval $(call stage,2,floorplan,$(NETLIST) constraints/func.sdc))
+$(eval $(call stage,2,floorplan,$(NETLIST) $(FUNC_SDC)))
 $(eval $(call stage,3,scan,$(RESULTS_DIR)/2_floorplan.odb))
 $(eval $(call stage,4,macros,$(RESULTS_DIR)/3_scan.odb))
 $(eval $(call stage,5,pins,$(RESULTS_DIR)/4_macros.odb))
 $(eval $(call stage,6,grid,$(RESULTS_DIR)/5_pins.odb))
 $(eval $(call stage,7,stitch,$(RESULTS_DIR)/6_grid.odb))
-$(eval $(call stage,8,place,$(RESULTS_DIR)/7_stitch.odb constraints/func.sdc flow/spares.tcl))
+$(eval $(call stage,8,place,$(RESULTS_DIR)/7_stitch.odb $(FUNC_SDC) flow/spares.tcl))
 WORDS_place := SPARES=$(SPARES) RELEASE=$(RELEASE)
 
 endif
@@ -157,7 +173,7 @@ endif
 floorplan: $(RESULTS_DIR)/6_grid.odb
 
 # Placed timing
-INPUTS_timing := flow/timing.tcl $(FLOW_SETUP) $(PLACED) constraints/func.sdc
+INPUTS_timing := flow/timing.tcl $(FLOW_SETUP) $(PLACED) $(FUNC_SDC)
 timing: $(REPORTS_DIR)/placed_timing.rpt
 $(REPORTS_DIR)/placed_timing.rpt: $(STAMPS)/timing.sha
 	$(call layout,flow/timing.tcl) > $(LOGS)/9_timing.log 2>&1
@@ -247,13 +263,13 @@ vt-share-bad: $(VT_LAYOUT)
 
 # Placed design: unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies
 check-placed: $(PLACED)
-	CHECK_SDC=constraints/func.sdc $(call layout,scripts/check_placed.tcl) > $(LOGS)/check_placed.log 2>&1 || { grep FAIL $(LOGS)/check_placed.log; exit 1; }
+	CHECK_SDC=$(FUNC_SDC) $(call layout,scripts/check_placed.tcl) > $(LOGS)/check_placed.log 2>&1 || { grep FAIL $(LOGS)/check_placed.log; exit 1; }
 	if $(call sdc_unmatched,$(LOGS)/check_placed.log); then echo "FAIL SDC names that match nothing"; exit 1; fi
 	grep 'PLACED CHECK' $(LOGS)/check_placed.log
 
 # The same check must fail with a constraint on a port that does not exist.
 check-placed-bad: $(PLACED)
-	sed 's/get_ports wfill_ready\]/get_ports wfill_readiness]/' constraints/func.sdc > $(BUILD)/spoiled.sdc
+	sed 's/get_ports wfill_ready\]/get_ports wfill_readiness]/' $(FUNC_SDC) > $(BUILD)/spoiled.sdc
 	grep -q wfill_readiness $(BUILD)/spoiled.sdc
 	if CHECK_SDC=$(BUILD)/spoiled.sdc $(call layout,scripts/check_placed.tcl) > $(LOGS)/check_placed_bad.log 2>&1 \
 	    && ! $(call sdc_unmatched,$(LOGS)/check_placed_bad.log); then echo "the check passed a spoiled SDC"; exit 1; fi
@@ -338,8 +354,8 @@ pin-table-bad:
 CORNERS_SETUP := flow/corners.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
 FINAL := $(RESULTS_DIR)/final.odb
 ifneq ($(REVISION),dual_metal)
-$(eval $(call stage,9,cts,$(CORNERS_SETUP) $(PLACED) constraints/func.sdc flow/scan_order.tcl))
-$(eval $(call stage,10,route,$(CORNERS_SETUP) $(RESULTS_DIR)/9_cts.odb constraints/func.sdc))
+$(eval $(call stage,9,cts,$(CORNERS_SETUP) $(PLACED) $(FUNC_SDC) flow/scan_order.tcl))
+$(eval $(call stage,10,route,$(CORNERS_SETUP) $(RESULTS_DIR)/9_cts.odb $(FUNC_SDC)))
 cts: $(RESULTS_DIR)/9_cts.odb
 route: $(RESULTS_DIR)/10_route.odb
 
@@ -363,7 +379,7 @@ RECOVERY_TAPS :=
 endif
 
 # Fill and the final database, DEF, netlist and parasitics
-INPUTS_finish := flow/finish.tcl flow/vt_recovery.tcl $(CORNERS_SETUP) $(RESULTS_DIR)/10_route.odb constraints/func.sdc \
+INPUTS_finish := flow/finish.tcl flow/vt_recovery.tcl $(CORNERS_SETUP) $(RESULTS_DIR)/10_route.odb $(FUNC_SDC) \
     $(RECOVERY_TAPS)
 WORDS_finish := SPARES=$(SPARES) RELEASE=$(RELEASE)
 finish: $(FINAL)
@@ -384,12 +400,54 @@ layout: gds
 
 # Clock arrivals at the registers, port registers and SRAMs; CLOCK_LAYOUT may name a later database.
 CLOCK_LAYOUT ?= $(RESULTS_DIR)/9_cts.odb
-INPUTS_clock_report := scripts/clock_report.tcl $(CORNERS_SETUP) $(CLOCK_LAYOUT) constraints/func.sdc
+INPUTS_clock_report := scripts/clock_report.tcl $(CORNERS_SETUP) $(CLOCK_LAYOUT) $(FUNC_SDC)
 WORDS_clock_report := $(CLOCK_LAYOUT)
 clock-report: $(REPORTS_DIR)/clock.rpt
 $(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
 	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(call layout,scripts/clock_report.tcl) > $(LOGS)/clock_report.log 2>&1
 	cat $@
+
+# Setup endpoints at SS by class for the run records: by default the failing ones of the tree's database before
+# its repair; CLASS_LAYOUT, CLASS_SPEF and CLASS_SLACK (ps) may name another database, its parasitics and a bound.
+CLASS_LAYOUT ?= $(RESULTS_DIR)/9_cts_unrepaired.odb
+CLASS_SPEF ?=
+CLASS_SLACK ?= 0
+CLASS_NAME ?= $(basename $(notdir $(CLASS_LAYOUT)))
+.PHONY: endpoint-classes endpoint-classes-bad
+endpoint-classes:
+	test -f $(CLASS_LAYOUT) || { echo "endpoint-classes: $(CLASS_LAYOUT) is missing"; exit 1; }
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	CLASS_LAYOUT=$(CLASS_LAYOUT) CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK=$(CLASS_SLACK) \
+	    CLASS_OUT=$(REPORTS_DIR)/endpoints_$(CLASS_NAME).tsv $(call layout,scripts/endpoint_classes.tcl) \
+	    > $(LOGS)/endpoints_$(CLASS_NAME).log 2>&1 || { tail -n 5 $(LOGS)/endpoints_$(CLASS_NAME).log; exit 1; }
+	grep '^ENDPOINTS' $(LOGS)/endpoints_$(CLASS_NAME).log
+	scripts/endpoint_classes.py $(REPORTS_DIR)/endpoints_$(CLASS_NAME).tsv --title "$(REVISION) $(CLASS_NAME)" \
+	    | tee $(REPORTS_DIR)/endpoints_$(CLASS_NAME).rpt
+
+# The classes must fail on the table with one row cut short.
+endpoint-classes-bad:
+	test -f $(REPORTS_DIR)/endpoints_$(CLASS_NAME).tsv || { echo "endpoint-classes-bad: run endpoint-classes first"; exit 1; }
+	@mkdir -p $(BUILD)/endpoint_classes
+	awk -F '\t' 'NR == 2 { NF = 9 } 1' OFS='\t' $(REPORTS_DIR)/endpoints_$(CLASS_NAME).tsv > $(BUILD)/endpoint_classes/cut.tsv
+	if scripts/endpoint_classes.py $(BUILD)/endpoint_classes/cut.tsv > $(BUILD)/endpoint_classes/cut.log 2>&1; then \
+	    echo "the classes passed a row cut short"; exit 1; fi
+	cat $(BUILD)/endpoint_classes/cut.log
+
+# Register data inputs of the units that a metal fix most often touches, by setup slack at SS on the routed layout
+# and its extracted parasitics (design review R28)
+SLACK_UNITS := u_cand u_seq u_regs u_decide
+.PHONY: register-slack register-slack-bad
+register-slack:
+	$(MAKE) --no-print-directory endpoint-classes CLASS_LAYOUT=$(RESULTS_DIR)/final.odb CLASS_SPEF=$(RESULTS_DIR)/final.spef \
+	    CLASS_SLACK=100000 CLASS_NAME=final_all > $(LOGS)/register_slack.log 2>&1 || { tail -n 5 $(LOGS)/register_slack.log; exit 1; }
+	scripts/register_slack.py $(REPORTS_DIR)/endpoints_final_all.tsv $(SLACK_UNITS) | tee $(REPORTS_DIR)/register_slack.rpt
+
+# The histogram must fail for a unit that has no registers.
+register-slack-bad:
+	test -f $(REPORTS_DIR)/endpoints_final_all.tsv || { echo "register-slack-bad: run register-slack first"; exit 1; }
+	if scripts/register_slack.py $(REPORTS_DIR)/endpoints_final_all.tsv u_cand u_nothing > $(LOGS)/register_slack_bad.log 2>&1; then \
+	    echo "the histogram passed a unit without registers"; exit 1; fi
+	grep '^FAIL' $(LOGS)/register_slack_bad.log
 
 # Power estimate of a layout stage at TT on the activity of the last sign-off run (flow/power.tcl)
 POWER_LAYOUT ?= $(RESULTS_DIR)/final.odb
@@ -401,23 +459,32 @@ power-estimate:
 	    || { tail -n 5 $(LOGS)/power_estimate.log; exit 1; }
 	cat $(REPORTS_DIR)/power_estimate.rpt
 
-# Sign-off of the newest release's three revisions from this checkout: for each, the layout to GDS, the hand-off
-# views, the sign-off command and the own scripts, then the abstracts against the base's. Release 1.0's base is
-# built first, because the base's frozen outline and pins are compared with it; the base goes before the two
-# dual revisions, whose frozen checks start from its routed layout, and the metal-only one goes next because it
-# also starts from the base's database. Every step runs even when one before it fails, and the target fails if
-# any did. SIGNOFF_FLAGS may add --release.
+# Sign-off of release 1.2's three revisions and the 1.25 GHz grade's two from this checkout: for each, the layout
+# to GDS, the hand-off views, the sign-off command and the own scripts, then the abstracts against the base's.
+# Release 1.0's base is built first, because the frozen outline and pins are compared with it; the base goes before
+# the two dual revisions, whose frozen checks start from its routed layout, and the metal-only one goes next
+# because it also starts from the base's database. The grade's two start from their own synthesis. Every step
+# runs even when one before it fails, and the target fails if any did. SIGNOFF_FLAGS may add --release or --record.
 .PHONY: signoff signoff-revision
 SIGNOFF_FLAGS ?=
-REVISIONS := base dual_metal dual
+REVISIONS := base dual_metal dual fast dual_fast
 SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
     clock-report check-views cell-kinds hold-limit-bad spare-census spare-census-bad
 SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
     dual-unit-bad clock-report check-views cell-kinds
 SIGNOFF_STEPS_dual_metal := scan-sim scan-census sim-xcheck gds-diff gds-diff-bad check-views cell-kinds spare-census
+# The 1.25 GHz grade: the same checks as the base and the relaid dual revision, the spares of both, the endpoint
+# classes of the tree before its repair, the register inputs' slack (design review R28) and the routed netlist's
+# equivalence with the RTL
+SIGNOFF_STEPS_fast := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck clock-report check-views \
+    cell-kinds spare-census spare-census-bad endpoint-classes endpoint-classes-bad register-slack register-slack-bad \
+    equivalence-routed
+SIGNOFF_STEPS_dual_fast := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
+    clock-report check-views cell-kinds spare-census endpoint-classes register-slack equivalence-routed
 SIGNOFF_ARGS_dual := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_metal := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
-PAIRS := base_1.0 dual dual_metal
+SIGNOFF_ARGS_dual_fast := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
+PAIRS := base_1.0 dual dual_metal fast dual_fast
 
 signoff:
 	@mkdir -p $(LOGS); status=0; \
@@ -458,8 +525,9 @@ include census.mk
 
 # Released layouts rebuilt from this checkout through RELEASE, and compared with their release runs
 # (runs/released.sha256): release 1.0's base (r08) and relaid dual revision (r07), release 1.1's base (r12) and
-# metal-only revision (r13).
-RELEASED := r08:1.0:base r07:1.0:dual r12:1.1:base r13:1.1:dual_metal
+# metal-only revision (r13), and release 1.2's base, metal-only and relaid dual revisions (r17). Release 1.2 builds
+# in build/ itself, so its three are laid out again there.
+RELEASED := r08:1.0:base r07:1.0:dual r12:1.1:base r13:1.1:dual_metal r17:1.2:base r17:1.2:dual_metal r17:1.2:dual
 .PHONY: rebuild-released rebuild-released-bad build-folder
 build-folder:
 	@echo $(BUILD)
@@ -469,9 +537,9 @@ rebuild-released:
 	for entry in $(RELEASED); do \
 	    IFS=: read run release revision <<< "$$entry"; \
 	    folder=$$($(MAKE) --no-print-directory -s build-folder RELEASE=$$release REVISION=$$revision); \
-	    $(MAKE) --no-print-directory layout RELEASE=$$release REVISION=$$revision > $(LOGS)/rebuild_$$run.log 2>&1 \
-	        || { echo "FAIL  $$run: make layout RELEASE=$$release REVISION=$$revision ($(LOGS)/rebuild_$$run.log)"; status=1; continue; }; \
-	    scripts/compare_released.py runs/released.sha256 $$run $$folder || status=1; \
+	    $(MAKE) --no-print-directory layout RELEASE=$$release REVISION=$$revision > $(LOGS)/rebuild_$${run}_$${revision}.log 2>&1 \
+	        || { echo "FAIL  $$run: make layout RELEASE=$$release REVISION=$$revision ($(LOGS)/rebuild_$${run}_$${revision}.log)"; status=1; continue; }; \
+	    scripts/compare_released.py runs/released.sha256 $$run $$folder $$revision || status=1; \
 	done; \
 	exit $$status
 

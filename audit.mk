@@ -58,7 +58,8 @@ cell-kinds-bad:
 # Spares by cluster, master and flavour against the plan's mix, in the base and the metal-only revision (whose
 # used spares keep their masters)
 .PHONY: spare-census spare-census-bad
-SPARE_REPORT := $(BASE_BUILD)/reports/spares.rpt
+# The metal-only revision has the base's spares; the others place their own.
+SPARE_REPORT := $(if $(filter dual_metal,$(REVISION)),$(BASE_BUILD),$(BUILD))/reports/spares.rpt
 spare-census:
 	scripts/spare_census.py $(DEF) $(SPARE_REPORT) flow/config.tcl > $(REPORTS_DIR)/spare_census.rpt \
 	    || { grep FAIL $(REPORTS_DIR)/spare_census.rpt; exit 1; }

@@ -5,7 +5,7 @@
 CENSUS_LAYOUT ?= $(RESULTS_DIR)
 CENSUS_SIGNOFF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 CENSUS_SYNTH ?= $(if $(wildcard $(CENSUS_LAYOUT)/$(TOP).v),$(CENSUS_LAYOUT)/$(TOP).v,$(NETLIST))
-CENSUS_LIMITS ?= signoff/$(TOP).limits.toml
+CENSUS_LIMITS ?= signoff/$(TOP)$(if $(GRADE),_$(GRADE)).limits.toml
 CENSUS_WORK ?= $(BUILD)/census
 CENSUS_REPORTS ?= $(REPORTS_DIR)/census
 CENSUS_INPUTS := $(CENSUS_LAYOUT)/final.odb $(CENSUS_LAYOUT)/final.def $(CENSUS_LAYOUT)/final.v $(CENSUS_SYNTH) \
@@ -20,7 +20,8 @@ power-census:
 	@mkdir -p $(CENSUS_WORK) $(CENSUS_REPORTS)
 	scripts/power_census.py lists $(CENSUS_LAYOUT) $(CENSUS_SYNTH) $(CENSUS_WORK)
 	for mode in func shift; do \
-	    CENSUS_LAYOUT=$(CENSUS_LAYOUT) CENSUS_SIGNOFF=$(CENSUS_SIGNOFF) CENSUS_SDC=constraints/$$mode.sdc \
+	    sdc=constraints/$$mode.sdc; [ $$mode = shift ] || sdc=$(FUNC_SDC); \
+	    CENSUS_LAYOUT=$(CENSUS_LAYOUT) CENSUS_SIGNOFF=$(CENSUS_SIGNOFF) CENSUS_SDC=$$sdc \
 	    CENSUS_WORK=$(CENSUS_WORK) $(call layout,scripts/hold_census.tcl) > $(CENSUS_WORK)/timing_$$mode.log 2>&1 \
 	        || { tail -n 20 $(CENSUS_WORK)/timing_$$mode.log; exit 1; }; \
 	done

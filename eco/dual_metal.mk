@@ -46,7 +46,7 @@ $(NETLIST) $(ECO_DIR)/changes.tcl &: $(STAMPS)/eco_map.sha
 	    --tcl $(ECO_DIR)/changes.tcl --synth $(NETLIST) --report $(REPORTS_DIR)/spare_use.rpt $(ECO_MAP_FLAGS) | tee $(LOGS)/eco_map.log
 
 # Layout: the routed base with the spares reconnected and the touched nets routed again
-INPUTS_eco_layout = flow/eco_metal.tcl $(CORNERS_SETUP) $(ECO_DIR)/changes.tcl $(ECO_DIR)/base_final.def constraints/func.sdc
+INPUTS_eco_layout = flow/eco_metal.tcl $(CORNERS_SETUP) $(ECO_DIR)/changes.tcl $(ECO_DIR)/base_final.def $(FUNC_SDC)
 $(FINAL) $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(STAMPS)/eco_layout.sha
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
 	ECO_BASE=$(ECO_BASE) ECO_CHANGES=$(ECO_DIR)/changes.tcl $(call layout,flow/eco_metal.tcl) > $(LOGS)/11_eco.log 2>&1

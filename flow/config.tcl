@@ -4,6 +4,12 @@
 # at the end.
 set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.2"}]
 
+# Speed grade: empty for the 1.1 GHz grade, fast for the 1.25 GHz grade of release 1.3, whose settings are at the
+# end. Each grade has its functional constraints; clock_period (ps) is the core clock's period in them.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set clock_period [expr {$grade eq "fast" ? 800 : 909}]
+
 # Kit
 set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
@@ -124,4 +130,11 @@ if {$release >= 1.2} {
     # covers the fill and the final extraction, which lowered the worst slack by 3.2 ps after a recovery to the
     # bare margin in a trial layout.
     set vt_recovery 1
+}
+
+# Release 1.3: the 1.25 GHz speed grade (plan, section Release 1.3)
+if {$grade eq "fast"} {
+    # The factor registers' reserve served the metal-only drop of the 1.1 GHz grade; this grade's dual revision
+    # is laid out afresh, so only the repair margin for an added load is kept (design review R28).
+    set factor_reserve 0
 }

@@ -1,7 +1,7 @@
 # Clock trees, then timing repair on the propagated clocks
 source flow/corners.tcl
 read_db $results/8_place.odb
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -138,7 +138,7 @@ if {$scan_order} {
 # Constraints again
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1
-source constraints/func.sdc
+source $func_sdc
 if {$spares} {
     set_clock_uncertainty -setup [expr {$setup_uncertainty + $factor_reserve}] [get_pins $factor_capture]
 }
@@ -147,6 +147,8 @@ estimate_parasitics -placement
 report_clock_latency -scenes slow > $reports/cts_latency.rpt
 report_clock_latency -scenes fast >> $reports/cts_latency.rpt
 report_corners $reports/cts_before_repair.rpt
+# The tree's database before the repair, for the run records' endpoint classes (scripts/endpoint_classes.tcl)
+write_db $results/9_cts_unrepaired.odb
 
 # Repair
 repair_limits

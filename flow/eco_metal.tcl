@@ -5,7 +5,7 @@
 source flow/corners.tcl
 read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(ECO_CHANGES)

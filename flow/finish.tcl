@@ -2,7 +2,7 @@
 source flow/corners.tcl
 read_db $results/10_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 
 # Threshold recovery (release 1.2)
@@ -34,7 +34,7 @@ if {$vt_recovery} {
     recover_thresholds [expr {$eco_margin + $recovery_guard}] $recovery_steps $reports/vt_recovery.rpt $kept_pins \
         $kept_loads
     report_corners $reports/finish_recovered.rpt
-    read_sdc constraints/func.sdc
+    read_sdc $func_sdc
 }
 
 # Fill

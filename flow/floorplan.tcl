@@ -3,7 +3,7 @@ source flow/setup.tcl
 
 read_verilog $::env(NETLIST)
 link_design mataura_imd
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 # Outline against the netlist
 # The cells grow by scan, repair and the clock tree before routing, so the core is sized for the synthesized

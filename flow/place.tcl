@@ -1,7 +1,7 @@
 # Timing-driven global placement
 source flow/setup.tcl
 read_db $results/7_stitch.odb
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use

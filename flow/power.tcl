@@ -24,7 +24,7 @@ foreach macro $macro_masters {
 
 read_db $::env(POWER_LAYOUT)
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -45,10 +45,10 @@ if {![file exists $::env(POWER_ACTIVITY)]} {
 # The file gives transitions a second and the share of time at 1, for pins and for ports.
 namespace eval ::so {}
 proc sta::set_power_pin_activity {pin density duty} {
-    set_power_activity -pins $pin -activity [expr {$density * 909e-12}] -duty $duty -clock clk
+    set_power_activity -pins $pin -activity [expr {$density * $::clock_period * 1e-12}] -duty $duty -clock clk
 }
 proc sta::set_power_input_port_activity {port density duty} {
-    set_power_activity -input_ports $port -activity [expr {$density * 909e-12}] -duty $duty -clock clk
+    set_power_activity -input_ports $port -activity [expr {$density * $::clock_period * 1e-12}] -duty $duty -clock clk
 }
 source $::env(POWER_ACTIVITY)
 

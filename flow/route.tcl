@@ -2,7 +2,7 @@
 source flow/corners.tcl
 read_db $results/9_cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 if {$spares} {
     set_clock_uncertainty -setup [expr {$setup_uncertainty + $factor_reserve}] [get_pins $factor_capture]
 }

@@ -1,7 +1,7 @@
 # Placed timing at the slow corner, clocks still ideal
 source flow/setup.tcl
 read_db $results/8_place.odb
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

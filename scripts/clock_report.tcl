@@ -3,7 +3,7 @@
 source flow/corners.tcl
 read_db $::env(CLOCK_LAYOUT)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 

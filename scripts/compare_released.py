@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Files of a rebuilt layout against the digests recorded for its release run.
-Usage: compare_released.py DIGESTS RUN BUILD_FOLDER
+Usage: compare_released.py DIGESTS RUN BUILD_FOLDER [REVISION]
        compare_released.py --digest FILE        prints the digest that the comparison uses
 
 A GDS file's digest leaves out the time stamps of its library and structure records (set to zero), which the
@@ -37,12 +37,13 @@ if sys.argv[1] == "--digest":
     print(file_digest(sys.argv[2]))
     sys.exit(0)
 digests, run, folder = sys.argv[1:4]
+revision = sys.argv[4] if len(sys.argv) > 4 else None
 rows = [line.split() for line in open(digests) if line.strip() and not line.startswith("#")]
-rows = [row for row in rows if row[0] == run]
+rows = [row for row in rows if row[0] == run and (revision is None or row[2] == revision)]
 if not rows:
-    sys.exit(f"FAIL {run}: no digests recorded in {digests}")
+    sys.exit(f"FAIL {run}{' ' + revision if revision else ''}: no digests recorded in {digests}")
 failed = 0
-for _, release, revision, name, expected in rows:
+for _, release, row_revision, name, expected in rows:
     path = os.path.join(folder, name)
     if not os.path.isfile(path):
         print(f"FAIL {run} {name}: {path} is missing")
@@ -51,7 +52,7 @@ for _, release, revision, name, expected in rows:
     found = file_digest(path)
     same = found == expected
     failed += not same
-    print(f"{'ok  ' if same else 'FAIL'} {run} release {release} {revision} {name}"
+    print(f"{'ok  ' if same else 'FAIL'} {run} release {release} {row_revision} {name}"
           + ("" if same else f": {found[:16]} against {expected[:16]}"))
-print(f"RELEASED {run} {'PASS' if not failed else 'FAIL'}: {len(rows) - failed} of {len(rows)} files equal")
+print(f"RELEASED {run}{' ' + revision if revision else ''} {'PASS' if not failed else 'FAIL'}: {len(rows) - failed} of {len(rows)} files equal")
 sys.exit(1 if failed else 0)
