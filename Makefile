@@ -280,7 +280,7 @@ check-placed-bad: $(PLACED)
 SIGNOFF_CORES ?= 8
 CI_STEPS := model-test function function-dual dual-unit dual-unit-bad place check-placed check-placed-bad check-floorplan \
             check-floorplan-bad equivalence early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes \
-            dual-metal-checks
+            dual-metal-checks early-fast
 
 .PHONY: ci model-test function function-dual early $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -306,6 +306,11 @@ function-dual: dual-rtl
 
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/8_place.def --out build/signoff/early-$(REVISION) -j $(SIGNOFF_CORES)
+
+# The early run on the 1.25 GHz grade's placed base
+.PHONY: early-fast
+early-fast:
+	$(MAKE) --no-print-directory early REVISION=fast
 
 # Picture of the placed design
 picture: $(BUILD)/pictures/mataura_imd.png
