@@ -1001,6 +1001,99 @@ them. ``make spare-census`` compares the spares of the routed base and of the
 metal-only revision, by cluster kind, master and flavour, with the mix in
 ``flow/config.tcl`` and the clusters placed, and fails on any difference.
 
+Release 1.3: a 1.25 GHz speed grade
+-----------------------------------
+
+A second encoder SoC, for 50-frame markets, carries three engines instead of
+four. Each engine then takes a third of the CTU rows, 7680 x 4320 x 50 / 3 =
+553 Mpixel/s, which at half a pixel a cycle plus 10% for CU-boundary bubbles
+needs 1.217 GHz. Release 1.3 adds a speed grade at 1.25 GHz (800 ps) at the
+specification's corner (SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps hold
+uncertainty, hold also at FF), in release 1.0's outline, pins and pin order,
+so that the new SoC reuses the block's slot and abstract. The fabric clock
+stays at 400 MHz and scan shift at 100 MHz. Release 1.2's three revisions
+and the older releases stay as they were and rebuild bit for bit.
+
+Names. Two revisions are new, both on release 1.2's sources (rtl/ with
+eco/power_gating.patch, and for the dual grade eco/dual_hypothesis.patch on
+top): ``fast``, the base at 1.25 GHz, and ``dual_fast``, the dual revision
+laid out afresh at 1.25 GHz, built by ``make REVISION=fast`` and ``make
+REVISION=dual_fast`` in build/fast and build/dual_fast. Their sign-off
+configurations, signoff/mataura_imd_fast.toml and
+signoff/mataura_imd_dual_fast.toml, include the grade's limits,
+signoff/mataura_imd_fast.limits.toml. The grade's functional constraints are
+constraints/func_fast.sdc: the 1.1 GHz grade's with the core period and the
+crossings' bound at 800 ps. Both grade revisions carry the base's spare
+plan, so that a later fix can be made in metal alone. The ID register is the
+RTL's, so the grade reads as the base (revision byte 1) or the dual revision
+(2); the grade is told apart by its part number, not by the register map.
+
+Budgets. The neighbours' launch and the top-level wires do not get faster
+with our clock, so the port budgets keep their absolute values: 350 ps
+outside the block for vectors and source pixels, 450 ps for window fill and
+the scan ports in func mode, 400 ps for the decision, 1.1 ns on hclk for AHB.
+Inside the block that leaves 450, 350 and 400 ps of the 800 ps period.
+Setup uncertainty and 5% OCV take about 65 ps, so an internal path must
+reach its capture register in about 735 ps at SS, about 12% less than the
+840 ps of release 1.1's deepest paths. Crossings and asynchronous inputs are
+bounded by one core period, 0.8 ns.
+
+Margins. The 15 ps repair margin stays on every path, because the spares
+are kept for metal fixes, but it covers a fix that only adds load (the dual
+drop took 11 ps from the sequencer's CU start into u_cand's medians in
+release 1.2). A fix that inserts a gate costs far more: 64 ps for the factor
+select, 70 ps for a reach buffer in the metal-only trials of release 1.2.
+The factor registers' 50 ps reserve is not kept in this grade: it served
+one planned change, the dual drop made in metal on the base, and the
+grade's dual revision is laid out afresh instead, so the reserve would
+only cost the grade upsizing and SLVT on u_cand's factor path. Where a later
+metal fix can still insert a gate is measured instead: ``make
+register-slack`` counts the register inputs of u_cand, u_seq, u_regs and
+u_decide by setup slack at SS on the routed layout, and the hand-off note
+gives the counts (design review R28). The 10 ps hold margin and the 5 ps
+guard of the threshold recovery stay as in release 1.2.
+
+Timing work, cheapest first. The flow goes first: the setup repair's
+sizing and threshold choice (SLVT up to the specification's 35% of cells),
+then placement guided by named paths, then RTL. RTL changes come only
+where placed timing at SS names a path that the flow cannot close, as a
+patch of its own in eco/ on release 1.2's sources with the dual change on
+top. A pipeline register may go into a stage of the latency table or into
+the candidate generator's scaling, as long as the table stays within 16
+cycles and a CU within 512 cycles, and the symmetric loop keeps one rule:
+the next symmetric step's first read at or before cycle 51 of the previous
+step's slot. Counted with the units' interface bounds (up to 3 cycles from
+the compare to the candidate and 2 more to the first read), the loop has 2
+spare cycles, so the table and the scaling together may take at most 2 added
+cycles (design review R26). The deep paths of the earlier layouts are the
+interpolators' vertical carry into the sample codes, u_cand's factor path
+and the sequencer's CU start into u_cand's medians.
+
+What the first layout showed (run r19). Release 1.2's flow and RTL, at
+800 ps, close both grade revisions without a further fix. Before the tree
+stage's repair, 894 endpoints of the base fail at SS (WNS -88.7 ps, TNS
+-16.0 ns) and 994 of the dual revision (WNS -144.6 ps, TNS -23.4 ns): the
+interpolators' sums and vertical carry, u_cand's scaling, held vectors and
+direct factors, the CU start into u_cand's medians, the cost unit's lanes,
+the decider's part gates' enables, and two port inputs into u_vec. Logic
+depth is 12 to 26 cells, and the cells take 96 to 100% of each class's delay,
+so the cure is the cells' drive and threshold, which the flow's repair
+chooses. After its repair the tree stage meets the 15 ps margin in both,
+and after routing, the threshold recovery and extraction the sign-off reads
++17.7 ps (base) and +15.4 ps (dual) at SS, with SLVT at 5.3% and 5.9% of
+cells. No placement guidance and no RTL change was needed, so no pipeline
+stage is added: the symmetric loop and the latency table are release 1.2's,
+and a CU takes 512 cycles.
+
+Power. Release 1.2's clock gating, RVT tree, early SRAM clocks, scan order
+and threshold recovery carry over. The grade's cells' power on the workload
+at TT must not exceed release 1.1's figure for the same revision scaled to
+the clock, so that speed is not bought with unbounded upsizing and SLVT:
+32.84 x 1.25 / 1.1 = 37.3 mW for the base, which the grade's limits hold, and
+28.71 x 1.25 / 1.1 = 32.6 mW for the dual revision, which its configuration
+bounds again (design review R29). The SRAMs' assumed power scales with the
+clock too (the limits' 4.55 and 2.28 mW a macro).
+
 Power grid
 ----------
 
