@@ -466,3 +466,67 @@ the run or check that covers it.
        plan's mix, 1,242 spares in 53 clusters, farthest logic cell 34.7 um
        (r17); factor paths at SS +91.0 ps in the base and +27.0 ps in the
        metal-only revision, whose setup is +8.6 ps (r16, r17).
+
+Release 1.3: a 1.25 GHz speed grade
+-----------------------------------
+
+The plan's section "Release 1.3: a 1.25 GHz speed grade" was read against
+the symmetric loop's schedule, the repair margin, the grade's limits and
+its power bounds. Each row names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R26
+     - medium
+     - The schedule counts 3 cycles from a symmetric step's compare to the
+       next step's first read (44 + 3 = 47, due by 51), but the units'
+       interface bounds allow 3 to the candidate and 2 more to the read, so
+       2 spare cycles are left, not 4. One stage for the vertical carry, one
+       in the Hadamard sum and one in the scaling would put the read at
+       cycle 52: each dependent step slips 2 cycles and a CU takes about
+       526.
+     - One rule: the next step's first read at or before cycle 51 of the
+       previous step's slot, counted from the released RTL's own cycles; at
+       the present bounds the table and the scaling together take at most 2
+       added cycles (plan, section Release 1.3).
+     - The grade closed with the flow alone, so no stage was added and the
+       loop is release 1.2's (r19); bench_cycles_per_cu is 512 in the
+       sign-off of both grade revisions (r20).
+   * - R27
+     - low
+     - The grade's limits held cycles per CU at 563, so the 526-cycle
+       overrun of R26 would pass sign-off and the plan's 512 would never be
+       checked.
+     - The grade's limits hold cycles per CU at 512 (three engines at 8K50
+       need about 564 at 1.25 GHz).
+     - bench_cycles_per_cu at 512 in the sign-off of both grade revisions
+       (r20).
+   * - R28
+     - medium
+     - The 15 ps repair margin covers an added load only (the dual drop
+       took 11 ps from u_seq's CU start into u_cand's medians, r17). An
+       inserted gate costs 64 ps (factor select, r17) or 70 ps (reach
+       buffer, r16), so a later metal fix that inserts one spare gate on a
+       path closed at the margin misses setup by about 49 ps.
+     - The plan says the margin covers a load only, and drops the factor
+       reserve with its reason; ``make register-slack`` counts the register
+       inputs of u_cand, u_seq, u_regs and u_decide by setup slack at SS,
+       and the hand-off note says where a gate can still be inserted.
+     - Slack histograms of those register inputs in r19 and in each grade
+       revision's sign-off steps (r20); hand-off note, section "The
+       1.25 GHz grade".
+   * - R29
+     - low
+     - Both grade configurations include the same limits, so the dual
+       revision was held to the base's 37.3 mW; a relaid dual at 36.5 mW
+       would pass while 12% above its own release 1.1 figure scaled to the
+       clock (28.71 x 1.25 / 1.1 = 32.6 mW).
+     - The dual grade's configuration bounds the cells' power again at
+       32.6 mW.
+     - cell_power_mw in the dual grade's sign-off (r19: 31.49 mW; r20).
