@@ -179,3 +179,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - as released
+   * - r19
+     - c07611b
+     - the 1.25 GHz grade's first layout, base and relaid dual, to GDS; slack, electrical and power checks
+     - +17.7 fast, +15.4 dual_fast (sign-off); -88.7 and -144.6 before the tree's repair
+     - 0.00 (-16.03 and -23.42 before the repair)
+     - +9.3 fast, +10.1 dual_fast
+     - 0 fast, 1 edge dual_fast (global route)
+     - 0
+     - not recorded
