@@ -315,6 +315,17 @@ def read_macro_limits(path):
     return assumed
 
 
+def read_hold_uncertainty(path):
+    """The hold uncertainty of clk in func mode (ps), from the limits' [[timing.clock]] table."""
+    import tomllib
+    with open(need_file(path), "rb") as handle:
+        limits = tomllib.load(handle)
+    for clock in limits.get("timing", {}).get("clock", []):
+        if clock.get("name") == "clk" and "func" in clock.get("modes", []):
+            return clock["uncertainty_ns"][0] * 1000.0
+    fail(f"{path} has no hold uncertainty for clk in func mode")
+
+
 # Clock paths
 class ClockTree:
     """Path of every clock pin back to its clock port, through buffers, inverters and clock gates."""

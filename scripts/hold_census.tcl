@@ -3,7 +3,8 @@ source flow/corners.tcl
 read_db $::env(CENSUS_LAYOUT)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(CENSUS_SDC)
-set mode [file rootname [file tail $::env(CENSUS_SDC)]]
+# The mode is named apart from the SDC, whose file name carries the speed grade
+set mode [expr {[info exists ::env(CENSUS_MODE)] ? $::env(CENSUS_MODE) : [file rootname [file tail $::env(CENSUS_SDC)]]}]
 set work $::env(CENSUS_WORK)
 
 # Margins of the flow's repair, which the census measures against

@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_kinds  # noqa: E402
 from census_design import (GROUPS, CensusError, ClockTree, Netlist, Units, fail, gate_on, group_of,  # noqa: E402
                            is_buffer, is_gate, is_macro, is_register, kinds, need_file, read_activity,
-                           read_macro_limits, read_pin_directions, read_power, read_report, register_name,
+                           read_hold_uncertainty, read_macro_limits, read_pin_directions, read_power, read_report, register_name,
                            repair_kind, source_port)
 
 # The sum of the instances' power must give the run's figures to this, in mW.
@@ -417,24 +417,32 @@ def classify(endpoint, netlist):
     return "other"
 
 
-def analyse(check, hold_buffers, masters):
-    """Terms of a hold check in ps, its hold buffers, and where its launch and capture clocks diverge."""
+def analyse(check, hold_buffers, masters, hold_uncertainty):
+    """Terms of a hold check in ps, its hold buffers, and where its launch and capture clocks diverge.
+    An output port's hold check has no capture clock path: its required time is the port's reference (the mean
+    register arrival of the constraints) less the output's least delay, plus the hold uncertainty of the limits,
+    so the reference stands for the capture latency."""
     def ps(value):
         return value * 1e12
 
     launch = check["source_clock_path"]
-    capture = check["target_clock_path"]
+    capture = check.get("target_clock_path", [])
     data = check["source_path"]
-    if not capture:
+    output = check.get("type") == "output_delay"
+    if not capture and not output:
         raise CensusError(f"hold path to {check['endpoint']} has no capture clock path")
     launch_latency = ps(launch[-1]["arrival"]) if launch else 0.0
-    capture_latency = ps(capture[-1]["arrival"])
     crpr = ps(check["crpr"])
     library = -ps(check["margin"])
     required = ps(check["required_time"])
     arrival = ps(check["data_arrival_time"])
+    if output:
+        uncertainty = hold_uncertainty
+        capture_latency = required - crpr - library - uncertainty
+    else:
+        capture_latency = ps(capture[-1]["arrival"])
+        uncertainty = required - capture_latency - crpr - library
     skew = capture_latency + crpr - launch_latency
-    uncertainty = required - capture_latency - crpr - library
 
     buffers = []
     buffer_delay = 0.0
@@ -472,6 +480,8 @@ def analyse(check, hold_buffers, masters):
     start_register = "/" in check["startpoint"] and is_register(masters.get(check["startpoint"].rsplit("/", 1)[0], ""))
     if not start_register:
         branches = "input port"
+    elif output:
+        branches = "output port"
     elif launch_gates and capture_gates:
         branches = "two gates"
     elif launch_gates:
@@ -500,7 +510,7 @@ def causes(terms):
 
 
 CAUSES = ["SRAM or flop hold", "uncertainty", "hold margin", "skew"]
-BRANCHES = ["free / free", "one gate", "gated / free", "free / gated", "two gates", "input port"]
+BRANCHES = ["free / free", "one gate", "gated / free", "free / gated", "two gates", "input port", "output port"]
 
 
 def chain_sinks(layout, buffer, hold_buffers):
@@ -517,7 +527,7 @@ def chain_sinks(layout, buffer, hold_buffers):
     return sinks
 
 
-def hold_section(layout, power, work, report):
+def hold_section(layout, power, work, report, hold_uncertainty):
     netlist = layout.netlist
     problems = []
     hold_buffers = set(layout.hold_buffers())
@@ -533,7 +543,7 @@ def hold_section(layout, power, work, report):
         missing = hold_buffers - set(index)
         if missing:
             fail(f"hold_buffers_{mode}.tsv lacks {len(missing)} hold buffers, first {sorted(missing)[0]}")
-        analysed = {key: analyse(check, hold_buffers, netlist.masters) for key, check in paths.items()}
+        analysed = {key: analyse(check, hold_buffers, netlist.masters, hold_uncertainty) for key, check in paths.items()}
         lost = [buffer for buffer, key in index.items() if key and key not in analysed]
         if lost:
             fail(f"hold_paths_{mode}.json lacks the path of {len(lost)} buffers, first {lost[0]}")
@@ -711,7 +721,8 @@ def hold_section(layout, power, work, report):
     report.line("clock-tree cell common to both, counted from the clk port (its own buffer is level 1, the trunk")
     report.line("buffers levels 2 and 3). Columns give the branches below that point, launch then capture:")
     report.line("free-running or behind a clock gate, 'one gate' where one gate above the point serves both, and")
-    report.line("'input port' for paths from an input, whose launch is the reference register of its port delay.")
+    report.line("'input port' for paths from an input, whose launch is the reference register of its port delay, and")
+    report.line("'output port' for paths to an output, whose capture is the port's reference, the mean register arrival.")
     report.line("Paths, and in brackets the hold buffers whose worst path they are.")
     report.line()
     table = Table("Level", *BRANCHES, "All")
@@ -921,7 +932,7 @@ def main():
     problems += found
     found, gating = gating_section(layout, power, activity, reports["gating"])
     problems += found
-    found, hold = hold_section(layout, power, work, reports["hold"])
+    found, hold = hold_section(layout, power, work, reports["hold"], read_hold_uncertainty(limits))
     problems += found
     found, repair = repair_section(layout, power, work, reports["repair"])
     problems += found
