@@ -25,8 +25,9 @@ ifneq ($(RELEASE),1.2)
 $(error the 1.25 GHz grade builds on release 1.2's sources only)
 endif
 endif
-# Functional constraints of the grade
+# Functional and shift constraints of the grade
 FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
+SHIFT_SDC := constraints/shift$(if $(GRADE),_$(GRADE)).sdc
 export GRADE FUNC_SDC
 ifeq ($(RELEASE),1.2)
 RELEASE_ROOT := build

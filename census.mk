@@ -20,7 +20,7 @@ power-census:
 	@mkdir -p $(CENSUS_WORK) $(CENSUS_REPORTS)
 	scripts/power_census.py lists $(CENSUS_LAYOUT) $(CENSUS_SYNTH) $(CENSUS_WORK)
 	for mode in func shift; do \
-	    sdc=constraints/$$mode.sdc; [ $$mode = shift ] || sdc=$(FUNC_SDC); \
+	    sdc=$(SHIFT_SDC); [ $$mode = shift ] || sdc=$(FUNC_SDC); \
 	    CENSUS_LAYOUT=$(CENSUS_LAYOUT) CENSUS_SIGNOFF=$(CENSUS_SIGNOFF) CENSUS_SDC=$$sdc CENSUS_MODE=$$mode \
 	    CENSUS_WORK=$(CENSUS_WORK) $(call layout,scripts/hold_census.tcl) > $(CENSUS_WORK)/timing_$$mode.log 2>&1 \
 	        || { tail -n 20 $(CENSUS_WORK)/timing_$$mode.log; exit 1; }; \

@@ -27,7 +27,7 @@ sdc = ["constraints/func_fast.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_fast.sdc"]
 
 # Scan is stitched at layout
 [[inserted]]
