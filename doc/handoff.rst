@@ -357,6 +357,159 @@ them, and its masks differ from the base's on M2 to M7 and V1 to V6 only
 (change note, section Metal-only path). Its pins, abstract, clocks and scan
 chains are those of the base, and its views are kept in ``views/dual_metal``.
 
+The 1.25 GHz grade
+------------------
+
+Release 1.3 adds a speed grade at 1.25 GHz in two revisions, ``fast`` (the
+base) and ``dual_fast`` (the dual-hypothesis revision laid out afresh), both
+from release 1.2's sources and both with the base's spare plan (Mataura-IMD
+plan, section "Release 1.3: a 1.25 GHz speed grade"). ``make views
+REVISION=fast`` and ``REVISION=dual_fast`` write their views into
+build/fast/views/handoff and build/dual_fast/views/handoff, and the
+abstracts, timing models and integration constraints are kept in
+views/fast and views/dual_fast. The abstract is the same as release 1.0's
+and the other revisions' (``make check-lef-pair``), so the block takes the
+same slot; only the Liberty models and the constraints differ. The ID
+register does not tell a grade apart: the grade's base reads as the base and
+its dual revision as the dual revision.
+
+Period and budgets. clk runs at 800 ps; hclk at 2.5 ns and scan shift at
+10 ns as before. The port budgets keep their absolute values, since the
+neighbours' launch and the top's wires do not get faster: outside the block
+350 ps for vectors and source pixels, 450 ps for window fill and the scan
+ports in func mode, 400 ps for the decision, 1.1 ns on hclk. The block
+therefore has 450, 350 and 400 ps of the 800 ps period for those
+interfaces. Crossings between clk and hclk and the rst_n wire are bounded
+by 800 ps. The integration constraints (views/fast/mataura_imd_func.sdc)
+say so; the timing models carry the grade's port timing at SS, TT and FF.
+
+Figures (the sign-off runs of r20, at the specification's corners; release 1.2's from the same run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fast
+     - dual_fast
+     - release 1.2 (base / relaid dual), 1.1 GHz
+   * - setup slack, func, SS / TT / FF (ps)
+     - +17.7 / +111.4 / +153.9
+     - +15.4 / +106.7 / +150.9
+     - +19.8 / +20.9 at SS
+   * - hold slack, func, SS / TT / FF (ps)
+     - +25.4 / +15.6 / +9.3
+     - +27.9 / +17.5 / +10.1
+     - +8.4 / +10.1 at FF
+   * - shift at SS: register setup, rst_n recovery; hold at FF (ps)
+     - +535.3, +183.7; +9.3
+     - +500.2, +155.5; +10.1
+     - +452.1 / +460.6, +339.9 / +300.1; +8.4 / +10.1
+   * - clk port-register skew at SS (ps; bar 5% of the period)
+     - 20.7 (40)
+     - 15.9 (40)
+     - 21.0 / 12.4 (45.5)
+   * - static IR drop, VDD (estimate)
+     - 1.99%
+     - 2.00%
+     - 1.75% / 1.76%
+   * - SLVT share of cells (limit 35%)
+     - 5.3% of 85,087
+     - 5.9% of 83,084
+     - 2.7% / 2.1%
+   * - cells' power on the workload, TT (mW; bound)
+     - 35.04 (37.3)
+     - 31.49 (32.6)
+     - 30.01 / 27.28
+   * - power on the workload, TT, of it SRAMs (mW)
+     - 114.5, 79.4
+     - 111.0, 79.5
+     - 100.0 / 97.3, 70.0 / 70.1
+   * - leakage (mW)
+     - 1.371
+     - 1.367
+     - 1.340 / 1.336
+   * - hold buffers, spares
+     - 3,087, 1,278
+     - 3,317, 1,260
+     - 3,193 / 3,213, 1,242 / none
+   * - cycles a CU, sustained workload
+     - 512
+     - 512
+     - 512
+
+Power by group, in mW on the workload at TT (``make power-census``; release
+1.2's base at 1.1 GHz, r17, in brackets): registers 14.28 (12.5), clock
+tree 6.73 (5.8), of it 962 tree buffers 6.32 and 82 clock gates 0.10;
+combinational logic 10.44 (8.5); timing, design and port repair buffers
+3.22 (2.8); hold buffers 0.11 (0.13); spares 0.26 (0.23); leakage 0.08
+(0.05). The dual grade: registers 12.91, tree 6.14 (876 tree buffers),
+logic 9.12, repair buffers 2.92, hold buffers 0.15, spares 0.26. Most of the
+rise over release 1.2 is the clock: power that follows the toggles grows by
+1.136 from 909 to 800 ps, which takes release 1.2's 30.01 mW to 34.1 mW;
+the rest, about 0.9 mW, is the larger setup repair (4,823 timing repair
+buffers at 3.16 mW against release 1.2's 4,773 at 2.72 mW) and the logic's
+drive. The interpolators
+and the cost unit take 29.2 of the base's 35.0 mW.
+
+The tree. Release 1.2's tree carries over: an LVT trunk from the west pin
+to the die's centre, RVT buffers below it, the SRAMs clocked one level
+above their nearest leaf, the scan chains ordered along the leaves. The
+grade's base has 962 tree buffers (release 1.2: 947), 432 ps of mean
+insertion at SS and 38.9 ps of skew over its 16,387 clk registers (``make
+clock-report REVISION=fast``, estimated from placement; the sign-off's
+figures are 400 ps and 38.2 ps); the dual grade 426 ps and 45.4 ps (36.5 ps
+in the sign-off). The port registers' spread is held to 5% of the period,
+40 ps: 20.7 and 15.9 ps in the sign-off.
+
+Metal-fix headroom. The grade keeps the 15 ps repair margin on every path,
+which covers a fix that only adds load to existing nets; the factor
+registers' 50 ps reserve of the 1.1 GHz grade is not kept (plan, section
+"Release 1.3"). A fix that inserts a gate needs about 70 ps more (the
+metal-only trials: 64 ps for a select, 70 ps for a reach buffer). The
+register data inputs of the units that a fix most often touches, by setup
+slack at SS on the routed grade (``make register-slack``, r19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Inputs (fast / dual_fast)
+     - Under 30 ps (load only, little of it)
+     - 30 to 85 ps (a load, not a gate)
+     - 85 ps or more (one inserted gate fits)
+   * - u_cand
+     - 1,534 / 1,545
+     - 121 / 165
+     - 236 / 202
+     - 76.7% / 76.2%
+   * - u_seq
+     - 749 / 749
+     - 106 / 102
+     - 211 / 202
+     - 57.7% / 59.4%
+   * - u_regs
+     - 273 / 318
+     - 0 / 0
+     - 0 / 15
+     - 100% / 95.3%
+   * - u_decide
+     - 1,945 / 1,945
+     - 4 / 14
+     - 154 / 155
+     - 91.9% / 91.3%
+
+Where a gate can still go: anywhere in u_regs (the AHB side, +82 ps or
+more), most of u_decide, and u_cand and u_seq outside the paths the grade
+closed at the margin. Where only a load can go: u_cand's held and direct
+vectors, medians and scaling products (hold_mv_bwd, direct_fwd and
+direct_bwd, median_fwd_q and median_bwd_q, u_scale_y's products, +20 to
++34 ps), the factor registers (+41.3 ps in the grade's base, +23.5 ps in
+its dual revision), u_seq's window-buffer entries, buffer rows and accept
+beats (+20 to +33 ps), and u_decide's left and symmetric vectors (+21 to
++46 ps). A fix that must insert a gate into one of those cones should take
+its input from a register outside them or add a register stage, and is an
+RTL change rather than a metal one.
+
 Figures of release 1.2
 ----------------------
 

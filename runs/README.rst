@@ -188,3 +188,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 0 fast, 1 edge dual_fast (global route)
      - 0
      - not recorded
+   * - r20
+     - 530f4b4 (release 1.2's), 2d308ff (the grade's)
+     - ``make signoff`` as one command with the record: release 1.0's base, release 1.2's three (SIGNOFF OPEN, cells' power goals), the grade's two (SIGNOFF PASS, 30 checks)
+     - +19.8 base, +8.6 metal-only, +20.9 dual, +17.7 fast, +15.4 dual_fast
+     - 0.00
+     - +8.4, +8.4, +10.1, +9.3, +10.1
+     - 0
+     - 0
+     - 13,118; 13,118; 12,949; 13,412 fast; 13,325 dual_fast

@@ -31,6 +31,22 @@ mataura_imd_dual,setup_slack_ns,0.020867
 mataura_imd_dual,synth_cells,69378
 mataura_imd_dual,timed_endpoints,67170
 mataura_imd_dual,wire_length_um,509596
+mataura_imd_dual_fast,bench_cycles,26088
+mataura_imd_dual_fast,bench_cycles_per_cu,512
+mataura_imd_dual_fast,cell_area_um2,13324.6
+mataura_imd_dual_fast,cell_power_mw,31.4938
+mataura_imd_dual_fast,core_area_um2,36852.4
+mataura_imd_dual_fast,die_area_um2,37371.5
+mataura_imd_dual_fast,excepted_endpoints,212
+mataura_imd_dual_fast,exceptions,14
+mataura_imd_dual_fast,hold_slack_ns,0.010105
+mataura_imd_dual_fast,max_delays_ns,0.8
+mataura_imd_dual_fast,period_ns,0.8
+mataura_imd_dual_fast,power_mw,110.971
+mataura_imd_dual_fast,setup_slack_ns,0.015394
+mataura_imd_dual_fast,synth_cells,72903
+mataura_imd_dual_fast,timed_endpoints,67534
+mataura_imd_dual_fast,wire_length_um,526460
 mataura_imd_dual_metal,bench_cycles,26083
 mataura_imd_dual_metal,bench_cycles_per_cu,512
 mataura_imd_dual_metal,cell_area_um2,13117.5
@@ -47,3 +63,19 @@ mataura_imd_dual_metal,setup_slack_ns,0.008586
 mataura_imd_dual_metal,synth_cells,71897
 mataura_imd_dual_metal,timed_endpoints,67436
 mataura_imd_dual_metal,wire_length_um,530767
+mataura_imd_fast,bench_cycles,26088
+mataura_imd_fast,bench_cycles_per_cu,512
+mataura_imd_fast,cell_area_um2,13412.1
+mataura_imd_fast,cell_power_mw,35.0369
+mataura_imd_fast,core_area_um2,36852.4
+mataura_imd_fast,die_area_um2,37371.5
+mataura_imd_fast,excepted_endpoints,176
+mataura_imd_fast,exceptions,14
+mataura_imd_fast,hold_slack_ns,0.009292
+mataura_imd_fast,max_delays_ns,0.8
+mataura_imd_fast,period_ns,0.8
+mataura_imd_fast,power_mw,114.471
+mataura_imd_fast,setup_slack_ns,0.017663
+mataura_imd_fast,synth_cells,74813
+mataura_imd_fast,timed_endpoints,67350
+mataura_imd_fast,wire_length_um,524627
