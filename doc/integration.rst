@@ -21,6 +21,17 @@ stripes of 480 CUs once the picture is padded to 4,352 rows. At 60 frames a
 second and 1.1 GHz this leaves 561.7 cycles a CU, including the whole-window
 load at each stripe start (about 2 cycles a CU).
 
+The 1.25 GHz grade of release 1.3 (``fast`` and ``dual_fast``) serves an
+encoder of three engines at 50 frames a second: each engine takes a third of
+the CTU rows, which at 1.25 GHz leaves about 564 cycles a CU against the
+block's 512. Its clk runs at 800 ps, the rst_n bound and the clk/hclk
+crossings are one period of 800 ps, and the port budgets outside the block
+keep the values of the table below. Its views are in views/fast and
+views/dual_fast, with the same abstract as every other revision (Mataura-IMD
+hand-off, section "The 1.25 GHz grade"). The Liberty model is optimistic on
+rst_n in the same way as described below, so the top keeps its own 800 ps
+bound on the path to the rst_n pin.
+
 Streams
 -------
 
