@@ -147,7 +147,7 @@ document, section "Resets".
      - Kind
      - How to drive it
    * - clk
-     - clock, 909 ps
+     - clock, 909 ps (800 ps in the 1.25 GHz grade)
      - the core clock, asynchronous to hclk. 10 ns scan clock in shift mode
    * - hclk
      - clock, 2.5 ns

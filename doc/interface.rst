@@ -34,7 +34,7 @@ taken. Ready may be high or low whatever valid is.
      - in
      - 1
      -
-     - core clock, 909 ps
+     - core clock, 909 ps (800 ps in the 1.25 GHz grade of release 1.3)
    * - rst_n
      - in
      - 1
