@@ -197,3 +197,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - 13,118; 13,118; 12,949; 13,412 fast; 13,325 dual_fast
+   * - r21
+     - 4c54b36 (runs/signoff.csv), 38b9186 (CI)
+     - the grade's two with the release bars (SIGNOFF PASS, 31 checks each); the seven released layouts compared bit for bit; CI from a clean clone
+     - as r20
+     - 0.00
+     - as r20
+     - 0
+     - 0
+     - as r20

@@ -11,14 +11,52 @@ base, and the dual-hypothesis revision, which adds dual-hypothesis prediction
 for forward-only pictures through a patch in eco/. From release 1.1 the base
 carries spare cells, and the dual-hypothesis revision is delivered two ways:
 laid out afresh (`dual`), and as a change of metal and via layers only on the
-base's routed layout (`dual_metal`).
+base's routed layout (`dual_metal`). From release 1.3 both revisions also come
+in a 1.25 GHz speed grade (`fast` and `dual_fast`) in the same outline and
+pins.
 
 ![Routed base of release 1.2: units by colour, cells outside the units by kind, spares in black with their cluster centres ringed](doc/layout_routed.png)
 
 The picture is the routed base of release 1.2 in the frozen outline of
 384.48 x 97.2 um (`make picture-routed`, run r17). doc/layout_routed_dual_metal.png
 shows the metal-only revision of release 1.2, with the 259 spares it uses in
-cyan (run r17).
+cyan (run r17), and doc/layout_routed_fast.png the 1.25 GHz grade's base
+(run r19).
+
+## Release 1.3
+
+Release 1.3 adds a 1.25 GHz speed grade (800 ps) for a three-engine encoder
+SoC, in release 1.0's outline, pins and pin order, as two more revisions of
+release 1.2's sources: `fast`, the base, and `dual_fast`, the dual-hypothesis
+revision laid out afresh, both with the base's spare plan (plan, section
+"Release 1.3: a 1.25 GHz speed grade"). Release 1.3 is commit 2d308ff (constraints, flow, scripts, configurations
+and views); the commits after it add records and documents only.
+Release 1.2's flow and RTL closed both at 800 ps with the flow's own repair
+(run r19): before the tree stage's repair 894 endpoints of the base and 994
+of the dual revision failed at SS (WNS -88.7 and -144.6 ps), all logic of 12
+to 26 cells in the interpolators, u_cand, the cost unit and the decider's
+gate enables, and the repair's sizing and threshold choice closed every
+class. No placement guidance and no RTL stage was needed, so the symmetric
+loop and the latency table are release 1.2's and a CU takes 512 cycles. The
+grade's own shift constraints bound the crossings by 800 ps as its limits
+ask.
+
+`make signoff`, one command from commit 2d308ff's code (run r20, 117 minutes),
+built and signed off release 1.0's base, release 1.2's three revisions and
+the grade's two, with the record: SIGNOFF OPEN for release 1.2's three (29 checks passed,
+their listed goals on the cells' power open, every figure as in r17) and
+SIGNOFF PASS with 30 checks for `fast` and `dual_fast`; every own step
+passed, the routed netlists of both grade revisions are EQUIVALENT to their
+RTL, and all five abstracts equal release 1.0's. The grade's two were then
+signed off with the release bars (`--release`, run r21): SIGNOFF PASS for both, 31 checks each, the record
+among them. The grade meets setup at SS with +17.7 ps (base) and +15.4 ps
+(dual), hold at FF with +9.3 and +10.1 ps, SLVT at 5.3% and 5.9% of cells,
+and the cells' power at 35.04 of 37.3 mW and 31.49 of 32.6 mW.
+Release 1.2's three keep their listed goals on the cells' power. `make
+rebuild-released` rebuilt r08's, r07's, r12's, r13's and r17's layouts bit for
+bit (r21). CI (.ci/run) passed on 38b9186, the code of release 1.3, from a
+clean clone with an empty HOME: 20 steps and none failed, the grade's early
+run among them (21 minutes).
 
 ## Release 1.2
 
@@ -48,7 +86,9 @@ therefore not signed off as a whole: with the release bars (`--release`)
 nothing may be open, and the cells' power is. The whole `make signoff`
 target was not run as one command for release 1.2: r17 ran its step for
 each revision (`make signoff-revision`) on the built release 1.0 base, and
-`make check-lef-pair` compared the three abstracts with the base's. CI
+`make check-lef-pair` compared the three abstracts with the base's. Release
+1.3's one-command run (r20) signed off release 1.2's three again with the
+same verdicts and figures. CI
 (.ci/run) passed on ba3bc13 from a clean clone with an empty HOME, 19 steps
 and none failed, the metal-only layout and its checks among them (about 26
 minutes).
@@ -79,35 +119,37 @@ bars for both. Its figures stay in runs/ (records r07 to r09).
 
 ## Targets and results
 
-Each figure names the run in runs/ that measured it. Release 1.2's figures
-come from the whole sign-off runs with the record of r17 (the base on commit
+Each figure names the run in runs/ that measured it. The 1.25 GHz grade's
+figures come from the one-command `make signoff` of r20 (its layouts are
+r19's), which also reproduced release 1.2's figures below exactly. Release
+1.2's figures come from the whole sign-off runs with the record of r17 (the base on commit
 ec43245, the two dual revisions on 9a89494, all three layouts from the flow of
 9a89494); release 1.1's from r12, r07 and r13 (section "Release 1.1 figures"
 below) and the census of r15.
 
-| Target | Specification | Base, 1.2 | Dual, relaid, 1.2 | Dual, metal-only, 1.2 | Release 1.1 (base / relaid / metal-only) | Status |
-|---|---|---|---|---|---|---|
-| Cells' power on the workload, TT (`power_mw - macro_power_mw`) | 15% below release 1.1's: base at most 27.9 mW, relaid 24.40, metal-only 25.57 | 30.01 mW, -8.6% (r17) | 27.28 mW, -5.0% (r17) | 27.38 mW, -9.0% (r17) | 32.84 / 28.71 / 30.09 mW (r15) | open: missed after three attempts (r16), listed in signoff/pending |
-| Hold buffers (`make cell-kinds`) | base at most half of release 1.1's, 3,828 | 3,193 (r17) | 3,213 (r17) | the base's 3,193 | 7,656 / 5,627 / 7,656 (r15) | met |
-| Leakage on the workload, TT | not higher than release 1.1's | 1.340 mW (at most 1.3845, r17) | 1.336 mW (at most 1.357, r17) | 1.340 mW (at most 1.3849, r17) | 1.3845 / 1.357 / 1.3849 | met |
-| Power on the workload, TT | reported | 100.0 mW, of it 70.0 for the SRAMs (r17, estimate) | 97.3 mW (r17, estimate) | 97.4 mW (r17, estimate) | 102.9 / 98.8 / 100.1 mW | figure only |
-| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +19.8 ps (r17) | +20.9 ps (r17) | +8.6 ps (r17) | +41.8 / +27.4 / +42.2 ps | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.4 ps (r17) | +10.1 ps (r17) | +8.4 ps (r17) | +7.0 / +9.0 / +6.8 ps | met |
-| Scan shift, 10 ns | slack >= 0 | setup +452.1 ps, hold +8.4 ps (r17) | setup +460.6 ps, hold +10.1 ps (r17) | setup +233.5 ps, hold +8.4 ps (r17) | setup +395.5 / +391 / +164.5 ps | met |
-| Port budgets and port-register skew | the specification's budgets | sdc, constrained and clocks checks pass, port skew 21.0 ps of 45.5 (r17) | the same, 12.4 ps (r17) | the same, 21.1 ps (r17) | 6.2 / 9.9 / 6.3 ps | met |
-| SLVT share | at most 35% of cells, and no higher than release 1.1's | 2.7% (vt-share, r17) | 2.1% (r17) | 2.7% (r17) | 9.9% / 6.4% / 9.9% | met |
-| Static IR drop | at most 3% a rail | 1.75% (r17, estimate) | 1.76% (r17, estimate) | 1.75% (r17, estimate) | 1.76% each | met |
-| Sustained throughput | at most 563 cycles a CU | 512 (r17) | 512 (r17) | 512 (r17) | 512 each | met |
-| Coverage | 90% of lines and branches | 99.7%, 95.4% (r17) | 99.7%, 95.4% (r17) | the dual RTL's, 99.7%, 95.4% (r17) | 99.7%, 98.1% each | met; the gating patch's kept load conditions add 16 unreachable branches, see open items |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` (before 70b88aa) | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` | 26 of 30, 18 of 20 (r17) | 26 of 30, 18 of 20 each | met |
-| Scan | full scan | 16,514 scan flops, all on the 16 chains; chains shift (scan-census, scan-sim, r17) | 16,379, all on the chains (r17) | 16,514, all on the chains (r17) | the same | met |
-| Outline, pins and pin order | frozen against release 1.0 | frozen check passes; abstract equal to release 1.0's (check-lef-pair) | frozen against the base; abstract equal to the base's | frozen with base_layers; abstract equal to the base's | the same | met |
-| Metal-only change | metal and via layers only, timing closed with spares and routing | - | - | M2 to M7 and V1 to V6 differ, no cell added, removed, moved or resized, 258 spares taken and 355 nets routed again (frozen base_layers and gds-diff, r17) | 250 spares, 414 nets (r13) | met |
-| Spare plan | the plan's mix by master and flavour, coverage distance | 1,242 in 53 clusters, the plan's mix exactly, farthest logic cell 34.7 um of 36 (spare-census, r17); one coverage cluster fewer than release 1.1's, since the plan adds them only beyond the reach | none | the same, 258 in use (spare-census, r17) | 1,260 in 54, 35.1 um; 250 in use (r13) | met |
-| Signal layers, DRC | M1 to M7, no DRC | M2 to M7, 0 DRC, 0 opens (r17) | the same (r17) | the same (r17) | the same | met |
-| Equivalence with the RTL | proved | placed base EQUIVALENT, 1,198 points (`make equivalence`, r18) | routed netlist EQUIVALENT, 1,198 points (r18) | INCONCLUSIVE, no point decided (r18); the sign-off's rtl and equiv checks pass (r17) | base only | open for the metal-only netlist, see open items |
-| Released layouts rebuilt | r08, r12, r13, r07 from HEAD, bit for bit | DEF, GDS and netlists equal for all four (`make rebuild-released`, r18) | | | | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, goals open (r17, ec43245) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494) | SIGNOFF PASS each (r12, r07, r13; r14 with the release bars) | open: the cells' power goals |
+| Target | Specification | Base, 1.2 | Dual, relaid, 1.2 | Dual, metal-only, 1.2 | Base, 1.25 GHz (fast) | Dual, 1.25 GHz (dual_fast) | Release 1.1 (base / relaid / metal-only) | Status |
+|---|---|---|---|---|---|---|---|---|
+| Cells' power on the workload, TT (`power_mw - macro_power_mw`) | 15% below release 1.1's: base at most 27.9 mW, relaid 24.40, metal-only 25.57; 1.25 GHz grade: at most release 1.1's scaled to the clock, 37.3 mW (fast), 32.6 (dual_fast) | 30.01 mW, -8.6% (r17) | 27.28 mW, -5.0% (r17) | 27.38 mW, -9.0% (r17) | 35.04 mW of 37.3 (r20) | 31.49 mW of 32.6 (r20) | 32.84 / 28.71 / 30.09 mW (r15) | open: missed after three attempts (r16), listed in signoff/pending; met for the grade |
+| Hold buffers (`make cell-kinds`) | base at most half of release 1.1's, 3,828 | 3,193 (r17) | 3,213 (r17) | the base's 3,193 | 3,087 (r20) | 3,317 (r20) | 7,656 / 5,627 / 7,656 (r15) | met |
+| Leakage on the workload, TT | not higher than release 1.1's; the grade: reported | 1.340 mW (at most 1.3845, r17) | 1.336 mW (at most 1.357, r17) | 1.340 mW (at most 1.3849, r17) | 1.371 mW (r20) | 1.367 mW (r20) | 1.3845 / 1.357 / 1.3849 | met |
+| Power on the workload, TT | reported | 100.0 mW, of it 70.0 for the SRAMs (r17, estimate) | 97.3 mW (r17, estimate) | 97.4 mW (r17, estimate) | 114.5 mW, of it 79.4 for the SRAMs (r20, estimate) | 111.0 mW (r20, estimate) | 102.9 / 98.8 / 100.1 mW | figure only |
+| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0; the grade: 800 ps | +19.8 ps (r17) | +20.9 ps (r17) | +8.6 ps (r17) | +17.7 ps (r20) | +15.4 ps (r20) | +41.8 / +27.4 / +42.2 ps | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.4 ps (r17) | +10.1 ps (r17) | +8.4 ps (r17) | +9.3 ps (r20) | +10.1 ps (r20) | +7.0 / +9.0 / +6.8 ps | met |
+| Scan shift, 10 ns | slack >= 0 | setup +452.1 ps, hold +8.4 ps (r17) | setup +460.6 ps, hold +10.1 ps (r17) | setup +233.5 ps, hold +8.4 ps (r17) | setup +535.3 ps, rst_n recovery +183.7 ps, hold +9.3 ps (r20) | setup +500.2 ps, rst_n recovery +155.5 ps, hold +10.1 ps (r20) | setup +395.5 / +391 / +164.5 ps | met |
+| Port budgets and port-register skew | the specification's budgets; the grade keeps the absolute budgets, skew within 5% of 800 ps | sdc, constrained and clocks checks pass, port skew 21.0 ps of 45.5 (r17) | the same, 12.4 ps (r17) | the same, 21.1 ps (r17) | sdc, constrained and clocks checks pass, port skew 20.7 ps of 40 (r20) | the same, 15.9 ps of 40 (r20) | 6.2 / 9.9 / 6.3 ps | met |
+| SLVT share | at most 35% of cells, and no higher than release 1.1's | 2.7% (vt-share, r17) | 2.1% (r17) | 2.7% (r17) | 5.3% (vt-share, r20) | 5.9% (r20) | 9.9% / 6.4% / 9.9% | met |
+| Static IR drop | at most 3% a rail | 1.75% (r17, estimate) | 1.76% (r17, estimate) | 1.75% (r17, estimate) | 1.99% (r20, estimate) | 2.00% (r20, estimate) | 1.76% each | met |
+| Sustained throughput | at most 563 cycles a CU; the grade: 512 | 512 (r17) | 512 (r17) | 512 (r17) | 512 (r20) | 512 (r20) | 512 each | met |
+| Coverage | 90% of lines and branches | 99.7%, 95.4% (r17) | 99.7%, 95.4% (r17) | the dual RTL's, 99.7%, 95.4% (r17) | 99.7%, 95.4% (r20) | 99.7%, 95.4% (r20) | 99.7%, 98.1% each | met; the gating patch's kept load conditions add 16 unreachable branches, see open items |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` (before 70b88aa) | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` | 26 of 30, 18 of 20 (r17) | 26 of 30, 18 of 20 (r20) | 26 of 30, 18 of 20 (r20) | 26 of 30, 18 of 20 each | met |
+| Scan | full scan | 16,514 scan flops, all on the 16 chains; chains shift (scan-census, scan-sim, r17) | 16,379, all on the chains (r17) | 16,514, all on the chains (r17) | 16,516 scan flops, all on the 16 chains; chains shift (scan-census, scan-sim, r20) | 16,561 scan flops, all on the chains; chains shift (r20) | the same | met |
+| Outline, pins and pin order | frozen against release 1.0 | frozen check passes; abstract equal to release 1.0's (check-lef-pair) | frozen against the base; abstract equal to the base's | frozen with base_layers; abstract equal to the base's | frozen against release 1.0; abstract equal to the base's (check-lef-pair, r20) | the same (r20) | the same | met |
+| Metal-only change | metal and via layers only, timing closed with spares and routing | - | - | M2 to M7 and V1 to V6 differ, no cell added, removed, moved or resized, 258 spares taken and 355 nets routed again (frozen base_layers and gds-diff, r17) | - | - | 250 spares, 414 nets (r13) | met |
+| Spare plan | the plan's mix by master and flavour, coverage distance | 1,242 in 53 clusters, the plan's mix exactly, farthest logic cell 34.7 um of 36 (spare-census, r17); one coverage cluster fewer than release 1.1's, since the plan adds them only beyond the reach | none | the same, 258 in use (spare-census, r17) | 1,278 in 55 clusters, the plan's mix exactly, farthest logic cell 34.8 um (spare-census, r20) | 1,260 in 54 clusters, the plan's mix exactly, farthest logic cell 35.2 um (spare-census, r20) | 1,260 in 54, 35.1 um; 250 in use (r13) | met |
+| Signal layers, DRC | M1 to M7, no DRC | M2 to M7, 0 DRC, 0 opens (r17) | the same (r17) | the same (r17) | M2 to M7, 0 DRC (r20) | the same, 0 DRC (r20) | the same | met |
+| Equivalence with the RTL | proved | placed base EQUIVALENT, 1,198 points (`make equivalence`, r18) | routed netlist EQUIVALENT, 1,198 points (r18) | INCONCLUSIVE, no point decided (r18); the sign-off's rtl and equiv checks pass (r17) | routed netlist EQUIVALENT, 1,198 points (`make equivalence-routed`, r19, r20) | the same (r19, r20) | base only | open for the metal-only netlist, see open items |
+| Released layouts rebuilt | r08, r12, r13, r07 from HEAD, bit for bit; r17's three from release 1.3 | DEF, GDS and netlists equal for all seven (`make rebuild-released`, r21; r18 for the first four) | the same (r21) | the same (r21) | - | - | - | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, goals open (r17, ec43245; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS each (r12, r07, r13; r14 with the release bars) | release 1.2 open: the cells' power goals; the 1.25 GHz grade met |
 
 ### Release 1.1 figures
 
@@ -140,7 +182,24 @@ Release 1.1).
 ## Open items
 
 signoff/pending lists the first, the cells' power goals of release 1.2; the
-others are not sign-off items.
+others are not sign-off items. The 1.25 GHz grade has no open sign-off item.
+
+- Metal-fix headroom of the 1.25 GHz grade. The grade keeps the 15 ps repair
+  margin, which covers an added load only, and drops the factor registers'
+  50 ps reserve (plan, section "Release 1.3"). u_cand's held and direct
+  vectors, medians, scaling products and factor registers, u_seq's window
+  buffer entries and accept beats, and u_decide's left and symmetric vectors
+  are closed within 20 to 85 ps, where a metal fix cannot insert a gate
+  (about 70 ps); 23% of u_cand's and 42% of u_seq's register inputs are in
+  that range (``make register-slack``, r19; hand-off note, section "The
+  1.25 GHz grade").
+- The grade's ID. The ID register is the RTL's, so the 1.25 GHz grade reads
+  as the 1.1 GHz grade of the same revision; software tells them apart by
+  the part, not the register map.
+- The grade's dual revision takes 31.49 mW of its 32.6 mW bound (3.4% below
+  it), the base 35.04 of 37.3 mW. The grade was not tuned for power beyond
+  release 1.2's flow: its SLVT share is 5.3% and 5.9% of cells, and its
+  extra power over release 1.2 is mostly the clock's (r20).
 
 - Cells' power (release 1.2). The goals of 15% below release 1.1 are missed
   in all three revisions: 30.01 mW against 27.9 in the base, 27.28 against
@@ -202,12 +261,15 @@ others are not sign-off items.
     make place                  # synthesis through global placement, build/
     make layout                 # on to clock trees, routing, fill and GDS
     make views                  # netlists, DEF, SPEF, LEF abstract, Liberty, integration SDC
-    make signoff                # release 1.0's base, then base, dual and dual_metal: layout, views,
-                                # the sign-off command, own scripts, and the abstracts against the base's
+    make signoff                # release 1.0's base, then base, dual_metal, dual, fast and dual_fast: layout,
+                                # views, the sign-off command, own scripts, and the abstracts against the base's
     make REVISION=dual layout   # the dual-hypothesis revision laid out afresh, in build/dual/
     make REVISION=dual_metal layout  # the same as a metal-only change of the base, in build/dual_metal/
+    make REVISION=fast layout   # the base at the 1.25 GHz grade, in build/fast/ (REVISION=dual_fast: the dual revision)
+    make endpoint-classes       # failing setup endpoints at SS by class, on the tree stage before its repair
+    make register-slack         # register inputs of u_cand, u_seq, u_regs and u_decide by setup slack, routed
     make RELEASE=1.0 layout     # release 1.0's base without spares, in build/base_1.0/ (RELEASE=1.1: release_1.1/)
-    make rebuild-released       # r08's and r12's bases, r13's metal-only and r07's dual rebuilt and compared
+    make rebuild-released       # the layouts of r08, r07, r12, r13 and r17 rebuilt and compared with their digests
     make power-census           # power by group and unit, gating, hold and repair buffers of a signed-off layout
     make power-estimate         # the flow's power of a layout stage on a sign-off run's workload activity
     make spare-census           # spares by cluster, master and flavour against the plan's mix
@@ -221,7 +283,9 @@ others are not sign-off items.
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its inputs changes. `RELEASE` (1.0, 1.1 or 1.2, the default) selects a
-release's sources, patches, flow settings and build folders. From release 1.2
+release's sources, patches, flow settings and build folders; the 1.25 GHz
+grade's revisions build on release 1.2's sources, with constraints/func_fast.sdc
+and the grade's limits. From release 1.2
 the base's RTL is rtl/ with eco/power_gating.patch, in build/rtl, and the
 dual revision's RTL, built by `make dual-rtl`, is that with
 eco/dual_hypothesis.patch on top. The metal-only revision's change is
@@ -247,10 +311,10 @@ with NumPy runs the reference model, and pytest its tests.
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model and case generator |
 | tests/cases/ | generated test cases (made by model/gen_cases.py) |
-| constraints/ | SDC by mode (func, shift) |
+| constraints/ | SDC by mode (func, shift) and the 1.25 GHz grade's func |
 | flow/ | layout and view scripts, one a stage |
 | scripts/ | own checks, pictures and the pin table |
-| signoff/ | sign-off configurations of the three revisions and the locked limits |
+| signoff/ | sign-off configurations of the five revisions and the locked limits of both grades |
 | views/ | hand-off LEF, Liberty and integration SDC of each revision |
 | doc/ | plan, interface, integration notes, hand-off note, change note, design review |
 | runs/ | table of runs and their records |
