@@ -29,8 +29,10 @@ Release 1.3 adds a 1.25 GHz speed grade (800 ps) for a three-engine encoder
 SoC, in release 1.0's outline, pins and pin order, as two more revisions of
 release 1.2's sources: `fast`, the base, and `dual_fast`, the dual-hypothesis
 revision laid out afresh, both with the base's spare plan (plan, section
-"Release 1.3: a 1.25 GHz speed grade"). Release 1.3 is commit 2d308ff (constraints, flow, scripts, configurations
-and views); the commits after it add records and documents only.
+"Release 1.3: a 1.25 GHz speed grade"). Release 1.3 is commit 2d308ff
+(constraints, flow, scripts, configurations and views); the commits after it
+add records and documents only.
+
 Release 1.2's flow and RTL closed both at 800 ps with the flow's own repair
 (run r19): before the tree stage's repair 894 endpoints of the base and 994
 of the dual revision failed at SS (WNS -88.7 and -144.6 ps), all logic of 12
@@ -41,22 +43,24 @@ loop and the latency table are release 1.2's and a CU takes 512 cycles. The
 grade's own shift constraints bound the crossings by 800 ps as its limits
 ask.
 
-`make signoff`, one command from commit 2d308ff's code (run r20, 117 minutes),
-built and signed off release 1.0's base, release 1.2's three revisions and
-the grade's two, with the record: SIGNOFF OPEN for release 1.2's three (29 checks passed,
-their listed goals on the cells' power open, every figure as in r17) and
-SIGNOFF PASS with 30 checks for `fast` and `dual_fast`; every own step
-passed, the routed netlists of both grade revisions are EQUIVALENT to their
-RTL, and all five abstracts equal release 1.0's. The grade's two were then
-signed off with the release bars (`--release`, run r21): SIGNOFF PASS for both, 31 checks each, the record
-among them. The grade meets setup at SS with +17.7 ps (base) and +15.4 ps
-(dual), hold at FF with +9.3 and +10.1 ps, SLVT at 5.3% and 5.9% of cells,
-and the cells' power at 35.04 of 37.3 mW and 31.49 of 32.6 mW.
-Release 1.2's three keep their listed goals on the cells' power. `make
-rebuild-released` rebuilt r08's, r07's, r12's, r13's and r17's layouts bit for
-bit (r21). CI (.ci/run) passed on 38b9186, the code of release 1.3, from a
-clean clone with an empty HOME: 20 steps and none failed, the grade's early
-run among them (21 minutes).
+`make signoff`, one command with the record (run r20, 117 minutes, begun on
+530f4b4; the grade's two ran on the code of 2d308ff, whose change touches
+only the grade), built and signed off release 1.0's base, release 1.2's
+three revisions and the grade's two: SIGNOFF OPEN for release 1.2's three
+(29 checks passed, their listed goals on the cells' power open, every figure
+as in r17) and SIGNOFF PASS with 30 checks for `fast` and `dual_fast`; every
+own step passed, the routed netlists of both grade revisions are EQUIVALENT
+to their RTL, and all five abstracts equal release 1.0's. The grade's two
+were then signed off with the release bars (`--release`, run r21): SIGNOFF
+PASS for both, 31 checks each, the record among them. The grade meets setup
+at SS with +17.7 ps (base) and +15.4 ps (dual), hold at FF with +9.3 and
++10.1 ps, SLVT at 5.3% and 5.9% of cells, and the cells' power at 35.04 of
+37.3 mW and 31.49 of 32.6 mW. Release 1.2's three keep their listed goals on
+the cells' power. `make rebuild-released` rebuilt r08's, r07's, r12's, r13's
+and r17's layouts bit for bit (r21). CI (.ci/run) passed on 38b9186, the code
+of release 1.3, from a clean clone with an empty HOME: 20 steps and none
+failed, the grade's early run among them (21 minutes). r20 ran on built
+folders; a run of `make signoff` from a clean checkout is not recorded.
 
 ## Release 1.2
 
