@@ -206,3 +206,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - as r20
+   * - r22
+     - eac125f
+     - ``make signoff`` from a clean checkout, one command, exit 0: release 1.2's three SIGNOFF OPEN (listed power goals), the grade's two SIGNOFF PASS; record checks passed
+     - as r20
+     - 0.00
+     - as r20
+     - 0
+     - 0
+     - as r20

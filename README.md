@@ -59,8 +59,11 @@ at SS with +17.7 ps (base) and +15.4 ps (dual), hold at FF with +9.3 and
 the cells' power. `make rebuild-released` rebuilt r08's, r07's, r12's, r13's
 and r17's layouts bit for bit (r21). CI (.ci/run) passed on 38b9186, the code
 of release 1.3, from a clean clone with an empty HOME: 20 steps and none
-failed, the grade's early run among them (21 minutes). r20 ran on built
-folders; a run of `make signoff` from a clean checkout is not recorded.
+failed, the grade's early run among them (21 minutes). From a clean
+checkout of eac125f with an empty build folder and HOME, `make signoff` ran
+again as one command (run r22, 93 minutes, exit 0): the same verdicts, 76
+own steps passed, the record checks passed, and every layout equal to the
+release runs' bit for bit.
 
 ## Release 1.2
 
