@@ -154,6 +154,5 @@ the bound of one core period, 800 ps in the grade (r19's +292.7 ps was under
 909 ps); the register paths' shift setup is the AHB parameters' crossing.
 Both grades' func-mode rst_n recovery is the same figure.
 
-What was not run here: the release bars (r21), a clean checkout (the run
-used the built folders; CI's clean clone ran the function checks, placement,
-the early runs and the metal-only layout, r21).
+What was not run here: the release bars (r21) and a clean checkout (the
+run used the built folders; r22 ran the same command from a clean clone).

@@ -58,5 +58,5 @@ early-fast (the early sign-off of the grade's placed base), the metal-only
 layout and its checks.
 
 What is not covered: the grade's release runs used the built folders of
-r19 and r20, not a clean checkout; ``make signoff`` as one command ran in
-r20 on built folders too.
+r19 and r20, not a clean checkout. ``make signoff`` from a clean checkout,
+without the release bars, is r22.
