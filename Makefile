@@ -25,6 +25,18 @@ ifneq ($(RELEASE),1.2)
 $(error the 1.25 GHz grade builds on release 1.2's sources only)
 endif
 endif
+# Release 1.4 adds a derivative of release 1.2's sources in a 2:1 outline for a two-engine SoC as two more revisions:
+# contrib (the base) and dual_contrib (the dual revision laid out afresh), built in build/contrib and
+# build/dual_contrib with RELEASE at 1.2, at the 1.1 GHz grade's constraints.
+SLOT := $(if $(filter contrib dual_contrib,$(REVISION)),contrib)
+ifneq ($(SLOT),)
+ifneq ($(RELEASE),1.2)
+$(error the derivative builds on release 1.2's sources only)
+endif
+endif
+export SLOT
+# Locked limits of the grade or the derivative
+LIMITS := signoff/$(TOP)$(if $(GRADE),_$(GRADE))$(if $(SLOT),_$(SLOT)).limits.toml
 # Functional and shift constraints of the grade
 FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 SHIFT_SDC := constraints/shift$(if $(GRADE),_$(GRADE)).sdc
@@ -41,9 +53,9 @@ endif
 else
 $(error RELEASE is 1.0, 1.1 or 1.2)
 endif
-# Spares are in the base from release 1.1 on, and in both revisions of the 1.25 GHz grade; the relaid dual
-# revision of the 1.1 GHz grade has none.
-SPARES := $(if $(filter base fast dual_fast,$(REVISION)),$(if $(filter 1.0,$(RELEASE)),0,1),0)
+# Spares are in the base from release 1.1 on, and in both revisions of the 1.25 GHz grade and of the derivative;
+# the relaid dual revision of the 1.1 GHz grade has none.
+SPARES := $(if $(filter base fast dual_fast contrib dual_contrib,$(REVISION)),$(if $(filter 1.0,$(RELEASE)),0,1),0)
 BASE_BUILD := $(if $(filter 1.0,$(RELEASE)),build/base_1.0,$(RELEASE_ROOT))
 ifeq ($(REVISION),base)
 BUILD := $(BASE_BUILD)
@@ -68,6 +80,13 @@ BASE_PATCH := eco/power_gating.patch
 BASE_RTL_DIR := $(RELEASE_ROOT)/rtl
 ifeq ($(REVISION),base)
 DESIGN := design_gated.json
+endif
+# The derivative's sources and clocks are release 1.2's base and dual revision's.
+ifeq ($(REVISION),contrib)
+DESIGN := design_gated.json
+endif
+ifeq ($(REVISION),dual_contrib)
+DESIGN := design_dual.json
 endif
 else
 BASE_PATCH :=
@@ -281,7 +300,7 @@ check-placed-bad: $(PLACED)
 SIGNOFF_CORES ?= 8
 CI_STEPS := model-test function function-dual dual-unit dual-unit-bad place check-placed check-placed-bad check-floorplan \
             check-floorplan-bad equivalence early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes \
-            dual-metal-checks early-fast
+            dual-metal-checks early-fast place-contrib check-floorplan-contrib early-contrib
 
 .PHONY: ci model-test function function-dual early $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -313,6 +332,15 @@ early: $(PLACED)
 early-fast:
 	$(MAKE) --no-print-directory early REVISION=fast
 
+# The derivative's base placed, its floorplan checked against the derivative's edges, and its early run
+.PHONY: place-contrib check-floorplan-contrib early-contrib
+place-contrib:
+	$(MAKE) --no-print-directory place REVISION=contrib
+check-floorplan-contrib:
+	$(MAKE) --no-print-directory check-floorplan REVISION=contrib
+early-contrib:
+	$(MAKE) --no-print-directory early REVISION=contrib
+
 # Picture of the placed design
 picture: $(BUILD)/pictures/mataura_imd.png
 $(BUILD)/pictures/mataura_imd.png: $(RESULTS_DIR)/8_place.def scripts/layout_picture.py
@@ -337,10 +365,12 @@ picture-routed:
 
 # Pin table of the hand-off note. Like the picture, it reads the routed DEF without asking for it.
 .PHONY: pin-table pin-table-bad
-PIN_TABLE_SOURCES := constraints/func.sdc signoff/mataura_imd.limits.toml
+# The derivative's table is doc/pin_table_contrib.rst.
+PIN_TABLE_SOURCES := $(FUNC_SDC) $(LIMITS)
+PIN_TABLE := doc/pin_table$(if $(SLOT),_$(SLOT)).rst
 pin-table:
 	test -f $(RESULTS_DIR)/final.def || { echo "pin-table: $(RESULTS_DIR)/final.def is missing"; exit 1; }
-	scripts/pin_table.py $(RESULTS_DIR)/final.def $(PIN_TABLE_SOURCES) doc/pin_table.rst
+	scripts/pin_table.py $(RESULTS_DIR)/final.def $(PIN_TABLE_SOURCES) $(PIN_TABLE)
 
 # The table must fail on the routed pins with dec_ready moved into the die, and on a DEF without its PINS section.
 pin-table-bad:
@@ -415,15 +445,17 @@ $(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
 
 # Setup endpoints at SS by class for the run records: by default the failing ones of the tree's database before
 # its repair; CLASS_LAYOUT, CLASS_SPEF and CLASS_SLACK (ps) may name another database, its parasitics and a bound.
+# A placed database (8_place*) is timed with ideal clocks.
 CLASS_LAYOUT ?= $(RESULTS_DIR)/9_cts_unrepaired.odb
 CLASS_SPEF ?=
 CLASS_SLACK ?= 0
 CLASS_NAME ?= $(basename $(notdir $(CLASS_LAYOUT)))
+CLASS_CLOCKS ?= $(if $(filter 8_place%,$(notdir $(CLASS_LAYOUT))),ideal,propagated)
 .PHONY: endpoint-classes endpoint-classes-bad
 endpoint-classes:
 	test -f $(CLASS_LAYOUT) || { echo "endpoint-classes: $(CLASS_LAYOUT) is missing"; exit 1; }
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
-	CLASS_LAYOUT=$(CLASS_LAYOUT) CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK=$(CLASS_SLACK) \
+	CLASS_LAYOUT=$(CLASS_LAYOUT) CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK=$(CLASS_SLACK) CLASS_CLOCKS=$(CLASS_CLOCKS) \
 	    CLASS_OUT=$(REPORTS_DIR)/endpoints_$(CLASS_NAME).tsv $(call layout,scripts/endpoint_classes.tcl) \
 	    > $(LOGS)/endpoints_$(CLASS_NAME).log 2>&1 || { tail -n 5 $(LOGS)/endpoints_$(CLASS_NAME).log; exit 1; }
 	grep '^ENDPOINTS' $(LOGS)/endpoints_$(CLASS_NAME).log
@@ -465,15 +497,17 @@ power-estimate:
 	    || { tail -n 5 $(LOGS)/power_estimate.log; exit 1; }
 	cat $(REPORTS_DIR)/power_estimate.rpt
 
-# Sign-off of release 1.2's three revisions and the 1.25 GHz grade's two from this checkout: for each, the layout
-# to GDS, the hand-off views, the sign-off command and the own scripts, then the abstracts against the base's.
-# Release 1.0's base is built first, because the frozen outline and pins are compared with it; the base goes before
-# the two dual revisions, whose frozen checks start from its routed layout, and the metal-only one goes next
-# because it also starts from the base's database. The grade's two start from their own synthesis. Every step
-# runs even when one before it fails, and the target fails if any did. SIGNOFF_FLAGS may add --release or --record.
+# Sign-off of release 1.2's three revisions, the 1.25 GHz grade's two and the derivative's two from this checkout:
+# for each, the layout to GDS, the hand-off views, the sign-off command and the own scripts, then the abstracts
+# against the base's (the derivative's against each other). Release 1.0's base is built first, because the frozen
+# outline and pins are compared with it; the base goes before the two dual revisions, whose frozen checks start
+# from its routed layout, and the metal-only one goes next because it also starts from the base's database. The
+# grade's two start from their own synthesis; the derivative's base goes before its dual revision, which freezes
+# against it. Every step runs even when one before it fails, and the target fails if any did. SIGNOFF_FLAGS may
+# add --release or --record.
 .PHONY: signoff signoff-revision
 SIGNOFF_FLAGS ?=
-REVISIONS := base dual_metal dual fast dual_fast
+REVISIONS := base dual_metal dual fast dual_fast contrib dual_contrib
 SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
     clock-report check-views cell-kinds hold-limit-bad spare-census spare-census-bad
 SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
@@ -487,10 +521,20 @@ SIGNOFF_STEPS_fast := check-floorplan scan-sim scan-sim-bad scan-census scan-cen
     equivalence-routed
 SIGNOFF_STEPS_dual_fast := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
     clock-report check-views cell-kinds spare-census endpoint-classes register-slack equivalence-routed
+# The derivative of release 1.4: the grade's checks with the derivative's edges in check-floorplan, the power
+# census by group and the port-register skew of the clock report
+SIGNOFF_STEPS_contrib := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck clock-report check-views \
+    cell-kinds spare-census spare-census-bad endpoint-classes register-slack register-slack-bad equivalence-routed \
+    power-census power-census-bad
+SIGNOFF_STEPS_dual_contrib := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
+    clock-report check-views cell-kinds spare-census endpoint-classes register-slack equivalence-routed power-census
 SIGNOFF_ARGS_dual := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_metal := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_fast := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
+SIGNOFF_ARGS_dual_contrib := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 PAIRS := base_1.0 dual dual_metal fast dual_fast
+# The derivative's two abstracts are compared with each other, not with the 4:1 block's.
+CONTRIB_PAIRS := dual_contrib
 
 signoff:
 	@mkdir -p $(LOGS); status=0; \
@@ -506,6 +550,11 @@ signoff:
 	    $(MAKE) --no-print-directory check-lef-pair REVISION=base PAIR_REVISION=$$pair > $(LOGS)/signoff_check-lef-pair_$$pair.log 2>&1 \
 	        && echo "ok    check-lef-pair base $$pair" \
 	        || { echo "FAIL  check-lef-pair base $$pair ($(LOGS)/signoff_check-lef-pair_$$pair.log)"; status=1; }; \
+	done; \
+	for pair in $(CONTRIB_PAIRS); do \
+	    $(MAKE) --no-print-directory check-lef-pair REVISION=contrib PAIR_REVISION=$$pair > $(LOGS)/signoff_check-lef-pair_contrib_$$pair.log 2>&1 \
+	        && echo "ok    check-lef-pair contrib $$pair" \
+	        || { echo "FAIL  check-lef-pair contrib $$pair ($(LOGS)/signoff_check-lef-pair_contrib_$$pair.log)"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -531,9 +580,11 @@ include census.mk
 
 # Released layouts rebuilt from this checkout through RELEASE, and compared with their release runs
 # (runs/released.sha256): release 1.0's base (r08) and relaid dual revision (r07), release 1.1's base (r12) and
-# metal-only revision (r13), and release 1.2's base, metal-only and relaid dual revisions (r17). Release 1.2 builds
-# in build/ itself, so its three are laid out again there.
-RELEASED := r08:1.0:base r07:1.0:dual r12:1.1:base r13:1.1:dual_metal r17:1.2:base r17:1.2:dual_metal r17:1.2:dual
+# metal-only revision (r13), release 1.2's base, metal-only and relaid dual revisions (r17), and release 1.3's two
+# revisions of the 1.25 GHz grade (r20). Release 1.2 and its grade build in build/ itself, so these are laid out
+# again there.
+RELEASED := r08:1.0:base r07:1.0:dual r12:1.1:base r13:1.1:dual_metal r17:1.2:base r17:1.2:dual_metal r17:1.2:dual \
+    r20:1.2:fast r20:1.2:dual_fast
 .PHONY: rebuild-released rebuild-released-bad build-folder
 build-folder:
 	@echo $(BUILD)

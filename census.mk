@@ -5,7 +5,7 @@
 CENSUS_LAYOUT ?= $(RESULTS_DIR)
 CENSUS_SIGNOFF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 CENSUS_SYNTH ?= $(if $(wildcard $(CENSUS_LAYOUT)/$(TOP).v),$(CENSUS_LAYOUT)/$(TOP).v,$(NETLIST))
-CENSUS_LIMITS ?= signoff/$(TOP)$(if $(GRADE),_$(GRADE)).limits.toml
+CENSUS_LIMITS ?= $(LIMITS)
 CENSUS_WORK ?= $(BUILD)/census
 CENSUS_REPORTS ?= $(REPORTS_DIR)/census
 CENSUS_INPUTS := $(CENSUS_LAYOUT)/final.odb $(CENSUS_LAYOUT)/final.def $(CENSUS_LAYOUT)/final.v $(CENSUS_SYNTH) \

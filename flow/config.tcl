@@ -10,6 +10,10 @@ set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set clock_period [expr {$grade eq "fast" ? 800 : 909}]
 
+# Slot: empty for the 4:1 outline of the releases up to 1.3, contrib for the derivative of release 1.4 in a 2:1
+# outline (plan, section Release 1.4), whose settings are at the end
+set slot [expr {[info exists ::env(SLOT)] ? $::env(SLOT) : ""}]
+
 # Kit
 set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
@@ -31,6 +35,8 @@ set cell_growth 1.25
 set aspect_ratio 4.0
 
 # Macros
+# row: both bank groups and the two stores along the north edge (release 1.0's floorplan)
+set macro_layout row
 set macro_halo 2.0
 set pin_channel 20.0
 set west_end 12.0
@@ -42,6 +48,12 @@ set west_pin_layer M4
 set edge_pin_pitch 0.24
 set west_pin_pitch 0.384
 set pin_group_gap 2.0
+# Edge and layer of each interface's pins, for the floorplan check: the first pattern that matches a port wins
+set pin_edges {
+    {^(wfill_|src_|mvin_)} {north M5}
+    {^dec_} {south M5}
+    {.*} {west M4}
+}
 
 # Grid
 set tap_master TAPCELL_ASAP7_75t_R
@@ -52,6 +64,9 @@ set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
 set scan_chains 16
+# Chains take the flops in bands across this axis and loop along it, so that both ends lie near the scan pins:
+# y gives bands from south to north that run east and back west (scan pins on the west edge).
+set scan_axis y
 
 # Checks
 # The ceiling for both revisions at placement; the base aims at 44% once routed.
@@ -64,6 +79,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set trunk_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set trunk_spacing 100.0
+set trunk_from west
 set clock_max_skew 30
 set hold_margin 10
 set sram_clock_lift 0
@@ -138,3 +154,34 @@ if {$grade eq "fast"} {
     # is laid out afresh, so only the repair margin for an added load is kept (design review R28).
     set factor_reserve 0
 }
+
+# Release 1.4: the derivative in the 2:1 outline (plan, section Release 1.4)
+if {$slot eq "contrib"} {
+    # The new SoC's slot: 5,045 sites by 502 rows with the 0.54 um margin give a die of 273.51 x 136.62 um.
+    set core_rows 502
+    set core_sites 5045
+    set aspect_ratio 2.0
+    # Bank groups flush with the north edge, in the north-west and north-east corners; the source buffer and the
+    # vector store in the south-west beside the source and vector pins, pins facing east into the die.
+    set macro_layout contrib
+    set west_end 0.0
+    set store_inset 16.0
+    # Pins by edge: the window fill over the north middle, source pixels and vectors on the west edge, decisions
+    # on the east edge, clock, resets, AHB and scan on the south edge with clk at its middle. The short edges'
+    # rows are centred at side_pin_height of the die's height, in the band below the banks.
+    set pin_edges {
+        {^wfill_} {north M5}
+        {^(src_|mvin_)} {west M4}
+        {^dec_} {east M4}
+        {.*} {south M5}
+    }
+    set side_pin_layer M4
+    set side_pin_pitch 0.384
+    set side_pin_height 0.36
+    # Scan pins on the south edge: chains take the flops in bands from east to west, north along the band's
+    # west half and back south along its east half.
+    set scan_axis x
+    # The clk trunk rises from the pin at the middle of the south edge to the centre of the die.
+    set trunk_from south
+}
+

@@ -35,14 +35,16 @@ foreach inst [$block getInsts] {
 }
 
 # clk trunk
-# Repeaters run in a straight line from the west pin to the centre of the die, from where the tree spreads east
-# and west alike. They are kept as placed, so the tree builder hangs its tree below the last one.
+# Repeaters run in a straight line from the pin (on the west edge, or in the derivative at the middle of the south
+# edge) to the centre of the die, from where the tree spreads alike to both sides. They are kept as placed, so the
+# tree builder hangs its tree below the last one.
 lassign [center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set center_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set repeaters [expr {int(ceil(($center_x - $pin_x) / $trunk_spacing))}]
+set trunk_length [expr {$trunk_from eq "west" ? $center_x - $pin_x : $center_y - $pin_y}]
+set repeaters [expr {int(ceil($trunk_length / $trunk_spacing))}]
 set trunk {}
 for {set index 1} {$index <= $repeaters} {incr index} {
     set x [expr {$pin_x + ($center_x - $pin_x) * $index / $repeaters}]

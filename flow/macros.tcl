@@ -58,13 +58,34 @@ foreach number {0 1 2 3} orientation {MY R0 MY R0} gap [list $pin_channel [expr 
     set x [expr {$x + $bank_width + $gap}]
 }
 
-# Source buffer and vector store under their input pins, pins facing the middle
-foreach inst [list $source_buffer $vector_store] side {-1 1} orientation {MY R0} {
-    set master [$inst getMaster]
-    set width [expr {[$master getWidth] / double($dbu)}]
-    set height [expr {[$master getHeight] / double($dbu)}]
-    set x [expr {$die_middle + $side * $center_macro_offset - $width / 2.0}]
-    place $inst $x [expr {$core_top - $height}] $orientation
+if {$macro_layout eq "row"} {
+    # Source buffer and vector store under their input pins, pins facing the middle
+    foreach inst [list $source_buffer $vector_store] side {-1 1} orientation {MY R0} {
+        set master [$inst getMaster]
+        set width [expr {[$master getWidth] / double($dbu)}]
+        set height [expr {[$master getHeight] / double($dbu)}]
+        set x [expr {$die_middle + $side * $center_macro_offset - $width / 2.0}]
+        place $inst $x [expr {$core_top - $height}] $orientation
+    }
+} else {
+    # Source buffer and vector store beside the middles of the source and vector pin groups on the west edge,
+    # store_inset um into the core, pins facing east; the vector store stands clear of the source buffer's halo.
+    set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+    set ports {}
+    foreach base {src_ mvin_} {
+        dict set ports $base [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] "^$base"]]
+    }
+    set row_length [expr {$side_pin_pitch * ([dict get $ports src_] + [dict get $ports mvin_]) + $pin_group_gap}]
+    set row_start [expr {$side_pin_height * $die_height - $row_length / 2.0}]
+    set source_middle [expr {$row_start + $side_pin_pitch * [dict get $ports src_] / 2.0}]
+    set vector_middle [expr {$row_start + $row_length - $side_pin_pitch * [dict get $ports mvin_] / 2.0}]
+    set x [expr {$core_left + $store_inset}]
+    set height [expr {[[$source_buffer getMaster] getHeight] / double($dbu)}]
+    set source_y [expr {$source_middle - $height / 2.0}]
+    place $source_buffer $x $source_y MY
+    set vector_y [expr {max($vector_middle - [[$vector_store getMaster] getHeight] / double($dbu) / 2.0,
+                            $source_y + $height + 2 * $macro_halo)}]
+    place $vector_store $x $vector_y MY
 }
 
 # Halos

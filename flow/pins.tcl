@@ -26,6 +26,13 @@ proc group_ports {block bases} {
     return $ports
 }
 
+# Length of a row of groups
+proc row_length {groups pitch group_gap} {
+    set length [expr {$group_gap * ([llength $groups] - 1)}]
+    foreach group $groups { set length [expr {$length + $pitch * [llength $group]}] }
+    return $length
+}
+
 # Places groups in a row along one edge, centred on middle, a track pitch apart and group_gap between groups.
 # The positions depend on the port lists alone.
 proc place_row {groups edge layer middle pitch group_gap} {
@@ -40,6 +47,7 @@ proc place_row {groups edge layer middle pitch group_gap} {
                 north { set location [list $track $die_height] }
                 south { set location [list $track 0.0] }
                 west { set location [list 0.0 $track] }
+                east { set location [list $die_width $track] }
             }
             place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
             set at [expr {$at + $pitch}]
@@ -48,20 +56,49 @@ proc place_row {groups edge layer middle pitch group_gap} {
     }
 }
 
-# North: data inputs over the centre, window fill in the middle
-set source [group_ports $block {src_valid src_data src_ready}]
-set fill [group_ports $block {wfill_valid wfill_data wfill_ready}]
-set vectors [group_ports $block {mvin_valid mvin_data mvin_ready}]
-place_row [list $source $fill $vectors] north $edge_pin_layer [expr {$die_width / 2.0}] $edge_pin_pitch $pin_group_gap
+if {$slot ne "contrib"} {
+    # North: data inputs over the centre, window fill in the middle
+    set source [group_ports $block {src_valid src_data src_ready}]
+    set fill [group_ports $block {wfill_valid wfill_data wfill_ready}]
+    set vectors [group_ports $block {mvin_valid mvin_data mvin_ready}]
+    place_row [list $source $fill $vectors] north $edge_pin_layer [expr {$die_width / 2.0}] $edge_pin_pitch $pin_group_gap
 
-# South: decision under the centre
-set decision [group_ports $block {dec_valid dec_data dec_ready}]
-place_row [list $decision] south $edge_pin_layer [expr {$die_width / 2.0}] $edge_pin_pitch $pin_group_gap
+    # South: decision under the centre
+    set decision [group_ports $block {dec_valid dec_data dec_ready}]
+    place_row [list $decision] south $edge_pin_layer [expr {$die_width / 2.0}] $edge_pin_pitch $pin_group_gap
 
-# West, bottom to top: scan, core reset and clock, AHB clock, AHB
-set scan [group_ports $block {scan_out scan_in scan_en}]
-set ahb [group_ports $block {hresp hreadyout hrdata hwdata hready hsize hwrite htrans haddr hsel hresetn}]
-place_row [list $scan rst_n clk hclk $ahb] west $west_pin_layer [expr {$die_height / 2.0}] $west_pin_pitch $pin_group_gap
+    # West, bottom to top: scan, core reset and clock, AHB clock, AHB
+    set scan [group_ports $block {scan_out scan_in scan_en}]
+    set ahb [group_ports $block {hresp hreadyout hrdata hwdata hready hsize hwrite htrans haddr hsel hresetn}]
+    place_row [list $scan rst_n clk hclk $ahb] west $west_pin_layer [expr {$die_height / 2.0}] $west_pin_pitch $pin_group_gap
+
+} else {
+    # The derivative's edges (plan, section Release 1.4): window fill over the north middle; source pixels and
+    # vectors on the west edge and decisions on the east edge, each row centred at side_pin_height of the die's
+    # height; on the south edge clk at the middle, scan and the core reset to its west, hclk and AHB to its east.
+    set fill [group_ports $block {wfill_valid wfill_data wfill_ready}]
+    place_row [list $fill] north $edge_pin_layer [expr {$die_width / 2.0}] $edge_pin_pitch $pin_group_gap
+
+    set source [group_ports $block {src_valid src_data src_ready}]
+    set vectors [group_ports $block {mvin_valid mvin_data mvin_ready}]
+    set side_middle [expr {$side_pin_height * $die_height}]
+    place_row [list $source $vectors] west $side_pin_layer $side_middle $side_pin_pitch $pin_group_gap
+    set decision [group_ports $block {dec_valid dec_data dec_ready}]
+    place_row [list $decision] east $side_pin_layer $side_middle $side_pin_pitch $pin_group_gap
+
+    set scan [group_ports $block {scan_out scan_in scan_en}]
+    set ahb [group_ports $block {hresetn hsel haddr htrans hwrite hsize hwdata hready hrdata hreadyout hresp}]
+    set middle [expr {$die_width / 2.0}]
+    set west_groups [list $scan rst_n]
+    set east_groups [list hclk $ahb]
+    place_row [list clk] south $edge_pin_layer $middle $edge_pin_pitch $pin_group_gap
+    place_row $west_groups south $edge_pin_layer \
+        [expr {$middle - $pin_group_gap - [row_length $west_groups $edge_pin_pitch $pin_group_gap] / 2.0}] \
+        $edge_pin_pitch $pin_group_gap
+    place_row $east_groups south $edge_pin_layer \
+        [expr {$middle + $pin_group_gap + [row_length $east_groups $edge_pin_pitch $pin_group_gap] / 2.0}] \
+        $edge_pin_pitch $pin_group_gap
+}
 
 # Every port has a place
 foreach bterm [$block getBTerms] {

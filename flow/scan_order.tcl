@@ -1,7 +1,8 @@
 # Scan chains ordered along the clock tree, once it stands (release 1.2)
 # Each chain keeps its flops, its first and its last. In between, the flops of one leaf net follow each other, so
 # that a scan hop and its hold check start and end below one leaf buffer, with neither skew nor derate between
-# branches. Leaves follow the chain's loop: east along the upper half of its band, back west along the lower half.
+# branches. Leaves follow the chain's loop: east along the upper half of its band, back west along the lower half
+# (with scan_axis x, north along the west half and back south along the east half).
 
 # Next scan inputs and scan output ports on a net, behind buffers and inverter pairs
 proc order_successors {net {inverted 0}} {
@@ -43,7 +44,10 @@ proc order_remove_dead {net} {
 
 proc order_point {inst} {
     set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # Along and across the scan axis, as the stitch stage loops (flow/stitch.tcl)
+    expr {$::scan_axis eq "y" ? [list $x $y] : [list $y [expr {-$x}]]}
 }
 
 set order_report [open $reports/scan_order.rpt w]

@@ -49,20 +49,30 @@ proc first_stage {inst domain} {
     expr {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]}
 }
 
+# Place of a flop along the scan axis and across it: bands run across the axis, loops along it
+proc scan_along {inst} {
+    expr {$::scan_axis eq "y" ? [lindex [$inst getLocation] 0] : [lindex [$inst getLocation] 1]}
+}
+proc scan_across {inst} {
+    expr {$::scan_axis eq "y" ? [lindex [$inst getLocation] 1] : -[lindex [$inst getLocation] 0]}
+}
+
 # A chain runs east along the upper half of its band and back west along the lower half, so that both
-# ends lie near the scan pins on the west edge.
+# ends lie near the scan pins on the west edge; with the scan pins on the south edge (scan_axis x), north along
+# the west half of its band and back south along the east half.
 proc loop_order {insts} {
-    set by_y [lsort -integer -index 0 [lmap inst $insts { list [lindex [$inst getLocation] 1] $inst }]]
+    set by_y [lsort -integer -index 0 [lmap inst $insts { list [scan_across $inst] $inst }]]
     set middle [expr {[llength $by_y] / 2}]
     set lower [lmap item [lrange $by_y 0 [expr {$middle - 1}]] { lindex $item 1 }]
     set upper [lmap item [lrange $by_y $middle end] { lindex $item 1 }]
-    set east [lsort -integer -index 0 [lmap inst $upper { list [lindex [$inst getLocation] 0] $inst }]]
-    set west [lsort -integer -decreasing -index 0 [lmap inst $lower { list [lindex [$inst getLocation] 0] $inst }]]
+    set east [lsort -integer -index 0 [lmap inst $upper { list [scan_along $inst] $inst }]]
+    set west [lsort -integer -decreasing -index 0 [lmap inst $lower { list [scan_along $inst] $inst }]]
     lmap item [concat $east $west] { lindex $item 1 }
 }
 
-# Chains 0 to 14 take the core flops in bands from south to north, chain 15 the AHB flops.
-set by_y [lsort -integer -index 0 [lmap inst [dict get $flops clk] { list [lindex [$inst getLocation] 1] $inst }]]
+# Chains 0 to 14 take the core flops in bands across the scan axis (south to north, or east to west with scan_axis
+# x), chain 15 the AHB flops.
+set by_y [lsort -integer -index 0 [lmap inst [dict get $flops clk] { list [scan_across $inst] $inst }]]
 set by_y [lmap item $by_y { lindex $item 1 }]
 set core_chains [expr {$scan_chains - 1}]
 set chains {}

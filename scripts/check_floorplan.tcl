@@ -77,15 +77,24 @@ foreach inst $macros {
     } elseif {$master eq "fakeregfile_64x64"} {
         set expected MY
     } elseif {$master eq "fakeram7_128x64"} {
-        set expected R0
+        set expected [expr {$macro_layout eq "row" ? "R0" : "MY"}]
     } else {
         verdict 0 "macro $name ($master) is not in the floorplan"
         continue
     }
     set box [$inst getBBox]
-    set gap [um [expr {[$core yMax] - [$box yMax]}]]
-    verdict [expr {[$inst getOrient] eq $expected && $gap >= 0 && $gap < 0.1}] \
-        [format "%-40s %-3s (%s) top %.3f um under the core edge" $name [$inst getOrient] $expected $gap]
+    if {$macro_layout eq "row" || $master eq "fakeram_256x64"} {
+        set gap [um [expr {[$core yMax] - [$box yMax]}]]
+        verdict [expr {[$inst getOrient] eq $expected && $gap >= 0 && $gap < 0.1}] \
+            [format "%-40s %-3s (%s) top %.3f um under the core edge" $name [$inst getOrient] $expected $gap]
+    } else {
+        # The derivative's stores: store_inset um from the core's west edge, below the bank band and its halos
+        set inset [um [expr {[$box xMin] - [$core xMin]}]]
+        set top [um [$box yMax]]
+        set band [expr {[um [$core yMax]] - [um [[[ord::get_db] findMaster fakeram_256x64] getHeight]] - 2 * $macro_halo}]
+        verdict [expr {[$inst getOrient] eq $expected && abs($inset - $store_inset) < 0.1 && $top <= $band}] \
+            [format "%-40s %-3s (%s) %.3f um from the west core edge, top at %.1f um" $name [$inst getOrient] $expected $inset $top]
+    }
     set halo [$inst getHalo]
     set widths [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
     verdict [expr {[tcl::mathfunc::min {*}$widths] >= round($macro_halo * $dbu)}] \
@@ -146,10 +155,11 @@ if {$off_rows} {
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
-    switch -regexp $name {
-        {^(wfill_|src_|mvin_)} { set want {north M5} }
-        {^dec_} { set want {south M5} }
-        default { set want {west M4} }
+    foreach {pattern edge_layer} $pin_edges {
+        if {[regexp $pattern $name]} {
+            set want $edge_layer
+            break
+        }
     }
     set bpin [lindex [$bterm getBPins] 0]
     set box [lindex [$bpin getBoxes] 0]
@@ -170,6 +180,11 @@ foreach bterm [$block getBTerms] {
     dict incr pins $edge
 }
 verdict [expr {![info exists misplaced]}] "pins by edge: $pins"
+if {$slot eq "contrib"} {
+    set box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+    set offset [um [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMax] / 2.0}]]
+    verdict [expr {abs($offset) < 0.1}] [format "clk %.3f um from the middle of the south edge" $offset]
+}
 
 # Routing layers
 set low [[[$block getTech] findRoutingLayer [$block getMinRoutingLayer]] getName]

@@ -1,11 +1,14 @@
 # Setup endpoints of a layout at the slow corner, one row each, for the classes of the run records
 # CLASS_LAYOUT names the database, CLASS_OUT the table; CLASS_SPEF, if set, names the slow corner's parasitics,
-# else they are estimated from placement. CLASS_SLACK (ps) bounds the slack of the rows (default 0: failing
+# else they are estimated from placement; CLASS_CLOCKS may be ideal (see below). CLASS_SLACK (ps) bounds the slack of the rows (default 0: failing
 # endpoints only). Each row: slack, endpoint, startpoint, launch and capture clock, kind of start and end, logic
 # depth (cells after the launching register or port), and the data path's cell and wire delay.
 source flow/corners.tcl
 read_db $::env(CLASS_LAYOUT)
-set ::clock_tree_built 1
+# CLASS_CLOCKS=ideal times a placed database, which has no tree yet, with ideal clocks.
+if {![info exists ::env(CLASS_CLOCKS)] || $::env(CLASS_CLOCKS) ne "ideal"} {
+    set ::clock_tree_built 1
+}
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -82,7 +82,7 @@ def render(layout, picture, width):
 def main():
     layout, picture = sys.argv[1:3]
     os.makedirs(os.path.dirname(picture) or ".", exist_ok=True)
-    for width in (1200, 1000, 800, 760, 700, 600):
+    for width in (1200, 1000, 800, 760, 700, 600, 520, 460):
         render(layout, picture, width)
         size = os.path.getsize(picture)
         print(f"{picture}: {width} px wide, {size} bytes")
