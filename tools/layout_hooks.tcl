@@ -3,7 +3,14 @@
 
 proc tool_options {step} {
     switch $step {
-        clock_tree_synthesis { return [list -max_skew $::clock_max_skew] }
+        clock_tree_synthesis {
+            set options [list -max_skew $::clock_max_skew]
+            if {[llength $::cts_sink_cluster]} {
+                lassign $::cts_sink_cluster size diameter
+                lappend options -sink_clustering_size $size -sink_clustering_max_diameter $diameter
+            }
+            return $options
+        }
         default { return {} }
     }
 }
