@@ -471,6 +471,24 @@ endpoint-classes-bad:
 	    echo "the classes passed a row cut short"; exit 1; fi
 	cat $(BUILD)/endpoint_classes/cut.log
 
+# Figures of the placed layout for the run records: wire length between the bank groups and the centre units, and
+# the peak cell density (scripts/placement_figures.tcl); GROUP_LAYOUT may name another database.
+GROUP_LAYOUT ?= $(PLACED)
+.PHONY: placement-figures placement-figures-bad
+placement-figures:
+	test -f $(GROUP_LAYOUT) || { echo "placement-figures: $(GROUP_LAYOUT) is missing"; exit 1; }
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	GROUP_LAYOUT=$(GROUP_LAYOUT) $(call layout,scripts/placement_figures.tcl) > $(LOGS)/placement_figures.log 2>&1 \
+	    || { grep -E '^FAIL' $(LOGS)/placement_figures.log || tail -n 5 $(LOGS)/placement_figures.log; exit 1; }
+	grep -E '^(group|density)' $(LOGS)/placement_figures.log | tee $(REPORTS_DIR)/placement_figures.rpt
+
+# The figures must fail when the centre units are named wrongly.
+placement-figures-bad:
+	test -f $(GROUP_LAYOUT) || { echo "placement-figures-bad: $(GROUP_LAYOUT) is missing"; exit 1; }
+	if GROUP_LAYOUT=$(GROUP_LAYOUT) GROUP_CENTRE=u_nothing $(call layout,scripts/placement_figures.tcl) \
+	    > $(LOGS)/placement_figures_bad.log 2>&1; then echo "the figures passed without centre units"; exit 1; fi
+	grep '^FAIL' $(LOGS)/placement_figures_bad.log
+
 # Register data inputs of the units that a metal fix most often touches, by setup slack at SS on the routed layout
 # and its extracted parasitics (design review R28)
 SLACK_UNITS := u_cand u_seq u_regs u_decide

@@ -81,6 +81,8 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set trunk_spacing 100.0
 set trunk_from west
 set clock_max_skew 30
+# Sinks and span (um) of the tree's leaf clusters; empty leaves both to the tree builder.
+set cts_sink_cluster {}
 set hold_margin 10
 set sram_clock_lift 0
 set hold_cells {}
@@ -183,5 +185,11 @@ if {$slot eq "contrib"} {
     set scan_axis x
     # The clk trunk rises from the pin at the middle of the south edge to the centre of the die.
     set trunk_from south
+    # Leaf clusters of up to 64 registers within 60 um. With the tree builder's own clusters the derivative's tree
+    # took 780 leaf buffers for 16,381 registers and 5.87 mW, as much as in the 4:1 outline, though its insertion
+    # fell from 392 to 326 ps: the leaves, not the way from the pin, set the tree's power. Larger clusters halve
+    # the leaf buffers' count at the top of the tree and keep the registers' clock slew under 61 ps at SS
+    # (design review R31; run r23).
+    set cts_sink_cluster {64 60}
 }
 
