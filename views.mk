@@ -78,10 +78,13 @@ check-views: check-lef check-lef-bad check-lef-pair-bad check-lib check-lib-bad 
 check-lef: $(VIEW_LEF) $(VIEWS_DIR)/$(TOP).def $(RESULTS_DIR)/final.gds
 	$(KLAYOUT_PYTHON) scripts/check_lef.py layout $^ 2>&1 | tee $(LOGS)/check_lef.log
 
-# The same check must fail on the abstract with clk moved to M5.
+# The same check must fail on the abstract with clk moved from its layer to another: from M4 to M5, or in the
+# derivative, whose clk is on M5, to M4.
+CLK_LAYER := $(if $(SLOT),M5,M4)
+CLK_SPOILED_LAYER := $(if $(SLOT),M4,M5)
 check-lef-bad: $(VIEW_LEF) $(VIEWS_DIR)/$(TOP).def $(RESULTS_DIR)/final.gds
-	sed '/^  PIN clk$$/,/^  END clk$$/ s/LAYER M4 ;/LAYER M5 ;/' $(VIEW_LEF) > $(VIEWS_DIR)/spoiled.lef
-	if cmp -s $(VIEW_LEF) $(VIEWS_DIR)/spoiled.lef; then echo "clk has no M4 shape, so nothing was spoiled"; exit 1; fi
+	sed '/^  PIN clk$$/,/^  END clk$$/ s/LAYER $(CLK_LAYER) ;/LAYER $(CLK_SPOILED_LAYER) ;/' $(VIEW_LEF) > $(VIEWS_DIR)/spoiled.lef
+	if cmp -s $(VIEW_LEF) $(VIEWS_DIR)/spoiled.lef; then echo "clk has no $(CLK_LAYER) shape, so nothing was spoiled"; exit 1; fi
 	if $(KLAYOUT_PYTHON) scripts/check_lef.py layout $(VIEWS_DIR)/spoiled.lef $(VIEWS_DIR)/$(TOP).def $(RESULTS_DIR)/final.gds \
 	    > $(LOGS)/check_lef_bad.log 2>&1; then echo "the check passed a spoiled abstract"; exit 1; fi
 	grep -E '^FAIL|^     clk|LEF CHECK' $(LOGS)/check_lef_bad.log
