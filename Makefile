@@ -525,6 +525,9 @@ power-estimate:
 # add --release or --record.
 .PHONY: signoff signoff-revision
 SIGNOFF_FLAGS ?=
+# Revisions that take the release bars (--release) besides SIGNOFF_FLAGS, so that one run can hold the revisions
+# with no listed goal to them while release 1.2's three keep their listed goals
+SIGNOFF_RELEASE_REVISIONS ?=
 REVISIONS := base dual_metal dual fast dual_fast contrib dual_contrib
 SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
     clock-report check-views cell-kinds hold-limit-bad spare-census spare-census-bad
@@ -578,7 +581,8 @@ signoff:
 
 signoff-revision: layout views
 	@mkdir -p $(LOGS); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_run.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    $(if $(filter $(REVISION),$(SIGNOFF_RELEASE_REVISIONS)),--release) > $(LOGS)/signoff_run.log 2>&1 || status=1; \
 	grep -E '^(FAIL|ERROR|SIGNOFF)' $(LOGS)/signoff_run.log || tail -n 5 $(LOGS)/signoff_run.log; \
 	for step in $(SIGNOFF_STEPS_$(REVISION)); do \
 	    $(MAKE) --no-print-directory $$step $(SIGNOFF_ARGS_$(REVISION)) > $(LOGS)/signoff_$$step.log 2>&1 && echo "ok    $$step" \

@@ -634,7 +634,7 @@ def main():
     sheet.text("ink", "50 um", die_left + 53, die_bottom - 5.8, 2.6)
 
     # Maps below, at half scale
-    map_bottom = die_bottom - 70
+    map_bottom = die_bottom - (die_top - die_bottom) * MAP_SCALE - 21.4
     map_right = die_left + (die_right - die_left) * MAP_SCALE + 12
     outlines = [tuple(value * microns for value in box) for name, master, box in macros]
     heat_map(sheet, density, DENSITY_TOP, die_left, map_bottom, xs, ys, MAP_SCALE, outlines,
@@ -673,7 +673,8 @@ def main():
     sheet.shapes("frame").insert(window)
     sheet.shapes("frame").insert(magnify * window)
     sheet.text("ink", "detail", window.left, window.top + 0.8, 2.0)
-    sheet.text("ink", f"Detail x{DETAIL_SCALE:.0f}", inset.x, inset.y + DETAIL * DETAIL_SCALE + 2, 2.8)
+    # Under the inset, clear of the maps' titles, which are wider than a narrow die's map
+    sheet.text("ink", f"Detail x{DETAIL_SCALE:.0f}", inset.x, inset.y - 4.5, 2.8)
 
     # Render
     page = sheet.top.dbbox()
