@@ -15,6 +15,22 @@ mataura_imd,setup_slack_ns,0.019771
 mataura_imd,synth_cells,71635
 mataura_imd,timed_endpoints,67342
 mataura_imd,wire_length_um,520400
+mataura_imd_contrib,bench_cycles,26083
+mataura_imd_contrib,bench_cycles_per_cu,512
+mataura_imd_contrib,cell_area_um2,13033.9
+mataura_imd_contrib,cell_power_mw,29.3326
+mataura_imd_contrib,core_area_um2,36925.2
+mataura_imd_contrib,die_area_um2,37366.9
+mataura_imd_contrib,excepted_endpoints,176
+mataura_imd_contrib,exceptions,14
+mataura_imd_contrib,hold_slack_ns,0.006013
+mataura_imd_contrib,max_delays_ns,0.909
+mataura_imd_contrib,period_ns,0.909
+mataura_imd_contrib,power_mw,99.3913
+mataura_imd_contrib,setup_slack_ns,0.016695
+mataura_imd_contrib,synth_cells,71635
+mataura_imd_contrib,timed_endpoints,67338
+mataura_imd_contrib,wire_length_um,524709
 mataura_imd_dual,bench_cycles,26083
 mataura_imd_dual,bench_cycles_per_cu,512
 mataura_imd_dual,cell_area_um2,12948.6
@@ -31,6 +47,22 @@ mataura_imd_dual,setup_slack_ns,0.020867
 mataura_imd_dual,synth_cells,69378
 mataura_imd_dual,timed_endpoints,67170
 mataura_imd_dual,wire_length_um,509596
+mataura_imd_dual_contrib,bench_cycles,26083
+mataura_imd_dual_contrib,bench_cycles_per_cu,512
+mataura_imd_dual_contrib,cell_area_um2,12927.3
+mataura_imd_dual_contrib,cell_power_mw,26.5951
+mataura_imd_dual_contrib,core_area_um2,36925.2
+mataura_imd_dual_contrib,die_area_um2,37366.9
+mataura_imd_dual_contrib,excepted_endpoints,212
+mataura_imd_dual_contrib,exceptions,14
+mataura_imd_dual_contrib,hold_slack_ns,0.009931
+mataura_imd_dual_contrib,max_delays_ns,0.909
+mataura_imd_dual_contrib,period_ns,0.909
+mataura_imd_dual_contrib,power_mw,96.5758
+mataura_imd_dual_contrib,setup_slack_ns,0.022384
+mataura_imd_dual_contrib,synth_cells,69378
+mataura_imd_dual_contrib,timed_endpoints,67522
+mataura_imd_dual_contrib,wire_length_um,520581
 mataura_imd_dual_fast,bench_cycles,26088
 mataura_imd_dual_fast,bench_cycles_per_cu,512
 mataura_imd_dual_fast,cell_area_um2,13324.6
