@@ -530,3 +530,77 @@ its power bounds. Each row names the run or check that covers it.
      - The dual grade's configuration bounds the cells' power again at
        32.6 mW.
      - cell_power_mw in the dual grade's sign-off (r19: 31.49 mW; r20).
+
+Release 1.4: a derivative in a 2:1 outline
+------------------------------------------
+
+The plan's section "Release 1.4: a derivative in a 2:1 outline" and the
+derivative's limits were read against the floorplan and data flow, the
+mode changes and limits, and the budgets. Each row names the run or check
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R30
+     - medium
+     - Only the die area held the outline, and release 1.0's 4:1 die
+       (37,371.5 um2) passes it; the dual's frozen table compares with the
+       derivative base rebuilt from HEAD, and the base cannot freeze against
+       itself. A derivative built with the released floorplan settings, or a
+       pin pitch change after the first layout, moves both revisions
+       together, both pass, and the abstract given to the SoC no longer
+       matches. Freezing at the first clean placement also comes before
+       global routing, which found release 1.0's worst congested edge (101%)
+       at a pin entry.
+     - The derivative's limits hold die width and height (273.51 x
+       136.62 um) besides the area; pins are frozen at the first layout that
+       global-routes without overflow at the pin entries and meets the port
+       budgets after the tree; the kept abstract in views/contrib then holds
+       them in the base's rebuilt check; the dual freezes against the
+       derivative base; a later pin move needs a reason from a report.
+     - die_width_um, die_height_um and the rebuilt views check in both
+       derivative sign-offs, the dual's frozen check, and check-lef-pair of
+       the two abstracts (r24, r25); the first layout's global route and
+       port budgets (r23).
+   * - R31
+     - medium
+     - The power bounds were on unequal bases: release 1.2's relaid dual
+       (27.28 mW) has no spares while the derivative's dual carries the spare
+       plan (0.23 mW in release 1.2's base), so a dual at parity reads about
+       27.51 against a 27.3 bound; the base's 30.0 lies below release 1.2's
+       30.013, so a base at parity fails too.
+     - Base held to 30.02 mW in the limits (release 1.2's 30.013); dual held
+       to 27.52 mW in its configuration (27.28 plus the spare plan's 0.23).
+     - cell_power_mw in both derivative sign-offs; the power census by group
+       with the spares' share beside release 1.2's (r23, r24).
+   * - R32
+     - medium
+     - The first floorplan put u_cand in the south-west and u_decide at the
+       east edge, about 190 um apart, and u_cost about 100 um from u_decide.
+       At 0.6 to 0.8 ps/um of repeated wire at SS, the loop from u_decide's
+       left vectors into u_cand's medians (+35 ps at 909 ps before repair)
+       would fall to about -80 to -115 ps, and u_cost into the decider's gate
+       enables (+20 ps) to about -40 to -60 ps, with no RTL change allowed
+       and little power to spend on upsizing.
+     - u_cand, u_seq, u_cost and u_decide stay together in the south middle;
+       only u_decide's output queue, whose beats leave a register, sits by
+       the decision pins; the source and vector stores stay in the
+       south-west behind their registers.
+     - The record's worst paths at placement and before the tree stage's
+       repair for these classes, with their wire share, beside release
+       1.2's base (r23).
+   * - R33
+     - low
+     - CI took 21 minutes at release 1.3 against its 20-minute aim; placing
+       the derivative base and running its floorplan check and early run
+       adds about 3 to 5 minutes.
+     - CI places the derivative base and runs its floorplan check and early
+       run, and the whole CI run stays under 30 minutes; the README says
+       which revisions CI places and which only ``make signoff`` builds.
+     - CI's step times in the release record (r25).

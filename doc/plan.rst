@@ -1094,6 +1094,134 @@ the clock, so that speed is not bought with unbounded upsizing and SLVT:
 bounds again (design review R29). The SRAMs' assumed power scales with the
 clock too (the limits' 4.55 and 2.28 mW a macro).
 
+Release 1.4: a derivative in a 2:1 outline
+------------------------------------------
+
+A contribution encoder for 8K at 30 frames per second carries two engines.
+Each takes half the CTU rows, 7680 x 4320 x 30 / 2 = 498 Mpixel/s, the
+broadcast encoder's rate, so the derivative keeps the 1.1 GHz clock at the
+specification's corners, OCV and uncertainty, the 400 MHz fabric clock,
+100 MHz scan shift and the port budgets. What changes is the slot: an
+outline of about 2:1 with a neighbour on every side, the reference cache to
+the north, the motion estimator to the west, the reconstruction pipeline to
+the east, and the fabric and test access to the south. Release 1.4 is
+release 1.2's function in that outline, with its own pin plan, floorplan,
+grid, tree, scan order, spare placement and abstract. Every earlier revision
+stays as it was and rebuilds bit for bit.
+
+Names. The level stays mataura_imd. Two revisions are new, both on release
+1.2's sources (rtl/ with eco/power_gating.patch, and eco/dual_hypothesis.patch
+on top for the dual revision), so function, register map and ID are release
+1.2's and no RTL changes: ``contrib``, the base with the spare plan, and
+``dual_contrib``, the dual revision laid out afresh with the spare plan,
+built by ``make REVISION=contrib`` and ``make REVISION=dual_contrib`` in
+build/contrib and build/dual_contrib. Their sign-off configurations,
+signoff/mataura_imd_contrib.toml and signoff/mataura_imd_dual_contrib.toml,
+include the derivative's limits, signoff/mataura_imd_contrib.limits.toml.
+The flow selects the slot's settings by one variable (``slot`` in
+flow/config.tcl, set from the revision by make); the released revisions keep
+their settings.
+
+Outline. The slot keeps the area of release 1.0's die, at most 37,372 um2,
+so the same cells sit at the same 44%. On the row and site grid with the
+0.54 um margin, 2:1 gives a die of 273.51 x 136.62 um (a core of 5,045 sites
+by 502 rows, 37,367 um2), which the derivative's limits hold by its width and
+height as well as its area. The pin positions are set at the derivative
+base's first placement and frozen at its first layout that global-routes
+without overflow at the pin entries and meets the port budgets after the
+tree stage. From then on the kept abstract in views/contrib holds them for
+the base (its rebuilt views are compared with it), the dual configuration
+freezes pins, pin order and outline against the derivative base's routed
+layout, and the two abstracts must be equal (design review R30). A later pin
+move needs a reason from a report and a new abstract for the SoC.
+
+========== ============================================================ =====
+Edge       Interfaces                                                   Layer
+========== ============================================================ =====
+north      window fill: wfill_valid, wfill_data[127:0], wfill_ready      M5
+west       source pixels and vectors: src_*, mvin_*                      M4
+east       decision: dec_valid, dec_data[95:0], dec_ready                M4
+south      clk, hclk, rst_n, AHB-Lite (hresetn and the h* ports),         M5
+           scan_en, scan_in[15:0], scan_out[15:0]
+========== ============================================================ =====
+
+Each interface's pins are contiguous and in bit order, and the pin script
+places them from the port lists and this table alone. The fill row is
+centred on the north edge at a 0.24 um pitch; the source and vector rows
+(in that order from the south) and the decision row are centred at 36% of
+the die's height on their short edges, in the band below the banks, at a
+0.384 um pitch; on the south edge clk stands at the middle, scan and rst_n
+to its west, hclk and the AHB ports to its east, at 0.24 um.
+
+First floorplan. The rule of release 1.0 carries over: each group's 256 bits
+of bank data a cycle stay under its own banks, and only bank addresses, fill
+data and the two 8-pixel predictions travel between a group and the rest.
+The taller die lets the units stack in bands instead of one row.
+
+============= =========================================================
+Region        Contents
+============= =========================================================
+north-west    banks F0 to F3 flush with the north and west edges in two
+              facing pairs with 20 um pin channels, forward fetch and
+              interpolator in the band below
+north-east    banks B0 to B3 mirrored, backward fetch and interpolator
+              below
+north middle  fill pins above the fill registers, between the two groups
+              (a 50 um gap)
+south-west    source buffer and vector store 16 um into the core beside
+              the source and vector pins, pins facing east; u_src and
+              u_vec
+south middle  u_cand, u_seq, u_cost and u_decide together below both
+              interpolators' outputs; u_regs and the synchronizers beside
+              the AHB pins and the clock entry
+south-east    u_decide's output queue beside the decision pins
+============= =========================================================
+
+The symmetric loop (u_decide's compare into u_cand's medians), the CU start
+(u_seq into u_cand) and the cost unit's sums into the decider's gate enables
+are the deepest paths between units, at 12 to 26 cells and within 20 to
+45 ps at 909 ps before repair, and a repeated wire costs about 0.6 to
+0.8 ps/um at SS. Those four units therefore stay together, and only the
+output queue, whose beats leave a register, sits at the east edge. The
+source and vector stores are read through registers, so their distance from
+u_cand costs a register hop only (design review R32). The units are placed
+by the timing-driven placer without fences; the floorplan fixes macros and
+pins only, and the placement is judged by the congestion map, the worst
+paths and the layout picture.
+
+Tree and grid. From the middle of the south edge the farthest register is
+about 273 um of Manhattan wire away, against about 433 um from the west pin
+of the 4:1 die, so we expect less insertion (release 1.2's base: 392 ps mean
+at SS) and less tree power. The trunk's repeaters rise from the pin to the
+centre of the die, and the tree spreads from there. The port registers now
+sit on four edges, up to the die's width apart, and their spread is still
+held to 5% of the period. Scan chains take the flops in bands from east to
+west, run north along a band's west half and back south along its east
+half, so that both ends lie by the scan pins on the south edge, and are
+ordered along the tree's leaves as in release 1.2. The grid keeps its
+layers and pitch, with the M7 straps as the supply pins and macro grids
+joining the SRAMs' M4 supply pins; the static IR limit stays 3% a rail.
+
+Power. A shorter tree and shorter group-to-centre wires must not cost power.
+The derivative's cells' power on the workload at TT is held to release 1.2's
+figure for the same layout content in the 4:1 outline: for the base 30.013
+mW, so at most 30.02 mW, which the derivative's limits hold. Release 1.2's
+relaid dual revision took 27.28 mW without spares, and the spare plan costs
+0.23 mW in release 1.2's base, so the derivative's dual revision, which
+carries the spares, is held to at most 27.52 mW by its configuration as a
+second bound on the limits' figure (design review R31).
+
+Targets. Both derivative revisions reach SIGNOFF PASS in both modes against
+the derivative's limits with the release bars: setup at SS and hold at FF,
+shift, port budgets and port-register skew, IR drop, SLVT share, DRC, the
+die's width, height and area, cycles per CU, coverage, mutants, full scan,
+the spare plan's mix and coverage distance, equivalence of the routed
+netlists, and the hand-off views at SS, TT and FF in both modes. The run
+records compare the derivative's base with release 1.2's base figure by
+figure: wire length, insertion and skew, tree power, repair and hold
+buffers, cells' power by group and the congestion peak. A target missed by
+three well-founded attempts is listed with its best figure and cause.
+
 Power grid
 ----------
 
