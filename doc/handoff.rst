@@ -510,6 +510,149 @@ beats (+20 to +33 ps), and u_decide's left and symmetric vectors (+21 to
 its input from a register outside them or add a register stage, and is an
 RTL change rather than a metal one.
 
+The derivative in the 2:1 outline
+---------------------------------
+
+Release 1.4 adds a derivative for a contribution encoder that carries two
+engines, each taking half the CTU rows at the broadcast encoder's rate
+(Mataura-IMD plan, section "Release 1.4: a derivative in a 2:1 outline"). It
+is release 1.2's function, register map and ID in a new slot, in two
+revisions: ``contrib`` (the base) and ``dual_contrib`` (the
+dual-hypothesis revision laid out afresh), both with the spare plan. ``make
+views REVISION=contrib`` and ``REVISION=dual_contrib`` write their views
+into build/contrib/views/handoff and build/dual_contrib/views/handoff, and
+the abstracts, timing models and integration constraints are kept in
+views/contrib and views/dual_contrib. The two abstracts are equal (``make
+check-lef-pair REVISION=contrib PAIR_REVISION=dual_contrib``); they differ
+from the 4:1 block's in outline and in every pin.
+
+What changes for an integrator, against the 4:1 block:
+
+- Outline: 273.51 x 136.62 um (37,367 um2) instead of 384.48 x 97.2 um.
+  Core 272.43 x 135.54 um with a 0.54 um margin; rows of 0.27 um.
+- Pins on all four edges, facing the neighbours: window fill on the north
+  edge (M5), source pixels and vectors on the west edge and decisions on the
+  east edge (M4), clocks, resets, AHB and scan on the south edge (M5). clk
+  enters at the middle of the south edge. Each interface is contiguous and
+  in bit order.
+- The SRAMs sit in the north band and the south-west, not along one edge;
+  the block's obstructions cover M1 to M7 as before, and M8 and above are
+  free for the top's wires and bumps.
+- Supply: the M7 straps remain the supply pins, at the same 10.8 um pitch,
+  now 136 um long; the static IR drop is 1.69% (base) and 1.67% (dual) of
+  the supply on the workload, against 1.75% in the 4:1 block.
+- Clocks, modes, port budgets, register map, ID, scan chains (16, of which
+  chain 15 holds the AHB registers on hclk), the reset scheme and the
+  timing models' corners are those of the 4:1 block. Only the chains'
+  order changes, and their ends now lie by the south scan pins.
+
+The pins of the derivative's base (``make pin-table REVISION=contrib``;
+positions in um from the lower left corner of the die, along x on the
+north and south edges and along y on the west and east edges; the dual
+revision's are the same, frozen by its sign-off):
+
+.. include:: pin_table_contrib.rst
+
+The floorplan. The bank groups stand flush with the north edge in the
+north-west and north-east corners, each in two facing pairs with 20 um pin
+channels, with a 50 um gap between the groups under the window fill pins;
+the source buffer and the vector store stand 16 um into the core in the
+south-west beside the source and vector pins, their pins facing east. The
+placer, unfenced, puts each interpolator under its bank group down to the
+south edge, u_cost, u_cand, u_decide and u_seq in the middle column, and
+u_regs and the synchronizers by the AHB pins on the south edge.
+
+.. image:: layout_routed_contrib.png
+
+The picture is the routed derivative base (``make picture-routed
+REVISION=contrib``, run r24).
+
+The tree. The clk trunk rises from the south pin to the die's centre, and
+an RVT tree spreads from there, with leaf clusters of up to 64 registers
+within 60 um; the SRAMs are clocked one level above their nearest leaf, and
+the scan chains are ordered along the leaves. The sign-off reads 311 ps of
+insertion at SS (release 1.2's 4:1 base: 367 ps), 48.6 ps of skew (36.7 ps)
+and 15.5 ps of port-register spread (21.0 ps; bar 5% of the period,
+45.5 ps); the dual revision 316 ps, 39.5 ps and 12.2 ps. The registers'
+clock slew is 39.9 ps at TT.
+
+Figures (the sign-off runs of r24, at the specification's corners; release
+1.2's base in the 4:1 outline from r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - contrib
+     - dual_contrib
+     - release 1.2 base (4:1)
+   * - setup slack, func, SS (ps)
+     - +16.7
+     - +22.4
+     - +19.8
+   * - hold slack, func, FF (ps)
+     - +6.0
+     - +9.9
+     - +8.4
+   * - shift at SS: register setup, rst_n recovery (ps)
+     - +652.7, +539.1
+     - +621.1, +444.7
+     - +452.1, +339.9
+   * - port-register spread at SS (ps; bar 45.5)
+     - 15.5
+     - 12.2
+     - 21.0
+   * - static IR drop (estimate)
+     - 1.69%
+     - 1.67%
+     - 1.75%
+   * - SLVT share of cells (limit 35%)
+     - 3.0% of 80,968
+     - 3.5% of 78,293
+     - 2.7%
+   * - cells' power on the workload, TT (mW; bound)
+     - 29.33 (30.02)
+     - 26.60 (27.52)
+     - 30.01
+   * - power on the workload, TT, of it SRAMs (mW)
+     - 99.4, 70.1
+     - 96.6, 70.0
+     - 100.0, 70.0
+   * - leakage (mW)
+     - 1.340
+     - 1.342
+     - 1.340
+   * - hold buffers, spares
+     - 2,444, 1,224
+     - 2,298, 1,206
+     - 3,193, 1,242
+   * - routed signal wire (um)
+     - 524,709
+     - 520,581
+     - 520,400
+   * - cycles a CU, sustained workload
+     - 512
+     - 512
+     - 512
+
+Power by group, in mW on the workload at TT (``make power-census``; release
+1.2's 4:1 base, r17, in brackets): clock tree 5.24 (5.82), of it 791 tree
+buffers 4.89 (947, 5.46) and the trunk 0.04 (0.06); registers 12.58
+(12.52); combinational logic 8.63 (8.54); repair buffers 2.60 (2.77); hold
+buffers 0.06 (0.13); spares 0.22 (0.23). The dual revision: tree 4.88,
+registers 11.44, logic 7.58, repair buffers 2.42, hold buffers 0.05, spares
+0.22. The tree is cheaper because its leaf clusters are larger; the way from
+the south pin is short, but the trunk was never more than 0.06 mW of it.
+
+Metal-fix headroom. The derivative keeps release 1.2's margins: 15 ps of
+repair margin on every path, for a fix that adds a load, and the factor
+registers' 50 ps reserve for the dual drop's select. Register data inputs by setup
+slack at SS on the routed layout (``make register-slack``, r24; base / dual):
+u_cand 1,534 / 1,545 inputs, a gate fits at 80.6% / 81.8%; u_seq 749, 81.8%
+/ 75.3%; u_regs 273 / 318, 100%; u_decide 1,945, 95.5% / 93.3%. The worst
+inputs of u_cand, u_seq and u_decide are at +19 to +23 ps, where only a load
+can go.
+
 Figures of release 1.2
 ----------------------
 

@@ -215,3 +215,21 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - as r20
+   * - r23
+     - f766ac3 (first layout), de1a712 (tree's leaf clusters)
+     - the derivative's first placement and layout, both revisions, to GDS; whole sign-off of the base (SIGNOFF FAIL on the cells' power, 30.18 mW of 30.02); tree trials at the tree stage
+     - +22.0 contrib (sign-off); -145.2 before the tree's repair
+     - 0.00 (-7.14 before the repair)
+     - +8.4 contrib
+     - 1 edge contrib (global route, inside u_interp_fwd), 0 dual_contrib
+     - 0
+     - 13,142 contrib
+   * - r24
+     - de1a712 (layouts), 914eda0 (views), 7326d6b (runs/signoff.csv)
+     - both derivative revisions signed off whole with the record (SIGNOFF PASS, 29 and 30 checks), the base again with the release bars (SIGNOFF PASS, 30 checks)
+     - +16.7 contrib, +22.4 dual_contrib
+     - 0.00
+     - +6.0, +9.9
+     - 0
+     - 0
+     - 13,034 contrib; 12,927 dual_contrib

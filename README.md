@@ -13,7 +13,10 @@ carries spare cells, and the dual-hypothesis revision is delivered two ways:
 laid out afresh (`dual`), and as a change of metal and via layers only on the
 base's routed layout (`dual_metal`). From release 1.3 both revisions also come
 in a 1.25 GHz speed grade (`fast` and `dual_fast`) in the same outline and
-pins.
+pins. Release 1.4 adds a derivative of release 1.2's base and relaid dual
+revision in a 2:1 outline of 273.51 x 136.62 um for a two-engine SoC
+(`contrib` and `dual_contrib`), with its own pins, floorplan, grid, tree,
+scan order, spare placement and abstract.
 
 ![Routed base of release 1.2: units by colour, cells outside the units by kind, spares in black with their cluster centres ringed](doc/layout_routed.png)
 
@@ -21,9 +24,41 @@ The picture is the routed base of release 1.2 in the frozen outline of
 384.48 x 97.2 um (`make picture-routed`, run r17). doc/layout_routed_dual_metal.png
 shows the metal-only revision of release 1.2, with the 259 spares it uses in
 cyan (run r17), and doc/layout_routed_fast.png the 1.25 GHz grade's base
-(run r19).
+(run r19). doc/layout_routed_contrib.png shows the derivative's base in its
+2:1 outline (run r24).
 
-## Release 1.3
+## Release 1.4
+
+Release 1.4 is release 1.2's function in a 2:1 outline for a contribution
+encoder that carries two engines, at the 1.1 GHz grade's clocks, modes and
+port budgets, as two more revisions of release 1.2's sources: `contrib`,
+the base, and `dual_contrib`, the dual-hypothesis revision laid out afresh,
+both with the spare plan (plan, section "Release 1.4: a derivative in a
+2:1 outline"). The die is 273.51 x 136.62 um; window fill enters on the
+north edge, source pixels and vectors on the west, decisions leave on the
+east, and clocks, resets, AHB and scan use the south edge with clk at its
+middle. RELEASE_14_COMMIT
+
+The first floorplan, with the bank groups in the north corners, the stores
+in the south-west and the centre units together, was kept as the
+placement, congestion map and paths showed it (run r23): no pin entry is
+congested, and the loop into u_cand's medians and the CU start are better
+than in the 4:1 outline (-7.8 ps and met, against -19.1 and -19.7 ps before
+the tree's repair), with 1 to 3% wire in every class. The pins were frozen
+at that first layout. Its cells' power was 30.18 mW against the bound of
+30.02 mW: the tree did not get cheaper from the south-middle pin, because
+its leaves, not the way from the pin, set its power. Leaf clusters of up to
+64 registers within 60 um (the derivative's setting only) took the tree
+from 5.87 to 5.24 mW and the cells' power to 29.33 mW (r23, r24).
+
+Both revisions gave SIGNOFF PASS against the derivative's limits in whole
+runs with the record (r24): the base with 29 checks, then 30 with the
+release bars; the dual revision with 30, its frozen check against the
+derivative base among them. Setup at SS +16.7 and +22.4 ps, hold at FF
++6.0 and +9.9 ps, cells' power 29.33 of 30.02 mW and 26.60 of 27.52 mW, SLVT
+3.0% and 3.5% of cells, IR 1.69% and 1.67%; every own step passed on both,
+the routed netlists are EQUIVALENT to their RTL, and the two abstracts are
+equal. RELEASE_14_R25
 
 Release 1.3 adds a 1.25 GHz speed grade (800 ps) for a three-engine encoder
 SoC, in release 1.0's outline, pins and pin order, as two more revisions of
@@ -134,29 +169,29 @@ ec43245, the two dual revisions on 9a89494, all three layouts from the flow of
 9a89494); release 1.1's from r12, r07 and r13 (section "Release 1.1 figures"
 below) and the census of r15.
 
-| Target | Specification | Base, 1.2 | Dual, relaid, 1.2 | Dual, metal-only, 1.2 | Base, 1.25 GHz (fast) | Dual, 1.25 GHz (dual_fast) | Release 1.1 (base / relaid / metal-only) | Status |
-|---|---|---|---|---|---|---|---|---|
-| Cells' power on the workload, TT (`power_mw - macro_power_mw`) | 15% below release 1.1's: base at most 27.9 mW, relaid 24.40, metal-only 25.57; 1.25 GHz grade: at most release 1.1's scaled to the clock, 37.3 mW (fast), 32.6 (dual_fast) | 30.01 mW, -8.6% (r17) | 27.28 mW, -5.0% (r17) | 27.38 mW, -9.0% (r17) | 35.04 mW of 37.3 (r20) | 31.49 mW of 32.6 (r20) | 32.84 / 28.71 / 30.09 mW (r15) | open: missed after three attempts (r16), listed in signoff/pending; met for the grade |
-| Hold buffers (`make cell-kinds`) | base at most half of release 1.1's, 3,828 | 3,193 (r17) | 3,213 (r17) | the base's 3,193 | 3,087 (r20) | 3,317 (r20) | 7,656 / 5,627 / 7,656 (r15) | met |
-| Leakage on the workload, TT | not higher than release 1.1's; the grade: reported | 1.340 mW (at most 1.3845, r17) | 1.336 mW (at most 1.357, r17) | 1.340 mW (at most 1.3849, r17) | 1.371 mW (r20) | 1.367 mW (r20) | 1.3845 / 1.357 / 1.3849 | met |
-| Power on the workload, TT | reported | 100.0 mW, of it 70.0 for the SRAMs (r17, estimate) | 97.3 mW (r17, estimate) | 97.4 mW (r17, estimate) | 114.5 mW, of it 79.4 for the SRAMs (r20, estimate) | 111.0 mW (r20, estimate) | 102.9 / 98.8 / 100.1 mW | figure only |
-| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0; the grade: 800 ps | +19.8 ps (r17) | +20.9 ps (r17) | +8.6 ps (r17) | +17.7 ps (r20) | +15.4 ps (r20) | +41.8 / +27.4 / +42.2 ps | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.4 ps (r17) | +10.1 ps (r17) | +8.4 ps (r17) | +9.3 ps (r20) | +10.1 ps (r20) | +7.0 / +9.0 / +6.8 ps | met |
-| Scan shift, 10 ns | slack >= 0 | setup +452.1 ps, hold +8.4 ps (r17) | setup +460.6 ps, hold +10.1 ps (r17) | setup +233.5 ps, hold +8.4 ps (r17) | setup +535.3 ps, rst_n recovery +183.7 ps, hold +9.3 ps (r20) | setup +500.2 ps, rst_n recovery +155.5 ps, hold +10.1 ps (r20) | setup +395.5 / +391 / +164.5 ps | met |
-| Port budgets and port-register skew | the specification's budgets; the grade keeps the absolute budgets, skew within 5% of 800 ps | sdc, constrained and clocks checks pass, port skew 21.0 ps of 45.5 (r17) | the same, 12.4 ps (r17) | the same, 21.1 ps (r17) | sdc, constrained and clocks checks pass, port skew 20.7 ps of 40 (r20) | the same, 15.9 ps of 40 (r20) | 6.2 / 9.9 / 6.3 ps | met |
-| SLVT share | at most 35% of cells, and no higher than release 1.1's | 2.7% (vt-share, r17) | 2.1% (r17) | 2.7% (r17) | 5.3% (vt-share, r20) | 5.9% (r20) | 9.9% / 6.4% / 9.9% | met |
-| Static IR drop | at most 3% a rail | 1.75% (r17, estimate) | 1.76% (r17, estimate) | 1.75% (r17, estimate) | 1.99% (r20, estimate) | 2.00% (r20, estimate) | 1.76% each | met |
-| Sustained throughput | at most 563 cycles a CU; the grade: 512 | 512 (r17) | 512 (r17) | 512 (r17) | 512 (r20) | 512 (r20) | 512 each | met |
-| Coverage | 90% of lines and branches | 99.7%, 95.4% (r17) | 99.7%, 95.4% (r17) | the dual RTL's, 99.7%, 95.4% (r17) | 99.7%, 95.4% (r20) | 99.7%, 95.4% (r20) | 99.7%, 98.1% each | met; the gating patch's kept load conditions add 16 unreachable branches, see open items |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` (before 70b88aa) | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` | 26 of 30, 18 of 20 (r17) | 26 of 30, 18 of 20 (r20) | 26 of 30, 18 of 20 (r20) | 26 of 30, 18 of 20 each | met |
-| Scan | full scan | 16,514 scan flops, all on the 16 chains; chains shift (scan-census, scan-sim, r17) | 16,379, all on the chains (r17) | 16,514, all on the chains (r17) | 16,516 scan flops, all on the 16 chains; chains shift (scan-census, scan-sim, r20) | 16,561 scan flops, all on the chains; chains shift (r20) | the same | met |
-| Outline, pins and pin order | frozen against release 1.0 | frozen check passes; abstract equal to release 1.0's (check-lef-pair) | frozen against the base; abstract equal to the base's | frozen with base_layers; abstract equal to the base's | frozen against release 1.0; abstract equal to the base's (check-lef-pair, r20) | the same (r20) | the same | met |
-| Metal-only change | metal and via layers only, timing closed with spares and routing | - | - | M2 to M7 and V1 to V6 differ, no cell added, removed, moved or resized, 258 spares taken and 355 nets routed again (frozen base_layers and gds-diff, r17) | - | - | 250 spares, 414 nets (r13) | met |
-| Spare plan | the plan's mix by master and flavour, coverage distance | 1,242 in 53 clusters, the plan's mix exactly, farthest logic cell 34.7 um of 36 (spare-census, r17); one coverage cluster fewer than release 1.1's, since the plan adds them only beyond the reach | none | the same, 258 in use (spare-census, r17) | 1,278 in 55 clusters, the plan's mix exactly, farthest logic cell 34.8 um (spare-census, r20) | 1,260 in 54 clusters, the plan's mix exactly, farthest logic cell 35.2 um (spare-census, r20) | 1,260 in 54, 35.1 um; 250 in use (r13) | met |
-| Signal layers, DRC | M1 to M7, no DRC | M2 to M7, 0 DRC, 0 opens (r17) | the same (r17) | the same (r17) | M2 to M7, 0 DRC (r20) | the same, 0 DRC (r20) | the same | met |
-| Equivalence with the RTL | proved | placed base EQUIVALENT, 1,198 points (`make equivalence`, r18) | routed netlist EQUIVALENT, 1,198 points (r18) | INCONCLUSIVE, no point decided (r18); the sign-off's rtl and equiv checks pass (r17) | routed netlist EQUIVALENT, 1,198 points (`make equivalence-routed`, r19, r20) | the same (r19, r20) | base only | open for the metal-only netlist, see open items |
-| Released layouts rebuilt | r08, r12, r13, r07 from HEAD, bit for bit; r17's three from release 1.3 | DEF, GDS and netlists equal for all seven (`make rebuild-released`, r21; r18 for the first four) | the same (r21) | the same (r21) | - | - | - | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, goals open (r17, ec43245; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS each (r12, r07, r13; r14 with the release bars) | release 1.2 open: the cells' power goals; the 1.25 GHz grade met |
+| Target | Specification | Base, 1.2 | Dual, relaid, 1.2 | Dual, metal-only, 1.2 | Base, 1.25 GHz (fast) | Dual, 1.25 GHz (dual_fast) | Base, 2:1 derivative (contrib) | Dual, 2:1 derivative (dual_contrib) | Release 1.1 (base / relaid / metal-only) | Status |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Cells' power on the workload, TT (`power_mw - macro_power_mw`) | 15% below release 1.1's: base at most 27.9 mW, relaid 24.40, metal-only 25.57; 1.25 GHz grade: at most release 1.1's scaled to the clock, 37.3 mW (fast), 32.6 (dual_fast); derivative: at most release 1.2's, 30.02 mW (contrib), 27.52 (dual_contrib) | 30.01 mW, -8.6% (r17) | 27.28 mW, -5.0% (r17) | 27.38 mW, -9.0% (r17) | 35.04 mW of 37.3 (r20) | 31.49 mW of 32.6 (r20) | 29.33 mW of 30.02 (r24) | 26.60 mW of 27.52 (r24) | 32.84 / 28.71 / 30.09 mW (r15) | open: missed after three attempts (r16), listed in signoff/pending; met for the grade and the derivative |
+| Hold buffers (`make cell-kinds`) | base at most half of release 1.1's, 3,828 | 3,193 (r17) | 3,213 (r17) | the base's 3,193 | 3,087 (r20) | 3,317 (r20) | 2,444 (r24) | 2,298 (r24) | 7,656 / 5,627 / 7,656 (r15) | met |
+| Leakage on the workload, TT | not higher than release 1.1's; the grade: reported | 1.340 mW (at most 1.3845, r17) | 1.336 mW (at most 1.357, r17) | 1.340 mW (at most 1.3849, r17) | 1.371 mW (r20) | 1.367 mW (r20) | 1.340 mW (r24) | 1.342 mW (r24) | 1.3845 / 1.357 / 1.3849 | met |
+| Power on the workload, TT | reported | 100.0 mW, of it 70.0 for the SRAMs (r17, estimate) | 97.3 mW (r17, estimate) | 97.4 mW (r17, estimate) | 114.5 mW, of it 79.4 for the SRAMs (r20, estimate) | 111.0 mW (r20, estimate) | 99.4 mW, of it 70.1 for the SRAMs (r24, estimate) | 96.6 mW (r24, estimate) | 102.9 / 98.8 / 100.1 mW | figure only |
+| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0; the grade: 800 ps | +19.8 ps (r17) | +20.9 ps (r17) | +8.6 ps (r17) | +17.7 ps (r20) | +15.4 ps (r20) | +16.7 ps (r24) | +22.4 ps (r24) | +41.8 / +27.4 / +42.2 ps | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.4 ps (r17) | +10.1 ps (r17) | +8.4 ps (r17) | +9.3 ps (r20) | +10.1 ps (r20) | +6.0 ps (r24) | +9.9 ps (r24) | +7.0 / +9.0 / +6.8 ps | met |
+| Scan shift, 10 ns | slack >= 0 | setup +452.1 ps, hold +8.4 ps (r17) | setup +460.6 ps, hold +10.1 ps (r17) | setup +233.5 ps, hold +8.4 ps (r17) | setup +535.3 ps, rst_n recovery +183.7 ps, hold +9.3 ps (r20) | setup +500.2 ps, rst_n recovery +155.5 ps, hold +10.1 ps (r20) | setup +652.7 ps, rst_n recovery +539.1 ps, hold +6.0 ps (r24) | setup +621.1 ps, rst_n recovery +444.7 ps, hold +9.9 ps (r24) | setup +395.5 / +391 / +164.5 ps | met |
+| Port budgets and port-register skew | the specification's budgets; the grade keeps the absolute budgets, skew within 5% of 800 ps | sdc, constrained and clocks checks pass, port skew 21.0 ps of 45.5 (r17) | the same, 12.4 ps (r17) | the same, 21.1 ps (r17) | sdc, constrained and clocks checks pass, port skew 20.7 ps of 40 (r20) | the same, 15.9 ps of 40 (r20) | sdc, constrained and clocks checks pass, port skew 15.5 ps of 45.5 (r24) | the same, 12.2 ps (r24) | 6.2 / 9.9 / 6.3 ps | met |
+| SLVT share | at most 35% of cells, and no higher than release 1.1's | 2.7% (vt-share, r17) | 2.1% (r17) | 2.7% (r17) | 5.3% (vt-share, r20) | 5.9% (r20) | 3.0% (vt-share, r24) | 3.5% (r24) | 9.9% / 6.4% / 9.9% | met |
+| Static IR drop | at most 3% a rail | 1.75% (r17, estimate) | 1.76% (r17, estimate) | 1.75% (r17, estimate) | 1.99% (r20, estimate) | 2.00% (r20, estimate) | 1.69% (r24, estimate) | 1.67% (r24, estimate) | 1.76% each | met |
+| Sustained throughput | at most 563 cycles a CU; the grade: 512 | 512 (r17) | 512 (r17) | 512 (r17) | 512 (r20) | 512 (r20) | 512 (r24) | 512 (r24) | 512 each | met |
+| Coverage | 90% of lines and branches | 99.7%, 95.4% (r17) | 99.7%, 95.4% (r17) | the dual RTL's, 99.7%, 95.4% (r17) | 99.7%, 95.4% (r20) | 99.7%, 95.4% (r20) | 99.7%, 95.4% (r24) | 99.7%, 95.4% (r24) | 99.7%, 98.1% each | met; the gating patch's kept load conditions add 16 unreachable branches, see open items |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` (before 70b88aa) | 26 of 30, 18 of 20 (r17); 28 of 30, 17 of 20 with `--seed 2` | 26 of 30, 18 of 20 (r17) | 26 of 30, 18 of 20 (r20) | 26 of 30, 18 of 20 (r20) | 26 of 30, 18 of 20 (r24) | 26 of 30, 18 of 20 (r24) | 26 of 30, 18 of 20 each | met |
+| Scan | full scan | 16,514 scan flops, all on the 16 chains; chains shift (scan-census, scan-sim, r17) | 16,379, all on the chains (r17) | 16,514, all on the chains (r17) | 16,516 scan flops, all on the 16 chains; chains shift (scan-census, scan-sim, r20) | 16,561 scan flops, all on the chains; chains shift (r20) | 16,510 scan flops, all on the 16 chains; chains shift (scan-census, scan-sim, r24) | 16,555 scan flops, all on the chains; chains shift (r24) | the same | met |
+| Outline, pins and pin order | frozen against release 1.0; the derivative: 273.51 x 136.62 um, its own pins frozen at its first clean layout | frozen check passes; abstract equal to release 1.0's (check-lef-pair) | frozen against the base; abstract equal to the base's | frozen with base_layers; abstract equal to the base's | frozen against release 1.0; abstract equal to the base's (check-lef-pair, r20) | the same (r20) | 273.51 x 136.62 um, the die's width, height and area goals pass; pins frozen at the first layout (r23), the kept abstract rebuilt equal (r24) | frozen against the derivative base; abstract equal to it (check-lef-pair, r24) | the same | met |
+| Metal-only change | metal and via layers only, timing closed with spares and routing | - | - | M2 to M7 and V1 to V6 differ, no cell added, removed, moved or resized, 258 spares taken and 355 nets routed again (frozen base_layers and gds-diff, r17) | - | - | - | - | 250 spares, 414 nets (r13) | met |
+| Spare plan | the plan's mix by master and flavour, coverage distance | 1,242 in 53 clusters, the plan's mix exactly, farthest logic cell 34.7 um of 36 (spare-census, r17); one coverage cluster fewer than release 1.1's, since the plan adds them only beyond the reach | none | the same, 258 in use (spare-census, r17) | 1,278 in 55 clusters, the plan's mix exactly, farthest logic cell 34.8 um (spare-census, r20) | 1,260 in 54 clusters, the plan's mix exactly, farthest logic cell 35.2 um (spare-census, r20) | 1,224 in 52 clusters, the plan's mix exactly, farthest logic cell 34.0 um (spare-census, r24) | 1,206 in 51 clusters, the plan's mix exactly, farthest logic cell 33.9 um (spare-census, r24) | 1,260 in 54, 35.1 um; 250 in use (r13) | met |
+| Signal layers, DRC | M1 to M7, no DRC | M2 to M7, 0 DRC, 0 opens (r17) | the same (r17) | the same (r17) | M2 to M7, 0 DRC (r20) | the same, 0 DRC (r20) | M2 to M7, 0 DRC (r24) | the same, 0 DRC (r24) | the same | met |
+| Equivalence with the RTL | proved | placed base EQUIVALENT, 1,198 points (`make equivalence`, r18) | routed netlist EQUIVALENT, 1,198 points (r18) | INCONCLUSIVE, no point decided (r18); the sign-off's rtl and equiv checks pass (r17) | routed netlist EQUIVALENT, 1,198 points (`make equivalence-routed`, r19, r20) | the same (r19, r20) | routed netlist EQUIVALENT (`make equivalence-routed`, r24) | the same (r24) | base only | open for the metal-only netlist, see open items |
+| Released layouts rebuilt | r08, r12, r13, r07 from HEAD, bit for bit; r17's three from release 1.3; r20's two from release 1.4 | DEF, GDS and netlists equal for all seven (`make rebuild-released`, r21; r18 for the first four) | the same (r21) | the same (r21) | - | - | - | - | - | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, goals open (r17, ec43245; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS, 29 checks with the record (r24); with the release bars SIGNOFF PASS, 30 checks (r24) | SIGNOFF PASS, 30 checks with the record (r24) | SIGNOFF PASS each (r12, r07, r13; r14 with the release bars) | release 1.2 open: the cells' power goals; the 1.25 GHz grade and the derivative met |
 
 ### Release 1.1 figures
 
@@ -189,7 +224,23 @@ Release 1.1).
 ## Open items
 
 signoff/pending lists the first, the cells' power goals of release 1.2; the
-others are not sign-off items. The 1.25 GHz grade has no open sign-off item.
+others are not sign-off items. The 1.25 GHz grade and the derivative have no
+open sign-off item.
+
+- The derivative's margins. Its base holds hold at FF with +6.0 ps (release
+  1.2's 4:1 base: +8.4 ps), the worst a scan hop from a spare flop into a
+  chain; the larger leaf clusters raised the tree's skew from 36.7 to
+  48.6 ps at SS, with the port registers' spread at 15.5 ps of 45.5 and the
+  registers' clock slew at 39.9 ps of the sign-off's 60 ps at TT (r24).
+  Its cells' power is 0.69 mW under the bound in the base and 0.92 mW in
+  the dual revision.
+- The derivative's wires. Routed signal wire is 0.8% longer than in the 4:1
+  outline (524,709 against 520,400 um), most of it in the interpolators,
+  which stand under their bank groups down to the south edge; the tree's
+  saving more than covers it (r23, r24).
+- The derivative has no metal-only revision: its base carries the spares
+  and the factor registers' reserve, so the dual drop could be made in metal
+  on it, but release 1.4 delivers the dual revision laid out afresh only.
 
 - Metal-fix headroom of the 1.25 GHz grade. The grade keeps the 15 ps repair
   margin, which covers an added load only, and drops the factor registers'
@@ -268,15 +319,20 @@ others are not sign-off items. The 1.25 GHz grade has no open sign-off item.
     make place                  # synthesis through global placement, build/
     make layout                 # on to clock trees, routing, fill and GDS
     make views                  # netlists, DEF, SPEF, LEF abstract, Liberty, integration SDC
-    make signoff                # release 1.0's base, then base, dual_metal, dual, fast and dual_fast: layout,
-                                # views, the sign-off command, own scripts, and the abstracts against the base's
+    make signoff                # release 1.0's base, then base, dual_metal, dual, fast, dual_fast, contrib and
+                                # dual_contrib: layout, views, the sign-off command, own scripts, and the abstracts
+                                # against the base's (the derivative's against each other);
+                                # SIGNOFF_RELEASE_REVISIONS names the revisions held to the release bars
     make REVISION=dual layout   # the dual-hypothesis revision laid out afresh, in build/dual/
     make REVISION=dual_metal layout  # the same as a metal-only change of the base, in build/dual_metal/
     make REVISION=fast layout   # the base at the 1.25 GHz grade, in build/fast/ (REVISION=dual_fast: the dual revision)
+    make REVISION=contrib layout  # the derivative's base in the 2:1 outline, in build/contrib/ (REVISION=dual_contrib)
+    make placement-figures      # group-to-centre wire length and peak cell density of a placed layout
+    make pin-table              # the hand-off note's pin table (REVISION=contrib: the derivative's)
     make endpoint-classes       # failing setup endpoints at SS by class, on the tree stage before its repair
     make register-slack         # register inputs of u_cand, u_seq, u_regs and u_decide by setup slack, routed
     make RELEASE=1.0 layout     # release 1.0's base without spares, in build/base_1.0/ (RELEASE=1.1: release_1.1/)
-    make rebuild-released       # the layouts of r08, r07, r12, r13 and r17 rebuilt and compared with their digests
+    make rebuild-released       # the layouts of r08, r07, r12, r13, r17 and r20 rebuilt and compared with their digests
     make power-census           # power by group and unit, gating, hold and repair buffers of a signed-off layout
     make power-estimate         # the flow's power of a layout stage on a sign-off run's workload activity
     make spare-census           # spares by cluster, master and flavour against the plan's mix
@@ -288,11 +344,21 @@ others are not sign-off items. The 1.25 GHz grade has no open sign-off item.
     make equivalence            # placed netlist against the RTL (EQUIVALENCE_LAYOUT for another, tools/README.rst)
     bash .ci/run                # what CI runs
 
+CI (.ci/run, `make ci`) lays out release 1.2's base and its metal-only
+revision to GDS with their checks, places the 1.25 GHz grade's base and the
+derivative's base, runs the floorplan check on release 1.2's and the
+derivative's placed bases and the early sign-off on all three placed bases,
+and runs the function checks of the base and dual RTL. The relaid dual
+revisions, the grade's and the derivative's routed layouts, their views and
+every whole sign-off run are built only by `make signoff`.
+
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its inputs changes. `RELEASE` (1.0, 1.1 or 1.2, the default) selects a
 release's sources, patches, flow settings and build folders; the 1.25 GHz
 grade's revisions build on release 1.2's sources, with constraints/func_fast.sdc
-and the grade's limits. From release 1.2
+and the grade's limits, and so do the derivative's, with the 1.1 GHz grade's
+constraints, the derivative's limits and the slot's floorplan settings
+(flow/config.tcl). From release 1.2
 the base's RTL is rtl/ with eco/power_gating.patch, in build/rtl, and the
 dual revision's RTL, built by `make dual-rtl`, is that with
 eco/dual_hypothesis.patch on top. The metal-only revision's change is
@@ -321,7 +387,7 @@ with NumPy runs the reference model, and pytest its tests.
 | constraints/ | SDC by mode (func, shift) and the 1.25 GHz grade's func |
 | flow/ | layout and view scripts, one a stage |
 | scripts/ | own checks, pictures and the pin table |
-| signoff/ | sign-off configurations of the five revisions and the locked limits of both grades |
+| signoff/ | sign-off configurations of the seven revisions and the locked limits of both grades and the derivative |
 | views/ | hand-off LEF, Liberty and integration SDC of each revision |
 | doc/ | plan, interface, integration notes, hand-off note, change note, design review |
 | runs/ | table of runs and their records |
