@@ -32,6 +32,18 @@ hand-off, section "The 1.25 GHz grade"). The Liberty model is optimistic on
 rst_n in the same way as described below, so the top keeps its own 800 ps
 bound on the path to the rst_n pin.
 
+The derivative of release 1.4 (``contrib`` and ``dual_contrib``) serves a
+contribution encoder of two engines at 30 frames a second: each engine
+takes a contiguous half of the CTU rows as its own slice, 34 of the 68 CTU
+rows of the padded picture, which at 1.1 GHz leaves 561.7 cycles a CU, as
+in the four-engine encoder. Clocks, budgets, streams, register map and
+software sequence are those of this note; the outline (273.51 x
+136.62 um) and the pins differ: window fill on the north edge, source
+pixels and vectors on the west, decisions on the east, and clocks, resets,
+AHB and scan on the south edge. Its views are in views/contrib and
+views/dual_contrib (Mataura-IMD hand-off, section "The derivative in the
+2:1 outline").
+
 Streams
 -------
 

@@ -1211,6 +1211,21 @@ relaid dual revision took 27.28 mW without spares, and the spare plan costs
 carries the spares, is held to at most 27.52 mW by its configuration as a
 second bound on the limits' figure (design review R31).
 
+What the first layout showed (run r23). The first floorplan was kept: no
+pin entry is congested, the four centre units stay together, and the loop
+into u_cand's medians and the CU start are better than in the 4:1 outline
+before the tree's repair (-7.8 ps and met, against -19.1 and -19.7 ps), with
+1 to 3% wire in every class; the worst endpoints are inside the
+interpolators, where logic depth and the tree's skew set them. Insertion
+fell as expected (326 ps mean at SS against 392), but the tree's power did
+not: with the tree builder's own clusters it made 780 leaf buffers for
+16,381 registers, as in the 4:1 outline, and the leaves, not the way from
+the pin, set the tree's power, so the cells took 30.18 mW against the bound
+of 30.02. The derivative's tree therefore uses leaf clusters of up to 64
+registers within 60 um, which the tree stage's trials chose among eight:
+14% fewer leaf buffers, the tree at 5.24 mW and the cells at 29.33 mW in
+the sign-off (r24), with the registers' clock slew at 40 ps at TT.
+
 Targets. Both derivative revisions reach SIGNOFF PASS in both modes against
 the derivative's limits with the release bars: setup at SS and hold at FF,
 shift, port budgets and port-register skew, IR drop, SLVT share, DRC, the

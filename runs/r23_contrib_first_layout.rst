@@ -40,8 +40,8 @@ flow/congestion.tcl (0.25 adjustment on every signal layer).
      - 18.32%, none
      - 18.24%, 15 (3 horizontal), at the north pin row
    * - tightest routing area
-     - 90% at (37.6, 87.8) um, inside the forward interpolator; no pin
-       entry above 85%
+     - 90% at (37.6, 87.8) um, inside the forward interpolator, so no pin
+       entry is above 90%
      - 97% at (209.8, 94.6) um, the north pins' entry
    * - worst setup slack at SS, ideal clocks (TNS)
      - -84.9 ps (-0.18 ns), 4 endpoints

@@ -37,7 +37,9 @@ both with the spare plan (plan, section "Release 1.4: a derivative in a
 2:1 outline"). The die is 273.51 x 136.62 um; window fill enters on the
 north edge, source pixels and vectors on the west, decisions leave on the
 east, and clocks, resets, AHB and scan use the south edge with clk at its
-middle. RELEASE_14_COMMIT
+middle. Release 1.4 is commit 37fdfc9 (flow, scripts, make rules,
+configurations, views and pin table); runs/signoff.csv holds its record rows
+from 7326d6b, and the commits after it add records and documents only.
 
 The first floorplan, with the bank groups in the north corners, the stores
 in the south-west and the centre units together, was kept as the
