@@ -13,6 +13,9 @@ and the same register map, and the ID register tells the base from the other
 two (Mataura-IMD interface, section "Dual-hypothesis revision"). The ports and registers are specified in
 the interface document, and the integration notes (Mataura-IMD integration
 notes) give the picture split, the streams and the software sequence.
+The 1.25 GHz grade of release 1.3 takes the same outline and pins. The
+derivative of release 1.4 is the same function in a 2:1 outline with its
+own pins and abstract (section "The derivative in the 2:1 outline").
 
 Views
 -----
