@@ -233,3 +233,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - 13,034 contrib; 12,927 dual_contrib
+   * - r25
+     - cc2a502
+     - ``make signoff`` from a clean checkout, one command, exit 0: the grade's and the derivative's four with the release bars SIGNOFF PASS, release 1.2's three SIGNOFF OPEN (listed power goals); ``make rebuild-released``, nine layouts bit for bit; CI from a clean clone, 23 steps
+     - as r17, r20 and r24
+     - 0.00
+     - as r17, r20 and r24
+     - 0
+     - 0
+     - as r17, r20 and r24

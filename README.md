@@ -60,7 +60,17 @@ derivative base among them. Setup at SS +16.7 and +22.4 ps, hold at FF
 +6.0 and +9.9 ps, cells' power 29.33 of 30.02 mW and 26.60 of 27.52 mW, SLVT
 3.0% and 3.5% of cells, IR 1.69% and 1.67%; every own step passed on both,
 the routed netlists are EQUIVALENT to their RTL, and the two abstracts are
-equal. RELEASE_14_R25
+equal. From a clean checkout of cc2a502 beside the working tree, with an
+empty build folder and HOME, `make signoff` built and signed off every
+revision as one command (run r25, 154 minutes, exit 0): the grade's and the
+derivative's four with the release bars, each SIGNOFF PASS (31, 31, 30 and
+31 checks, lock and record among them), release 1.2's three SIGNOFF OPEN on
+their listed goals, 112 own steps passed, the derivative's two abstracts
+equal, and every layout equal to its release run's or r24's bit for bit.
+`make rebuild-released` rebuilt all nine released layouts bit for bit, r20's
+two of release 1.3 among them, and CI (.ci/run) passed from a clean clone
+with an empty HOME: 23 steps, none failed, 19.1 minutes with the
+derivative's placement, floorplan check and early run (r25).
 
 Release 1.3 adds a 1.25 GHz speed grade (800 ps) for a three-engine encoder
 SoC, in release 1.0's outline, pins and pin order, as two more revisions of
@@ -165,7 +175,10 @@ bars for both. Its figures stay in runs/ (records r07 to r09).
 
 Each figure names the run in runs/ that measured it. The 1.25 GHz grade's
 figures come from the one-command `make signoff` of r20 (its layouts are
-r19's), which also reproduced release 1.2's figures below exactly. Release
+r19's), which also reproduced release 1.2's figures below exactly. The
+derivative's figures come from its whole sign-off runs with the record of
+r24 (layouts from the flow of de1a712), which the clean-checkout run of r25
+reproduced bit for bit with the release bars. Release
 1.2's figures come from the whole sign-off runs with the record of r17 (the base on commit
 ec43245, the two dual revisions on 9a89494, all three layouts from the flow of
 9a89494); release 1.1's from r12, r07 and r13 (section "Release 1.1 figures"
@@ -192,8 +205,8 @@ below) and the census of r15.
 | Spare plan | the plan's mix by master and flavour, coverage distance | 1,242 in 53 clusters, the plan's mix exactly, farthest logic cell 34.7 um of 36 (spare-census, r17); one coverage cluster fewer than release 1.1's, since the plan adds them only beyond the reach | none | the same, 258 in use (spare-census, r17) | 1,278 in 55 clusters, the plan's mix exactly, farthest logic cell 34.8 um (spare-census, r20) | 1,260 in 54 clusters, the plan's mix exactly, farthest logic cell 35.2 um (spare-census, r20) | 1,224 in 52 clusters, the plan's mix exactly, farthest logic cell 34.0 um (spare-census, r24) | 1,206 in 51 clusters, the plan's mix exactly, farthest logic cell 33.9 um (spare-census, r24) | 1,260 in 54, 35.1 um; 250 in use (r13) | met |
 | Signal layers, DRC | M1 to M7, no DRC | M2 to M7, 0 DRC, 0 opens (r17) | the same (r17) | the same (r17) | M2 to M7, 0 DRC (r20) | the same, 0 DRC (r20) | M2 to M7, 0 DRC (r24) | the same, 0 DRC (r24) | the same | met |
 | Equivalence with the RTL | proved | placed base EQUIVALENT, 1,198 points (`make equivalence`, r18) | routed netlist EQUIVALENT, 1,198 points (r18) | INCONCLUSIVE, no point decided (r18); the sign-off's rtl and equiv checks pass (r17) | routed netlist EQUIVALENT, 1,198 points (`make equivalence-routed`, r19, r20) | the same (r19, r20) | routed netlist EQUIVALENT (`make equivalence-routed`, r24) | the same (r24) | base only | open for the metal-only netlist, see open items |
-| Released layouts rebuilt | r08, r12, r13, r07 from HEAD, bit for bit; r17's three from release 1.3; r20's two from release 1.4 | DEF, GDS and netlists equal for all seven (`make rebuild-released`, r21; r18 for the first four) | the same (r21) | the same (r21) | - | - | - | - | - | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, goals open (r17, ec43245; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS, 29 checks with the record (r24); with the release bars SIGNOFF PASS, 30 checks (r24) | SIGNOFF PASS, 30 checks with the record (r24) | SIGNOFF PASS each (r12, r07, r13; r14 with the release bars) | release 1.2 open: the cells' power goals; the 1.25 GHz grade and the derivative met |
+| Released layouts rebuilt | r08, r12, r13, r07 from HEAD, bit for bit; r17's three from release 1.3; r20's two from release 1.4 | DEF, GDS and netlists equal for all nine (`make rebuild-released`, r25; r21 for seven, r18 for the first four) | the same (r21) | the same (r21) | - | - | - | - | - | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, goals open (r17, ec43245; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF OPEN, 29 passed, goals open (r17, 9a89494; again in r20) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS, 30 checks (r20); with the release bars SIGNOFF PASS, 31 checks (r21) | SIGNOFF PASS, 29 checks with the record (r24); with the release bars SIGNOFF PASS, 30 checks (r24), and from a clean checkout (r25) | SIGNOFF PASS, 30 checks with the record (r24); with the release bars from a clean checkout SIGNOFF PASS, 31 checks (r25) | SIGNOFF PASS each (r12, r07, r13; r14 with the release bars) | release 1.2 open: the cells' power goals; the 1.25 GHz grade and the derivative met |
 
 ### Release 1.1 figures
 
@@ -314,7 +327,8 @@ open sign-off item.
 - The relaid dual revision carries no spares, like release 1.0's base.
 - The sign-off's lock check compares with the specification's locked limits
   where they are present, and has nothing to compare in a clean checkout
-  without them. Runs in the working tree pass it.
+  without them. Runs in the working tree pass it, and so did r25's clean
+  checkout, which stood beside it.
 
 ## Building
 
