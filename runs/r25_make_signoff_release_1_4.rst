@@ -128,7 +128,9 @@ What failed or went unchecked
   tree and committed before this run, whose record check compared with it;
   this run recorded nothing.
 - ``make check-floorplan-bad`` (a spoiled floorplan that must fail) runs on
-  release 1.2's base only, in CI; the derivative's floorplan check has no
-  case of its own that must fail, though it shares the script.
+  release 1.2's base only, in CI. Run by hand on the derivative's placed
+  base after this run, it failed as it must (9 failures: bank F1 turned
+  away from its channel, dec_valid on the west edge, chain 3 cut), but it is
+  not among the derivative's steps in ``make signoff`` or CI.
 - CI ran beside the clean ``make signoff``, so its time (19.1 minutes) is
   that of a shared machine.
