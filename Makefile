@@ -35,8 +35,22 @@ $(error the derivative builds on release 1.2's sources only)
 endif
 endif
 export SLOT
+# Release 1.5 adds a derivative of release 1.2's sources with each window bank built from two fakeram7_256x32, in
+# release 1.0's outline and pins, as two more revisions: narrow (the base) and dual_narrow (the dual revision laid
+# out afresh), built in build/narrow and build/dual_narrow with RELEASE at 1.2. MEMORY names the memory set: empty
+# for the 64-bit window macros, narrow for the 32-bit ones.
+MEMORY := $(if $(filter narrow dual_narrow,$(REVISION)),narrow)
+ifneq ($(MEMORY),)
+ifneq ($(RELEASE),1.2)
+$(error the 32-bit-bank derivative builds on release 1.2's sources only)
+endif
+endif
+export MEMORY
+# SRAM masters of the revision, for synthesis, equivalence and the GDS merge (the layout scripts take them from
+# flow/config.tcl by MEMORY)
+export MACRO_MASTERS := $(if $(MEMORY),fakeram7_256x32,fakeram_256x64) fakeregfile_64x64 fakeram7_128x64
 # Locked limits of the grade or the derivative
-LIMITS := signoff/$(TOP)$(if $(GRADE),_$(GRADE))$(if $(SLOT),_$(SLOT)).limits.toml
+LIMITS := signoff/$(TOP)$(if $(GRADE),_$(GRADE))$(if $(SLOT),_$(SLOT))$(if $(MEMORY),_$(MEMORY)).limits.toml
 # Functional and shift constraints of the grade
 FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 SHIFT_SDC := constraints/shift$(if $(GRADE),_$(GRADE)).sdc
@@ -55,7 +69,7 @@ $(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 # Spares are in the base from release 1.1 on, and in both revisions of the 1.25 GHz grade and of the derivative;
 # the relaid dual revision of the 1.1 GHz grade has none.
-SPARES := $(if $(filter base fast dual_fast contrib dual_contrib,$(REVISION)),$(if $(filter 1.0,$(RELEASE)),0,1),0)
+SPARES := $(if $(filter base fast dual_fast contrib dual_contrib narrow dual_narrow,$(REVISION)),$(if $(filter 1.0,$(RELEASE)),0,1),0)
 BASE_BUILD := $(if $(filter 1.0,$(RELEASE)),build/base_1.0,$(RELEASE_ROOT))
 ifeq ($(REVISION),base)
 BUILD := $(BASE_BUILD)
@@ -73,11 +87,13 @@ endif
 export RELEASE
 
 # Sources of the base: rtl/ as frozen, and from release 1.2 a copy of it with the release's own RTL patch. The
-# dual change applies on top of the base's sources of its release.
+# dual change applies on top of the base's sources of its release. The 32-bit-bank derivative's copy, with its bank
+# patch after release 1.2's, is kept apart in build/narrow_src.
 RTL_SOURCES := rtl/imd_pkg.sv $(filter-out rtl/imd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SOURCE_ROOT := $(if $(MEMORY),$(RELEASE_ROOT)/$(MEMORY)_src,$(RELEASE_ROOT))
 ifeq ($(RELEASE),1.2)
-BASE_PATCH := eco/power_gating.patch
-BASE_RTL_DIR := $(RELEASE_ROOT)/rtl
+BASE_PATCH := eco/power_gating.patch $(if $(MEMORY),eco/$(MEMORY)_banks.patch)
+BASE_RTL_DIR := $(SOURCE_ROOT)/rtl
 ifeq ($(REVISION),base)
 DESIGN := design_gated.json
 endif
@@ -133,7 +149,7 @@ $(STAMPS)/%.sha: $$(INPUTS_$$*) FORCE
 
 # Patched copy of the base's sources; the patch must apply without fuzz.
 ifneq ($(BASE_PATCH),)
-BASE_RTL_STAMP := $(RELEASE_ROOT)/stamps/base_rtl.sha
+BASE_RTL_STAMP := $(SOURCE_ROOT)/stamps/base_rtl.sha
 $(BASE_RTL_STAMP): $(BASE_PATCH) $(RTL_SOURCES) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(BASE_PATCH) $(RTL_SOURCES) | sha256sum > $@.new
@@ -142,7 +158,7 @@ $(BASE_RTL) &: $(BASE_RTL_STAMP)
 	rm -rf $(BASE_RTL_DIR)
 	mkdir -p $(BASE_RTL_DIR)
 	cp $(RTL_SOURCES) $(BASE_RTL_DIR)/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -r - -d $(RELEASE_ROOT) < $(BASE_PATCH)
+	for patch in $(BASE_PATCH); do patch -p1 --fuzz=0 --no-backup-if-mismatch -r - -d $(SOURCE_ROOT) < $$patch; done
 .PHONY: base-rtl
 base-rtl: $(BASE_RTL)
 endif
@@ -213,9 +229,11 @@ place: $(PLACED) $(REPORTS_DIR)/placed_timing.rpt $(LOGS)/10_congestion.log
 check-floorplan: $(PLACED)
 	CHECK_LAYOUT=$(PLACED) $(call layout,scripts/check_floorplan.tcl) 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(ok|note|FAIL|FLOORPLAN)'
 
-# The same check on the placed design spoiled by tests/cases/spoiled_floorplan.tcl must fail.
+# The same check on the placed design spoiled by tests/cases/spoiled_floorplan.tcl must fail; the 32-bit-bank
+# derivative's spoiled case adds its own faults (scripts/spoiled_floorplan_narrow.tcl).
+FLOORPLAN_SPOILER := $(if $(MEMORY),scripts/spoiled_floorplan_$(MEMORY).tcl,tests/cases/spoiled_floorplan.tcl)
 check-floorplan-bad: $(PLACED)
-	if CHECK_LAYOUT=$(PLACED) CHECK_EDIT=tests/cases/spoiled_floorplan.tcl $(call layout,scripts/check_floorplan.tcl) \
+	if CHECK_LAYOUT=$(PLACED) CHECK_EDIT=$(FLOORPLAN_SPOILER) $(call layout,scripts/check_floorplan.tcl) \
 	    > $(LOGS)/check_floorplan_bad.log 2>&1; then echo "the check passed a spoiled layout"; exit 1; fi
 	grep -E '^(FAIL|FLOORPLAN)' $(LOGS)/check_floorplan_bad.log
 
@@ -229,7 +247,7 @@ $(PLACED_NETLIST): $(PLACED) flow/placed_netlist.tcl
 # netlist names every cell RVT.
 SCAN_SIM := $(BUILD)/scan_sim
 SCAN_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
-    models/fakeram_256x64.v models/fakeregfile_64x64.v models/fakeram7_128x64.v scripts/scan_shift_tb.sv
+    $(addprefix models/,$(addsuffix .v,$(MACRO_MASTERS))) scripts/scan_shift_tb.sv
 SCAN_CHAINS := +chains=$(REPORTS_DIR)/scan_chains.rpt
 
 SCAN_NETLIST := $(if $(filter dual_metal,$(REVISION)),$(RESULTS_DIR)/final.v,$(PLACED_NETLIST))
@@ -300,7 +318,8 @@ check-placed-bad: $(PLACED)
 SIGNOFF_CORES ?= 8
 CI_STEPS := model-test function function-dual dual-unit dual-unit-bad place check-placed check-placed-bad check-floorplan \
             check-floorplan-bad equivalence early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes \
-            dual-metal-checks early-fast place-contrib check-floorplan-contrib early-contrib
+            dual-metal-checks early-fast place-contrib check-floorplan-contrib early-contrib place-narrow \
+            check-floorplan-narrow check-floorplan-bad-narrow early-narrow
 
 .PHONY: ci model-test function function-dual early $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -340,6 +359,24 @@ check-floorplan-contrib:
 	$(MAKE) --no-print-directory check-floorplan REVISION=contrib
 early-contrib:
 	$(MAKE) --no-print-directory early REVISION=contrib
+
+# The 32-bit-bank derivative's base placed, its floorplan checked with its spoiled case, and its early run
+.PHONY: place-narrow check-floorplan-narrow check-floorplan-bad-narrow early-narrow function-narrow function-dual-narrow
+place-narrow:
+	$(MAKE) --no-print-directory place REVISION=narrow
+check-floorplan-narrow:
+	$(MAKE) --no-print-directory check-floorplan REVISION=narrow
+check-floorplan-bad-narrow:
+	$(MAKE) --no-print-directory check-floorplan-bad REVISION=narrow
+early-narrow:
+	$(MAKE) --no-print-directory early REVISION=narrow
+
+# The function checks on the 32-bit-bank derivative's RTL of both revisions
+function-narrow:
+	$(MAKE) --no-print-directory function REVISION=narrow
+function-dual-narrow:
+	$(MAKE) --no-print-directory dual-rtl REVISION=dual_narrow
+	$(MAKE) --no-print-directory function REVISION=dual_narrow
 
 # Picture of the placed design
 picture: $(BUILD)/pictures/mataura_imd.png
@@ -515,9 +552,10 @@ power-estimate:
 	    || { tail -n 5 $(LOGS)/power_estimate.log; exit 1; }
 	cat $(REPORTS_DIR)/power_estimate.rpt
 
-# Sign-off of release 1.2's three revisions, the 1.25 GHz grade's two and the derivative's two from this checkout:
-# for each, the layout to GDS, the hand-off views, the sign-off command and the own scripts, then the abstracts
-# against the base's (the derivative's against each other). Release 1.0's base is built first, because the frozen
+# Sign-off of release 1.2's three revisions, the 1.25 GHz grade's two, the 2:1 derivative's two and the 32-bit-bank
+# derivative's two from this checkout: for each, the layout to GDS, the hand-off views, the sign-off command and the
+# own scripts, then the abstracts against the base's (the 2:1 derivative's against each other, the 32-bit-bank
+# derivative's against release 1.0's). Release 1.0's base is built first, because the frozen
 # outline and pins are compared with it; the base goes before the two dual revisions, whose frozen checks start
 # from its routed layout, and the metal-only one goes next because it also starts from the base's database. The
 # grade's two start from their own synthesis; the derivative's base goes before its dual revision, which freezes
@@ -528,7 +566,7 @@ SIGNOFF_FLAGS ?=
 # Revisions that take the release bars (--release) besides SIGNOFF_FLAGS, so that one run can hold the revisions
 # with no listed goal to them while release 1.2's three keep their listed goals
 SIGNOFF_RELEASE_REVISIONS ?=
-REVISIONS := base dual_metal dual fast dual_fast contrib dual_contrib
+REVISIONS := base dual_metal dual fast dual_fast contrib dual_contrib narrow dual_narrow
 SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
     clock-report check-views cell-kinds hold-limit-bad spare-census spare-census-bad
 SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
@@ -549,13 +587,23 @@ SIGNOFF_STEPS_contrib := check-floorplan scan-sim scan-sim-bad scan-census scan-
     power-census power-census-bad
 SIGNOFF_STEPS_dual_contrib := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
     clock-report check-views cell-kinds spare-census endpoint-classes register-slack equivalence-routed power-census
+# The 32-bit-bank derivative of release 1.5: the derivative's checks, with the floorplan check's spoiled case on the
+# base (18 macros, the orientation of each half and a tap in each channel piece)
+SIGNOFF_STEPS_narrow := check-floorplan check-floorplan-bad scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck \
+    clock-report check-views cell-kinds spare-census spare-census-bad endpoint-classes register-slack register-slack-bad \
+    equivalence-routed power-census power-census-bad
+SIGNOFF_STEPS_dual_narrow := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
+    clock-report check-views cell-kinds spare-census endpoint-classes register-slack equivalence-routed power-census
 SIGNOFF_ARGS_dual := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_metal := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_fast := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_contrib := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
+SIGNOFF_ARGS_dual_narrow := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 PAIRS := base_1.0 dual dual_metal fast dual_fast
 # The derivative's two abstracts are compared with each other, not with the 4:1 block's.
 CONTRIB_PAIRS := dual_contrib
+# The 32-bit-bank derivative's two abstracts are compared with release 1.0's, whose slot they take.
+NARROW_PAIRS := narrow dual_narrow
 
 signoff:
 	@mkdir -p $(LOGS); status=0; \
@@ -576,6 +624,11 @@ signoff:
 	    $(MAKE) --no-print-directory check-lef-pair REVISION=contrib PAIR_REVISION=$$pair > $(LOGS)/signoff_check-lef-pair_contrib_$$pair.log 2>&1 \
 	        && echo "ok    check-lef-pair contrib $$pair" \
 	        || { echo "FAIL  check-lef-pair contrib $$pair ($(LOGS)/signoff_check-lef-pair_contrib_$$pair.log)"; status=1; }; \
+	done; \
+	for revision in $(NARROW_PAIRS); do \
+	    $(MAKE) --no-print-directory check-lef-pair REVISION=$$revision PAIR_REVISION=base_1.0 > $(LOGS)/signoff_check-lef-pair_$${revision}_base_1.0.log 2>&1 \
+	        && echo "ok    check-lef-pair $$revision base_1.0" \
+	        || { echo "FAIL  check-lef-pair $$revision base_1.0 ($(LOGS)/signoff_check-lef-pair_$${revision}_base_1.0.log)"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -602,11 +655,11 @@ include census.mk
 
 # Released layouts rebuilt from this checkout through RELEASE, and compared with their release runs
 # (runs/released.sha256): release 1.0's base (r08) and relaid dual revision (r07), release 1.1's base (r12) and
-# metal-only revision (r13), release 1.2's base, metal-only and relaid dual revisions (r17), and release 1.3's two
-# revisions of the 1.25 GHz grade (r20). Release 1.2 and its grade build in build/ itself, so these are laid out
-# again there.
+# metal-only revision (r13), release 1.2's base, metal-only and relaid dual revisions (r17), release 1.3's two
+# revisions of the 1.25 GHz grade (r20) and release 1.4's two revisions of the derivative in the 2:1 outline (r24).
+# Release 1.2 and its revisions build in build/ itself, so these are laid out again there.
 RELEASED := r08:1.0:base r07:1.0:dual r12:1.1:base r13:1.1:dual_metal r17:1.2:base r17:1.2:dual_metal r17:1.2:dual \
-    r20:1.2:fast r20:1.2:dual_fast
+    r20:1.2:fast r20:1.2:dual_fast r24:1.2:contrib r24:1.2:dual_contrib
 .PHONY: rebuild-released rebuild-released-bad build-folder
 build-folder:
 	@echo $(BUILD)

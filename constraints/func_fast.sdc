@@ -17,9 +17,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAMs have a typical view only, so their delays take a 10% derate instead of 5%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeram7_128x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeram7_128x64}]
+# The SRAMs have a typical view only, so their delays take a 10% derate instead of 5%. The query takes every
+# memory master that the views hold, whichever SRAMs the revision has (design review R35).
+set srams [get_lib_cells -of_objects [get_cells -hierarchical -filter "is_memory==1" *]]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
 
 # Scan enable is held low in functional operation, which also holds every clock gate's test enable open.
 set_case_analysis 0 [get_ports scan_en]

@@ -1,7 +1,7 @@
 # Dual-hypothesis revision: the base's sources of the release (the frozen rtl/, from release 1.2 with its own
 # patch) with eco/dual_hypothesis.patch applied
 
-DUAL_DIR     := $(RELEASE_ROOT)/dual
+DUAL_DIR     := $(SOURCE_ROOT)/dual
 DUAL_PATCH   := eco/dual_hypothesis.patch
 DUAL_SOURCES := $(sort $(BASE_RTL))
 DUAL_RTL     := $(addprefix $(DUAL_DIR)/rtl/,$(notdir $(DUAL_SOURCES)))

@@ -10,6 +10,10 @@ set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set clock_period [expr {$grade eq "fast" ? 800 : 909}]
 
+# Memory set: empty for the window banks in 64-bit macros, narrow for release 1.5's derivative with each bank in
+# two 32-bit macros (plan, section Release 1.5), whose settings are at the end
+set memory [expr {[info exists ::env(MEMORY)] ? $::env(MEMORY) : ""}]
+
 # Slot: empty for the 4:1 outline of the releases up to 1.3, contrib for the derivative of release 1.4 in a 2:1
 # outline (plan, section Release 1.4), whose settings are at the end
 set slot [expr {[info exists ::env(SLOT)] ? $::env(SLOT) : ""}]
@@ -19,6 +23,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
 set vt_flavors {R L SL}
 set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64}
+# Master of the window banks' macros, and macros to a bank
+set window_master fakeram_256x64
+set bank_halves 1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
@@ -58,6 +65,8 @@ set pin_edges {
 # Grid
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+# One tap in every row piece of the pin channels, placed by the grid script after the flow's tapping
+set channel_taps 0
 
 # Placement
 set place_density 0.55
@@ -193,3 +202,21 @@ if {$slot eq "contrib"} {
     set cts_sink_cluster {64 60}
 }
 
+
+# Release 1.5: the window banks in 32-bit macros (plan, section Release 1.5)
+if {$memory eq "narrow"} {
+    # Each window bank is two fakeram7_256x32 at one address, the low four pixels of a word in u_ram_lo and the
+    # high four in u_ram_hi, facing each other across one pin channel that holds the bank's read register.
+    set macro_masters {fakeram7_256x32 fakeregfile_64x64 fakeram7_128x64}
+    set window_master fakeram7_256x32
+    set bank_halves 2
+    # Each channel carries half the pins of release 1.2's: 8 x 8.36 + 4 x 12 + 3 x 4 = 127 um a group, which
+    # leaves about 106 um in the middle for the two stores and the fill pins' registers.
+    set pin_channel 12.0
+    # A 12 um channel leaves rows of 8 um between the halos, which the flow's tapping leaves bare (design review
+    # R34).
+    set channel_taps 1
+    # The channels' read registers and hold buffers lie more than spare_reach from any cluster outside them, and
+    # an 8 um row piece has no place for a cluster 3 um clear of both halos: clusters may stand 1 um from a halo.
+    set spare_margin 1.0
+}

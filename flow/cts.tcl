@@ -94,10 +94,27 @@ while {[llength $nets]} {
         }
     }
 }
-set report [open $reports/cts_sram_clocks.rpt w]
+# Where a window bank is two macros (release 1.5), its halves share one buffer, which stands between their clock
+# pins in the bank's pin channel; each other SRAM clock pin has its own.
+set sram_groups {}
 foreach iterm $sram_clocks {
+    set key [regsub {_(lo|hi)$} [[$iterm getInst] getName] {}]/[[$iterm getMTerm] getName]
+    dict lappend sram_groups $key $iterm
+}
+set report [open $reports/cts_sram_clocks.rpt w]
+foreach {key iterms} $sram_groups {
+    set iterm [lindex $iterms 0]
     set sram [$iterm getInst]
     lassign [center [$iterm getBBox]] x y
+    if {[llength $iterms] > 1} {
+        set x 0.0
+        set y 0.0
+        foreach member $iterms {
+            lassign [center [$member getBBox]] member_x member_y
+            set x [expr {$x + $member_x / [llength $iterms]}]
+            set y [expr {$y + $member_y / [llength $iterms]}]
+        }
+    }
     set best 1e9
     foreach net $leaves {
         set driver [[$net getFirstOutput] getInst]
@@ -108,7 +125,7 @@ foreach iterm $sram_clocks {
             set leaf $driver
         }
     }
-    set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+    set pins [lmap member $iterms { get_pins [[$member getInst] getName]/[[$member getMTerm] getName] }]
     # From release 1.2 the SRAM is clocked early, from sram_clock_lift tree levels above that leaf, and its
     # buffer stands at its clock pin.
     set source [[$leaf findITerm A] getNet]
@@ -119,16 +136,20 @@ foreach iterm $sram_clocks {
         set source [[$driver findITerm A] getNet]
         incr lifted
     }
-    $iterm connect $source
+    foreach member $iterms {
+        $member connect $source
+    }
     if {$sram_clock_lift} {
-        lassign [center [$iterm getBBox]] place_x place_y
+        set place_x $x
+        set place_y $y
     } else {
         lassign [center [$leaf getBBox]] place_x place_y
     }
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin -location [list $place_x $place_y] \
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins -location [list $place_x $place_y] \
         -buffer_name clk_sram -net_name clk_sram
-    puts $report [format "%-32s %-5s beside %-28s %.1f um away, %d levels above it" [$sram getName] \
-        [[$iterm getMTerm] getName] [$leaf getName] $best $lifted]
+    puts $report [format "%-32s %-5s beside %-28s %.1f um away, %d levels above it%s" [$sram getName] \
+        [[$iterm getMTerm] getName] [$leaf getName] $best $lifted \
+        [expr {[llength $iterms] > 1 ? ", with [[[lindex $iterms 1] getInst] getName]" : ""}]]
 }
 close $report
 detailed_placement

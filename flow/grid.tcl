@@ -7,6 +7,60 @@ read_db $results/5_pins.odb
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Pin channel taps
+# Where each bank is two macros facing each other across a 12 um channel, the rows between the halos are 8 um
+# long, and the tapping above leaves them bare. One tap goes at the west end of every such row piece, so that the
+# read register, the hold buffers, the early clock buffer and the spares there lie within reach of a tap (design
+# review R34).
+if {$channel_taps} {
+    set block [ord::get_db_block]
+    set tap [[ord::get_db] findMaster $tap_master]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set channels {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $window_master && [regexp {^(.*)_lo$} [$inst getName] -> bank]} {
+            set high [[$block findInst ${bank}_hi] getBBox]
+            set box [$inst getBBox]
+            set west [expr {min([$box xMax], [$high xMax])}]
+            set east [expr {max([$box xMin], [$high xMin])}]
+            lappend channels [list [expr {$west + $halo}] [expr {$east - $halo}] [expr {[$box yMin] - $halo}]]
+        }
+    }
+    # Taps by row
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $tap} {
+            set cell [$inst getBBox]
+            dict lappend taps [$cell yMin] [list [$cell xMin] [$cell xMax]]
+        }
+    }
+    set placed 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach channel $channels {
+            lassign $channel west east bottom
+            if {[$box xMin] < $west || [$box xMax] > $east || [$box yMax] <= $bottom} continue
+            set tapped 0
+            if {[dict exists $taps [$box yMin]]} {
+                foreach span [dict get $taps [$box yMin]] {
+                    lassign $span left right
+                    if {$left >= [$box xMin] && $right <= [$box xMax]} {
+                        set tapped 1
+                        break
+                    }
+                }
+            }
+            if {$tapped} continue
+            set inst [odb::dbInst_create $block $tap CHANNEL_TAP_$placed]
+            $inst setOrient [$row getOrient]
+            $inst setLocation [$box xMin] [$box yMin]
+            $inst setPlacementStatus FIXED
+            incr placed
+        }
+    }
+    puts "channel taps: $placed in [llength $channels] pin channels"
+}
+
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -30,7 +84,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM grids
 # The SRAMs carry their supplies on M4; the core's M5 straps cross them and join them here.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
     -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 

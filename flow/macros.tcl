@@ -10,24 +10,28 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set die_middle [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
 
-# Macros by master, and window banks by direction and bank number
+# Macros by master, and window macros by direction, bank number and, where a bank has two, half (lo or hi)
 set banks {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    switch $master {
-        fakeram_256x64 {
-            if {![regexp {fetch_(fwd|bwd)} $name -> direction] || ![regexp {bank\D{0,4}(\d)} $name -> number]} {
-                error "window bank $name names no direction and bank number"
-            }
-            dict set banks $direction$number $inst
+    if {$master eq $window_master} {
+        if {![regexp {fetch_(fwd|bwd)} $name -> direction] || ![regexp {bank\D{0,4}(\d)} $name -> number]} {
+            error "window bank $name names no direction and bank number"
         }
-        fakeregfile_64x64 { set source_buffer $inst }
-        fakeram7_128x64 { set vector_store $inst }
+        set half ""
+        if {$bank_halves == 2 && ![regexp {_(lo|hi)$} $name -> half]} {
+            error "window macro $name names no half"
+        }
+        dict set banks $direction$number$half $inst
+    } elseif {$master eq "fakeregfile_64x64"} {
+        set source_buffer $inst
+    } elseif {$master eq "fakeram7_128x64"} {
+        set vector_store $inst
     }
 }
-if {[dict size $banks] != 8 || ![info exists source_buffer] || ![info exists vector_store]} {
-    error "expected 8 window banks, the source buffer and the vector store; found banks [dict keys $banks]"
+if {[dict size $banks] != 8 * $bank_halves || ![info exists source_buffer] || ![info exists vector_store]} {
+    error "expected [expr {8 * $bank_halves}] window macros, the source buffer and the vector store; found [dict keys $banks]"
 }
 
 # place_macro puts the pins on tracks, which can lift a macro a few nm over the core; one M4 pitch down
@@ -46,12 +50,23 @@ proc place {inst x y orientation} {
 
 # Window banks
 # Each group is two pairs whose pins face across a pin channel; the pairs stand back to back, one halo apart.
-# The backward group mirrors the forward one about the middle of the die.
-set bank_width [expr {[[[dict get $banks fwd0] getMaster] getWidth] / double($dbu)}]
-set bank_height [expr {[[[dict get $banks fwd0] getMaster] getHeight] / double($dbu)}]
+# Where a bank is two macros (release 1.5), its low and high halves face each other across the pin channel
+# instead, and the banks stand one halo apart. The backward group mirrors the forward one about the middle of the
+# die.
+set first [lindex [dict values $banks] 0]
+set bank_width [expr {[[$first getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[$first getMaster] getHeight] / double($dbu)}]
 set bank_y [expr {$core_top - $bank_height}]
 set x [expr {$core_left + $west_end}]
-foreach number {0 1 2 3} orientation {MY R0 MY R0} gap [list $pin_channel [expr {2 * $macro_halo}] $pin_channel 0] {
+if {$bank_halves == 2} {
+    set order {}
+    foreach number {0 1 2 3} {
+        lappend order ${number}lo MY $pin_channel ${number}hi R0 [expr {$number < 3 ? 2 * $macro_halo : 0}]
+    }
+} else {
+    set order [list 0 MY $pin_channel 1 R0 [expr {2 * $macro_halo}] 2 MY $pin_channel 3 R0 0]
+}
+foreach {number orientation gap} $order {
     place [dict get $banks fwd$number] $x $bank_y $orientation
     set mirrored [expr {2 * $die_middle - $x - $bank_width}]
     place [dict get $banks bwd$number] $mirrored $bank_y [expr {$orientation eq "MY" ? "R0" : "MY"}]

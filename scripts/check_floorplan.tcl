@@ -70,9 +70,19 @@ set banks {}
 foreach inst $macros {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {$master eq "fakeram_256x64" && [regexp {fetch_(fwd|bwd)} $name -> direction] && [regexp {bank\D{0,4}(\d)} $name -> number]} {
-        dict set banks $direction$number $inst
-        set expected [lindex {MY R0 MY R0} $number]
+    if {$master eq $window_master && [regexp {fetch_(fwd|bwd)} $name -> direction] && [regexp {bank\D{0,4}(\d)} $name -> number]} {
+        if {$bank_halves == 2} {
+            # Release 1.5: each bank's low half faces its high half across the bank's pin channel.
+            if {![regexp {_(lo|hi)$} $name -> half]} {
+                verdict 0 "window macro $name names no half"
+                continue
+            }
+            dict set banks $direction$number$half $inst
+            set expected [expr {$half eq "lo" ? "MY" : "R0"}]
+        } else {
+            dict set banks $direction$number $inst
+            set expected [lindex {MY R0 MY R0} $number]
+        }
         if {$direction eq "bwd"} { set expected [expr {$expected eq "MY" ? "R0" : "MY"}] }
     } elseif {$master eq "fakeregfile_64x64"} {
         set expected MY
@@ -83,7 +93,7 @@ foreach inst $macros {
         continue
     }
     set box [$inst getBBox]
-    if {$macro_layout eq "row" || $master eq "fakeram_256x64"} {
+    if {$macro_layout eq "row" || $master eq $window_master} {
         set gap [um [expr {[$core yMax] - [$box yMax]}]]
         verdict [expr {[$inst getOrient] eq $expected && $gap >= 0 && $gap < 0.1}] \
             [format "%-40s %-3s (%s) top %.3f um under the core edge" $name [$inst getOrient] $expected $gap]
@@ -91,7 +101,7 @@ foreach inst $macros {
         # The derivative's stores: store_inset um from the core's west edge, below the bank band and its halos
         set inset [um [expr {[$box xMin] - [$core xMin]}]]
         set top [um [$box yMax]]
-        set band [expr {[um [$core yMax]] - [um [[[ord::get_db] findMaster fakeram_256x64] getHeight]] - 2 * $macro_halo}]
+        set band [expr {[um [$core yMax]] - [um [[[ord::get_db] findMaster $window_master] getHeight]] - 2 * $macro_halo}]
         verdict [expr {[$inst getOrient] eq $expected && abs($inset - $store_inset) < 0.1 && $top <= $band}] \
             [format "%-40s %-3s (%s) %.3f um from the west core edge, top at %.1f um" $name [$inst getOrient] $expected $inset $top]
     }
@@ -100,22 +110,71 @@ foreach inst $macros {
     verdict [expr {[tcl::mathfunc::min {*}$widths] >= round($macro_halo * $dbu)}] \
         [format "%-40s halo %s um" $name [lmap width $widths { um $width }]]
 }
-verdict [expr {[dict size $banks] == 8 && [llength $macros] == 10}] "10 macros, 8 of them window banks"
+set window_macros [expr {8 * $bank_halves}]
+verdict [expr {[dict size $banks] == $window_macros && [llength $macros] == $window_macros + 2}] \
+    "[llength $macros] macros, [dict size $banks] of them window macros (want [expr {$window_macros + 2}] and $window_macros)"
+if {[dict size $banks] != $window_macros} {
+    puts "FLOORPLAN CHECK FAILED: window macros missing, [dict keys $banks]"
+    exit 1
+}
 
 # Pin channels and mirror
+# A channel lies between two banks, or where a bank is two macros, between its halves.
+set pairs [expr {$bank_halves == 2 ? {0lo 0hi 1lo 1hi 2lo 2hi 3lo 3hi} : {0 1 2 3}}]
 foreach direction {fwd bwd} {
-    foreach {left right} {0 1 2 3} {
+    foreach {left right} $pairs {
         set boxes [lmap number [list $left $right] { [dict get $banks $direction$number] getBBox }]
         set channel [um [expr {abs([[lindex $boxes 1] xMin] - [[lindex $boxes 0] xMin]) - [[lindex $boxes 0] getDX]}]]
-        verdict [expr {abs($channel - $pin_channel) < 0.1}] [format "pin channel %s%d-%d %.2f um" $direction $left $right $channel]
+        verdict [expr {abs($channel - $pin_channel) < 0.1}] [format "pin channel %s%s-%s %.2f um" $direction $left $right $channel]
     }
 }
 set die [$block getDieArea]
-foreach number {0 1 2 3} {
+foreach number [dict keys $banks fwd*] {
+    set number [string range $number 3 end]
     set forward [[dict get $banks fwd$number] getBBox]
     set backward [[dict get $banks bwd$number] getBBox]
     set offset [um [expr {[$forward xMin] + [$backward xMax] - [$die xMax]}]]
-    verdict [expr {abs($offset) < 0.1}] [format "bank %d mirrored about the middle within %.3f um" $number $offset]
+    verdict [expr {abs($offset) < 0.1}] [format "bank %s mirrored about the middle within %.3f um" $number $offset]
+}
+
+# Channel taps (release 1.5): every row piece between the halves of a bank holds a tap (design review R34).
+if {$channel_taps} {
+    set tap [[ord::get_db] findMaster $tap_master]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $tap} {
+            set box [$inst getBBox]
+            dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach direction {fwd bwd} {
+        foreach number {0 1 2 3} {
+            set low [[dict get $banks ${direction}${number}lo] getBBox]
+            set high [[dict get $banks ${direction}${number}hi] getBBox]
+            set west [expr {min([$low xMax], [$high xMax]) + $halo}]
+            set east [expr {max([$low xMin], [$high xMin]) - $halo}]
+            set bottom [expr {[$low yMin] - $halo}]
+            set pieces 0
+            set tapped 0
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                if {[$box xMin] < $west || [$box xMax] > $east || [$box yMax] <= $bottom} continue
+                incr pieces
+                if {[dict exists $taps [$box yMin]]} {
+                    foreach span [dict get $taps [$box yMin]] {
+                        lassign $span left right
+                        if {$left >= [$box xMin] && $right <= [$box xMax]} {
+                            incr tapped
+                            break
+                        }
+                    }
+                }
+            }
+            verdict [expr {$pieces > 0 && $tapped == $pieces}] \
+                [format "channel %s%d: %d of %d row pieces hold a tap" $direction $number $tapped $pieces]
+        }
+    }
 }
 
 # Keep-outs: no row inside a macro's halo, and once the cells are legalized, no cell either. A global

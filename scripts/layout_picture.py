@@ -8,7 +8,7 @@ import sys
 import tempfile
 
 LEFS = ["asap7_tech_1x_201209", "asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a",
-        "asap7sc7p5t_28_SL_1x_220121a", "fakeram_256x64", "fakeregfile_64x64", "fakeram7_128x64"]
+        "asap7sc7p5t_28_SL_1x_220121a", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64", "fakeram7_128x64"]
 LIMIT_BYTES = 200_000
 
 LOAD = """
@@ -50,7 +50,7 @@ foreach direction {{fwd bwd}} {{
     set left 1e9
     set right -1e9
     foreach inst [$block getInsts] {{
-        if {{[[$inst getMaster] getName] eq "fakeram_256x64" && [string match "*fetch_$direction*" [$inst getName]]}} {{
+        if {{[[$inst getMaster] getName] in {{fakeram_256x64 fakeram7_256x32}} && [string match "*fetch_$direction*" [$inst getName]]}} {{
             set left [expr {{min($left, [[$inst getBBox] xMin])}}]
             set right [expr {{max($right, [[$inst getBBox] xMax])}}]
         }}

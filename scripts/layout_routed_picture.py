@@ -19,7 +19,7 @@ import numpy
 from cell_kinds import kind_of, read_netlist
 
 LEFS = ["asap7_tech_1x_201209", "asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a",
-        "asap7sc7p5t_28_SL_1x_220121a", "fakeram_256x64", "fakeregfile_64x64", "fakeram7_128x64"]
+        "asap7sc7p5t_28_SL_1x_220121a", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64", "fakeram7_128x64"]
 
 UNITS = {
     "u_interp_fwd": "#4e8fd6",

@@ -8,7 +8,8 @@ import klayout.db as db
 
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 VT_FLAVORS = ["R", "L", "SL"]
-MACROS = ["fakeram_256x64", "fakeregfile_64x64", "fakeram7_128x64"]
+# The revision's SRAM masters, from the make rules
+MACROS = os.environ.get("MACRO_MASTERS", "fakeram_256x64 fakeregfile_64x64 fakeram7_128x64").split()
 LEFS = ([f"{PLATFORM}/lef/asap7_tech_1x_201209.lef"]
         + [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in VT_FLAVORS]
         + [f"{PLATFORM}/lef/{macro}.lef" for macro in MACROS])

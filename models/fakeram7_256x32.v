@@ -1,0 +1,23 @@
+// Behavioural model of the fakeram7_256x32 macro
+module fakeram7_256x32 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [7:0]  addr_in,
+  input      [31:0] wd_in,
+  output reg [31:0] rd_out
+);
+
+  reg [31:0] memory [0:255];
+
+  // A write cycle leaves rd_out holding the data of the last read.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      else
+        rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

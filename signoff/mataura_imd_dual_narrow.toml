@@ -1,0 +1,103 @@
+# Sign-off of mataura_imd, the dual-hypothesis revision of the derivative of release 1.5 with its window banks in
+# 32-bit macros, laid out afresh with spares in release 1.0's outline and pins
+include = "signoff/mataura_imd_narrow.limits.toml"
+design = "design_dual_narrow.json"
+patience = 3
+
+[files]
+synth = "build/dual_narrow/synth/mataura_imd.v"
+def = "build/dual_narrow/layout/final.def"
+gds = "build/dual_narrow/layout/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# Release 1.0's window macro: none is in this layout, but the frozen check's start, release 1.0's routed base,
+# places eight, and its DEF reads only with their abstract.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan is stitched at layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after the floorplan"
+
+# Ports that the register map leaves fixed
+[[allow]]
+what = "constant_output"
+names = ["hrdata[24]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]", "hresp"]
+reason = "no register has bits 31:25 (the ID's revision byte is 2 in this revision), and the slave always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are handled alike, and no writable register has bits 31:24"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the chains run with the core reset released, and the synchronizer is outside the chains"
+
+# Commit handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "commit request from the AHB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "commit acknowledge from the core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_lambda", "u_regs.held_dist", "u_regs.held_enable"]
+reason = "the held set is stable while the request is high, and the core copies it only after the synchronized request"
+
+# The cells' power on the workload at TT at most release 1.2's relaid dual revision (27.28 mW, without spares) plus
+# the spare plan's share in release 1.2's base (0.23 mW), 27.52 mW, as for release 1.4's dual revision (design
+# review R31). The figure is the limits' formula, whose own bound of 30.02 mW holds here too.
+[[goal]]
+figure = "cell_power_mw"
+max = 27.52
+
+[power]
+workload = "+test=workload +case=dual_workload"
+
+# Same outline, pins and pin order as release 1.0's routed base
+[frozen]
+start = "build/base_1.0/layout/final.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Hand-off views kept in the repository
+[[rebuilt]]
+committed = "views/dual_narrow/*"
+built = "build/dual_narrow/views/handoff/*"

@@ -1,0 +1,96 @@
+# Sign-off of mataura_imd, the derivative of release 1.5 with its window banks in 32-bit macros: release 1.2's base
+# with spares, in release 1.0's outline and pins
+include = "signoff/mataura_imd_narrow.limits.toml"
+design = "design_narrow.json"
+patience = 3
+
+[files]
+synth = "build/narrow/synth/mataura_imd.v"
+def = "build/narrow/layout/final.def"
+gds = "build/narrow/layout/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# Release 1.0's window macro: none is in this layout, but the frozen check's start, release 1.0's routed base,
+# places eight, and its DEF reads only with their abstract.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan is stitched at layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after the floorplan"
+
+# Ports that the register map leaves fixed
+[[allow]]
+what = "constant_output"
+names = ["hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]", "hresp"]
+reason = "no register has bits 31:25 (the ID's revision byte is 1 in the base), and the slave always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are handled alike, and no writable register has bits 31:24"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the chains run with the core reset released, and the synchronizer is outside the chains"
+
+# Commit handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "commit request from the AHB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "commit acknowledge from the core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_lambda", "u_regs.held_dist", "u_regs.held_enable"]
+reason = "the held set is stable while the request is high, and the core copies it only after the synchronized request"
+
+[power]
+workload = "test=workload"
+
+# Same outline, pins and pin order as release 1.0's routed base, so that the SoC's slot takes this derivative too
+[frozen]
+start = "build/base_1.0/layout/final.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Hand-off views kept in the repository
+[[rebuilt]]
+committed = "views/narrow/*"
+built = "build/narrow/views/handoff/*"
