@@ -16,7 +16,9 @@ foreach vt {R L SL} {
     read_liberty [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_SS_nldm_*.lib.gz]
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
-foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64} {
+# The revision's SRAM masters come from the make rules.
+set macros $env(MACRO_MASTERS)
+foreach macro $macros {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
@@ -24,7 +26,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64} {
+foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 

@@ -31,7 +31,7 @@ EQUIVALENCE_RTL ?= $(RTL_INCLUDES) $(RTL_FILES)
 EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/stages
 EQUIVALENCE_BUDGET_S ?= 1800
 EQUIVALENCE_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*)) \
-    $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+    $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # Synthesis runs first only when its own stages are the hints.
 EQUIVALENCE_NEEDS = $(EQUIVALENCE_LAYOUT) $(if $(filter $(SYNTH_DIR)/stages,$(EQUIVALENCE_HINTS)),$(NETLIST))
