@@ -219,4 +219,15 @@ if {$memory eq "narrow"} {
     # The channels' read registers and hold buffers lie more than spare_reach from any cluster outside them, and
     # an 8 um row piece has no place for a cluster 3 um clear of both halos: clusters may stand 1 um from a halo.
     set spare_margin 1.0
+    # Leaf clusters of up to 64 registers within 120 um. With the tree builder's own clusters the first layout's
+    # tree took 6.09 mW against 5.82 in release 1.2's base (0.11 mW of it the eight more SRAM clock pins), and the
+    # cells 30.43 mW against the bound of 30.02; release 1.4's 60 um clusters made 30% more leaf buffers here and
+    # cost more, while 120 um ones gave the cheapest tree of the tree stage's trials (runs r26, r27).
+    set cts_sink_cluster {64 120}
+    # The dual revision is laid out afresh, so the factor registers need no reserve for a metal-only drop, as in
+    # the 1.25 GHz grade (design review R28); every path keeps the repair margin for an added load.
+    set factor_reserve 0
+    # Denser placement: the first layout's wires were 2.9% longer than release 1.2's base (535,430 against
+    # 520,400 um), which the registers', logic's and repair buffers' switching shows (runs r26, r27).
+    set place_density 0.62
 }
