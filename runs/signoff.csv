@@ -95,6 +95,22 @@ mataura_imd_dual_metal,setup_slack_ns,0.008586
 mataura_imd_dual_metal,synth_cells,71897
 mataura_imd_dual_metal,timed_endpoints,67436
 mataura_imd_dual_metal,wire_length_um,530767
+mataura_imd_dual_narrow,bench_cycles,26083
+mataura_imd_dual_narrow,bench_cycles_per_cu,512
+mataura_imd_dual_narrow,cell_area_um2,13093.4
+mataura_imd_dual_narrow,cell_power_mw,27.0933
+mataura_imd_dual_narrow,core_area_um2,36852.4
+mataura_imd_dual_narrow,die_area_um2,37371.5
+mataura_imd_dual_narrow,excepted_endpoints,212
+mataura_imd_dual_narrow,exceptions,14
+mataura_imd_dual_narrow,hold_slack_ns,0.009222
+mataura_imd_dual_narrow,max_delays_ns,0.909
+mataura_imd_dual_narrow,period_ns,0.909
+mataura_imd_dual_narrow,power_mw,121.957
+mataura_imd_dual_narrow,setup_slack_ns,0.021664
+mataura_imd_dual_narrow,synth_cells,70665
+mataura_imd_dual_narrow,timed_endpoints,67710
+mataura_imd_dual_narrow,wire_length_um,518624
 mataura_imd_fast,bench_cycles,26088
 mataura_imd_fast,bench_cycles_per_cu,512
 mataura_imd_fast,cell_area_um2,13412.1
@@ -111,3 +127,19 @@ mataura_imd_fast,setup_slack_ns,0.017663
 mataura_imd_fast,synth_cells,74813
 mataura_imd_fast,timed_endpoints,67350
 mataura_imd_fast,wire_length_um,524627
+mataura_imd_narrow,bench_cycles,26083
+mataura_imd_narrow,bench_cycles_per_cu,512
+mataura_imd_narrow,cell_area_um2,13029.8
+mataura_imd_narrow,cell_power_mw,29.5648
+mataura_imd_narrow,core_area_um2,36852.4
+mataura_imd_narrow,die_area_um2,37371.5
+mataura_imd_narrow,excepted_endpoints,176
+mataura_imd_narrow,exceptions,14
+mataura_imd_narrow,hold_slack_ns,0.00839
+mataura_imd_narrow,max_delays_ns,0.909
+mataura_imd_narrow,period_ns,0.909
+mataura_imd_narrow,power_mw,124.427
+mataura_imd_narrow,setup_slack_ns,0.019431
+mataura_imd_narrow,synth_cells,71349
+mataura_imd_narrow,timed_endpoints,67518
+mataura_imd_narrow,wire_length_um,510266
