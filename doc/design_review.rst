@@ -604,3 +604,55 @@ that covers it.
        run, and the whole CI run stays under 30 minutes; the README says
        which revisions CI places and which only ``make signoff`` builds.
      - CI's step times in the release record (r25).
+   * - R34
+     - high
+     - 12 um pin channels (release 1.5) leave rows of 8 um between the
+       halos, and the flow taps no row that short (R9 again): 163 of 356
+       rows would hold channel pieces with no tap within 30 um, while the
+       read registers, the SRAM inputs' hold buffers, the early clock
+       buffer and spares must sit there, so the early run would fail on the
+       first placement. 18 um channels would be tapped but give groups of
+       151 um whose ends land on the source buffer and the vector store.
+     - The grid script places one tap cell in every channel row piece that
+       the flow's tapping left bare, and the floorplan check counts a tap in
+       each piece; a channel of 18 um or more needs the stores moved. Found
+       at the first placement: the flow's tapping, whose end cap is the tap
+       cell itself, already puts a tap at both ends of every 8 um piece, so
+       the grid script placed none; it stays as the guard.
+     - The early run's tap rule on the narrow base's placed database in CI
+       (``make early-narrow``); check-floorplan's count, 164 of 164 pieces
+       in each of the 8 channels, and its spoiled case with one channel's
+       taps removed, which fails (r26).
+   * - R35
+     - medium
+     - The constraints derated the typical-only SRAM views by master name,
+       so fakeram7_256x32 would have been timed with the 5% derate, or the
+       query would have matched nothing once fakeram_256x64 was gone; the
+       macro placement keyed banks by bank number, so both halves of a bank
+       would have shared a key, and the floorplan check expected 10 macros
+       with one orientation a bank.
+     - The 10% derate applies to the library cells of every memory instance
+       present (a query on is_memory), in all four SDC files; macro
+       placement, SRAM clock buffers, the orientation rule and the
+       floorplan check key each window macro by direction, bank and half.
+       The released revisions' constraints come out unchanged: release
+       1.2's base synthesizes with them to r17's netlist bit for bit.
+     - The sign-off's sdc check and the SRAM read timing at SS in both
+       narrow revisions' runs; check-floorplan counting 18 macros with the
+       orientation of each half; make rebuild-released (r26, r27, r28).
+   * - R36
+     - low
+     - The plan gave the aligner's inputs a spread of 106 to 127 um; its
+       read registers sit in the channels, whose centres span 57 um in
+       release 1.2 and 98 um with four channels, a 71% longer spread, with
+       each rotate select driving 256 multiplexers across it. At about
+       +80 ps before repair at 909 ps and 0.6 to 0.8 ps/um for the 41 um
+       more, the path should still close.
+     - Figures corrected; the path is named as the one to watch at
+       placement. Measured, it did not get worse: +164.0 ps at placement
+       and +60.6 ps after the tree before its repair in the forward
+       direction, against +116.1 and -24.4 ps in release 1.2's base, with
+       6% wire in both (r26).
+     - The record's slack of the fetch-to-interpolator path at placement
+       and after the tree, with its wire share, beside release 1.2's base
+       (r26).

@@ -656,6 +656,141 @@ u_cand 1,534 / 1,545 inputs, a gate fits at 80.6% / 81.8%; u_seq 749, 81.8%
 inputs of u_cand, u_seq and u_decide are at +19 to +23 ps, where only a load
 can go.
 
+The derivative with its window banks in 32-bit macros
+-----------------------------------------------------
+
+Release 1.5 re-implements release 1.2's function with the kit's 7-track
+SRAM family, which has no 256x64 single-port macro, for a second four-engine
+broadcast SoC that takes the block in the broadcast SoC's slot (Mataura-IMD
+plan, section "Release 1.5: the window banks in 32-bit macros"). Each window
+bank is two fakeram7_256x32 at one address, the low four pixels of a word in
+``u_ram_lo`` and the high four in ``u_ram_hi``. It comes in two revisions:
+``narrow`` (the base) and ``dual_narrow`` (the dual-hypothesis revision laid
+out afresh), both with the spare plan. ``make views REVISION=narrow`` and
+``REVISION=dual_narrow`` write their views into build/narrow/views/handoff
+and build/dual_narrow/views/handoff; the abstracts, timing models and
+integration constraints are kept in views/narrow and views/dual_narrow.
+
+What changes for an integrator, against release 1.2's base:
+
+- Nothing at the pins. The outline (384.48 x 97.2 um), every pin's name,
+  layer, shape, position and edge, the pin order, the supply pins (M7 straps
+  at 10.8 um pitch), the blockages (M1 to M7 over the whole die), clocks,
+  modes, port budgets, register map, ID, scan chains and reset scheme are
+  release 1.2's. Both abstracts equal release 1.0's (``make check-lef-pair
+  REVISION=narrow PAIR_REVISION=base_1.0``), and both sign-offs freeze pins,
+  pin order and outline against release 1.0's routed base.
+- 18 macros instead of 10: the 16 window macros below, the source buffer
+  (fakeregfile_64x64) and the vector store (fakeram7_128x64), all from the
+  kit. The GDS merge takes fakeram7_256x32's abstract in place of
+  fakeram_256x64's; the top's LVS and its macro list must name the new
+  master.
+- The SRAMs' power is larger: 58.9 mW on the workload from their views
+  (34.0 mW in release 1.2), because each 32-bit macro carries the clock and
+  access energy of a whole 64-bit one, and 2 mW is assumed on top of each
+  view, so the block takes about 124 mW (release 1.2: 100 mW). The cells'
+  part is lower than release 1.2's base. The static IR drop of the block
+  stays at 1.75% of the supply; the top's grid should plan for the larger
+  total current.
+
++----------------------------+----------------+---------------------------------------------+
+| Instance                   | Master         | Place (lower left, um), orientation         |
++============================+================+=============================================+
+| u_fetch_fwd.u_bank0..3     | fakeram7_256x32| lo at 12.54, 45.26, 77.98, 110.70 (MY);     |
+| .u_ram_lo / .u_ram_hi      | 8.36 x 42 um   | hi at 32.90, 65.62, 98.34, 131.06 (R0);     |
+|                            |                | y 54.624, flush with the core's north edge  |
++----------------------------+----------------+---------------------------------------------+
+| u_fetch_bwd.u_bank0..3     | fakeram7_256x32| mirrored about the die's middle: lo at      |
+| .u_ram_lo / .u_ram_hi      |                | 363.58, 330.86, 298.14, 265.42 (R0); hi at  |
+|                            |                | 343.22, 310.50, 277.78, 245.06 (MY)         |
++----------------------------+----------------+---------------------------------------------+
+| u_src.u_ram_src.u_ram      | fakeregfile    | 162.56, 68.64 (MY)                          |
+|                            | _64x64         |                                             |
++----------------------------+----------------+---------------------------------------------+
+| u_vec.u_ram_vec.u_ram      | fakeram7_128x64| 209.38, 75.024 (R0)                         |
++----------------------------+----------------+---------------------------------------------+
+
+The floorplan. The two halves of each bank face each other across a 12 um
+pin channel that carries the bank's address, select, write and fill data to
+both and holds its 64-bit read register and its early clock buffer; the
+banks stand one halo apart, the forward group in the north-west and the
+backward group mirrored in the north-east, with the source buffer and the
+vector store in the north middle as in release 1.2. Every row piece in a
+channel holds a tap at both ends (the floorplan check counts them). The
+placer puts each interpolator under its banks and the centre units in the
+middle band.
+
+.. image:: layout_routed_narrow.png
+
+The picture is the routed ``narrow`` (``make picture-routed
+REVISION=narrow``, run r27).
+
+The tree. As in release 1.2: the clk trunk from the west pin to the die's
+centre, an RVT tree below the LVT trunk and roots, the SRAMs clocked one
+level above their nearest leaf with one early buffer for the two halves of
+a bank, the scan chains ordered along the leaves. The derivative's leaf
+clusters hold up to 64 registers within 120 um and its placement is denser
+(plan, section "Release 1.5"). The sign-off reads 379 ps of insertion at SS
+and 33.1 ps of skew in ``narrow`` (57.0 ps in ``dual_narrow``), with the
+port registers within 12.2 ps (26.5 ps) of the mean against the 45.5 ps bar.
+
+Figures (the sign-off runs of r27; release 1.2's base from r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - narrow
+     - dual_narrow
+     - release 1.2 base
+   * - setup slack, func, SS (ps)
+     - +19.4
+     - +21.7
+     - +19.8
+   * - hold slack, func, FF (ps)
+     - +8.4
+     - +9.2
+     - +8.4
+   * - shift at SS: register setup, rst_n recovery (ps)
+     - +628.1, +302.3
+     - +613.6, +290.9
+     - +452.1, +339.9
+   * - static IR drop (estimate)
+     - 1.75%
+     - 1.75%
+     - 1.75%
+   * - SLVT share of cells (limit 35%)
+     - 2.7% of 80,912
+     - 2.7% of 80,755
+     - 2.7%
+   * - cells' power on the workload, TT (mW; bound)
+     - 29.57 (30.02)
+     - 27.09 (27.52)
+     - 30.01
+   * - SRAMs on the workload, TT: views, assumed (mW)
+     - 58.86, 36.0
+     - 58.86, 36.0
+     - 34.01, 36.0
+   * - power on the workload, TT (mW)
+     - 124.4
+     - 122.0
+     - 100.0
+   * - routed signal wire (um)
+     - 510,266
+     - 518,624
+     - 520,400
+   * - cycles a CU, sustained workload
+     - 512
+     - 512
+     - 512
+
+Power by group, in mW on the workload at TT (``make power-census``; release
+1.2's base in brackets): clock tree 5.42 (5.82), of it the 11 SRAM clock
+buffers 0.34 (0.22); registers 12.60 (12.52); combinational logic 8.59
+(8.54); repair buffers 2.64 (2.77); hold buffers 0.09 (0.13); spares 0.24
+(0.23). The dual revision: tree 5.22, registers 11.40, logic 7.76, repair
+buffers 2.35, hold buffers 0.14, spares 0.24.
+
 Figures of release 1.2
 ----------------------
 

@@ -1237,6 +1237,110 @@ figure: wire length, insertion and skew, tree power, repair and hold
 buffers, cells' power by group and the congestion peak. A target missed by
 three well-founded attempts is listed with its best figure and cause.
 
+Release 1.5: the window banks in 32-bit macros
+----------------------------------------------
+
+A second four-engine broadcast SoC builds its memories from the kit's
+7-track family, which has no 256x64 single-port macro; its 256-word macro is
+fakeram7_256x32 (8.36 x 42 um, 218 ps access, a typical view only, 75
+signal pins on M4 along one long side). The SoC reuses the broadcast SoC's
+slot, so release 1.5 keeps release 1.2's function, clocks, corners, port
+budgets, outline (384.48 x 97.2 um), pins and pin order, and changes only the
+window banks and what their layout calls for. Every earlier revision stays
+as it was and rebuilds bit for bit.
+
+Names. Two revisions are new: ``narrow``, release 1.2's base with the spare
+plan, and ``dual_narrow``, the dual revision laid out afresh with the spare
+plan, built by ``make REVISION=narrow`` and ``make REVISION=dual_narrow`` in
+build/narrow and build/dual_narrow. Their configurations,
+signoff/mataura_imd_narrow.toml and signoff/mataura_imd_dual_narrow.toml,
+include the derivative's limits, signoff/mataura_imd_narrow.limits.toml, and
+freeze pins, pin order and outline against release 1.0's routed base; both
+abstracts must equal release 1.0's (check-lef-pair). The flow selects the
+memory set by one variable (``memory`` in flow/config.tcl, set from the
+revision by make).
+
+RTL. Each logical bank stays 256 words of 64 bits at one address, so u_fetch,
+its aligner, the read and fill schedules and the symmetric loop do not
+change. The bank wrapper holds two fakeram7_256x32 with the same address,
+select and write, the low four pixels of a word in ``u_ram_lo`` and the high
+four in ``u_ram_hi``: eco/narrow_banks.patch, applied after
+eco/power_gating.patch (and before eco/dual_hypothesis.patch for the dual
+revision) in a copy of rtl/ kept apart in build/narrow_src. The register map
+and ID stay release 1.2's. models/fakeram7_256x32.v is the macro's
+simulation model. fakeram7_256x256 was set aside because a 23-pixel
+footprint at an arbitrary column then spans two words in most rows, and
+eight independent 4-pixel banks a direction because they change the aligner
+and the bank addressing for no gain.
+
+========================================================== ================= ==================
+Figure                                                     Release 1.2       Release 1.5
+========================================================== ================= ==================
+Window macros                                              8 x 16.72 x 42 um 16 x 8.36 x 42 um
+Window macro area                                          5,618 um2         5,618 um2
+Macros in all                                              10                18
+Signal pins a window macro                                 139               75
+Timed SRAM inputs of the window banks                      592               672
+SRAM clock pins (the source buffer has two)                11                19
+Pin channels a direction                                   2, between banks  4, inside a bank
+========================================================== ================= ==================
+
+Constraints and layout find the SRAMs by query on the macros present: the
+10% derate of the typical-only views applies to the library cells of every
+memory instance, and the macro placement, the SRAM clock buffers, the
+orientation rule and the floorplan check key each window macro by
+direction, bank and half (design review R35).
+
+Floorplan. The strips stay where release 1.2 has them: forward banks in the
+north-west, backward banks in the north-east, the source buffer, vector
+store and fill pins in the north middle, each interpolator below its banks,
+the centre units in the middle band. The two macros of a bank face each
+other across one pin channel, the low half turned (MY in the forward group,
+R0 in the mirrored backward group), so the channel carries the bank's
+address, select, write and fill data to both and holds its 64-bit read
+register. Channels are 12 um, since each carries about half the pins of
+release 1.2's: a group is 8 x 8.36 + 4 x 12 + 3 x 4 = 127 um, which leaves
+about 106 um in the middle for the two stores and the fill pins' registers.
+The grid script places a tap in every channel row piece that the flow's
+tapping left bare, and the floorplan check counts one in each (design
+review R34). The aligner gathers its 256 bits from read registers in four
+channels whose centres span about 98 um, against two channels 57 um apart;
+that path is the one to watch at placement (design review R36).
+
+Power, grid and tree. Each fakeram7_256x32 is assumed at 2 mW on top of its
+view, as the derivative's limits state, and the SRAMs' view power rises to
+about 59 mW on the workload because each macro carries its own clock and
+access energy. The static IR limit stays 3% a rail, with macro grids on all
+18 macros' M4 supply pins. The SRAMs stay clocked one tree level early, with
+one early buffer between the two clock pins of a bank in its channel. The
+cells must cost no more than release 1.2's base: at most 30.02 mW on the
+workload at TT for ``narrow`` (the limits) and 27.52 mW for ``dual_narrow``
+(its configuration, as for release 1.4).
+
+What the first layout showed (run r26). With release 1.2's flow unchanged
+the first layout met every sign-off check but the cells' power: 30.43 mW
+against 30.02, with the tree 0.27 mW, the registers 0.09 and the logic
+0.15 mW above release 1.2's base. 0.11 mW of the tree is the eight more SRAM
+clock pins; the rest follows the wires, 2.9% longer than the base's. The
+flow's tapping already tapped every channel row piece, and the aligner path
+came out better than the base's, not worse. Release 1.4's leaf clusters,
+which the plan counted on, made 30% more leaf buffers in this outline and
+cost more. The derivative therefore places denser (a target density of
+0.62 against 0.55), which shortens the wires and lets the tree's clusters of
+up to 64 registers within 120 um pay, and keeps no setup reserve on the
+factor registers, since its dual revision is laid out afresh (run r27).
+
+Targets. Both revisions reach SIGNOFF PASS in both modes against the
+derivative's limits with the release bars and the frozen check against
+release 1.0: setup at SS and hold at FF, shift, port budgets and
+port-register skew, IR drop, SLVT share, DRC, cycles per CU, coverage,
+mutants, full scan, the spare plan's mix and coverage distance, equivalence
+of the routed netlists, and the hand-off views at SS, TT and FF in both
+modes. The run records compare ``narrow`` with release 1.2's base figure by
+figure: channel pin-entry congestion, SRAM read and aligner slack at SS,
+hold buffers by the pin they protect, wire length, insertion and skew, tree
+power, cells' power by group, the SRAMs' estimated power and the IR drop.
+
 Power grid
 ----------
 

@@ -242,3 +242,21 @@ is standard-cell area. The commit is the one the run was made from.
      - 0
      - 0
      - as r17, r20 and r24
+   * - r26
+     - 11cef6c
+     - the 32-bit-bank derivative's first placement (early run and floorplan check with its spoiled case) and first layout of ``narrow`` to GDS; whole sign-off of it (SIGNOFF FAIL on the cells' power, 30.432 mW of 30.02, and the frozen start's missing abstract); function checks of the narrow RTL
+     - +17.3 narrow (sign-off); -21.8 at placement, -75.4 before the tree's repair
+     - 0.00 (-0.16 at placement)
+     - +7.2 narrow
+     - 25 edges at the stores' pin faces (trial global route at placement), none in a channel
+     - 0
+     - 13,109 narrow
+   * - r27
+     - d86e821 (flow), ac74990 (views, runs/signoff.csv)
+     - the derivative's power trials (tree stage and routed) and both revisions signed off whole with the record (SIGNOFF PASS, 30 checks each), with their own steps
+     - +19.4 narrow, +21.7 dual_narrow
+     - 0.00
+     - +8.4, +9.2
+     - 11 edges at the stores' pin faces (trial global route at placement), none in a channel
+     - 0
+     - 13,030 narrow; 13,093 dual_narrow
