@@ -6,8 +6,9 @@ vectors, interpolates quarter-pel candidates from forward and backward
 reference windows, costs them by Hadamard SATD and vector rate over seven
 partitions, refines the symmetric mode, and returns the best partition with
 its modes, vectors and costs. It is one flat block, `mataura_imd`, in ASAP7 at
-1.1 GHz, with 10 SRAM macros. The dual-hypothesis revisions add dual-hypothesis
-prediction for forward-only pictures through a patch in eco/.
+1.1 GHz, with 10 SRAM macros (18 in release 1.5). The dual-hypothesis
+revisions add dual-hypothesis prediction for forward-only pictures through a
+patch in eco/.
 
 The repository delivers release 1.2's base (`base`), its dual-hypothesis
 revision as a change of metal and via layers only (`dual_metal`) and laid out
