@@ -480,6 +480,17 @@ $(REPORTS_DIR)/clock.rpt: $(STAMPS)/clock_report.sha
 	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(call layout,scripts/clock_report.tcl) > $(LOGS)/clock_report.log 2>&1
 	cat $@
 
+# Hold at the SRAMs' inputs at FF by pin kind and launching unit, for the run records: by default on the tree's
+# database before its repair (scripts/sram_hold.tcl).
+SRAM_HOLD_LAYOUT ?= $(RESULTS_DIR)/9_cts_unrepaired.odb
+.PHONY: sram-hold
+sram-hold:
+	test -f $(SRAM_HOLD_LAYOUT) || { echo "sram-hold: $(SRAM_HOLD_LAYOUT) is missing"; exit 1; }
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	SRAM_HOLD_LAYOUT=$(SRAM_HOLD_LAYOUT) SRAM_HOLD_OUT=$(REPORTS_DIR)/sram_hold.tsv \
+	    $(call layout,scripts/sram_hold.tcl) > $(LOGS)/sram_hold.log 2>&1 || { tail -n 5 $(LOGS)/sram_hold.log; exit 1; }
+	sed -n '/^SRAM_HOLD/,$$p' $(LOGS)/sram_hold.log | grep -v '^$$' | tee $(REPORTS_DIR)/sram_hold.rpt
+
 # Setup endpoints at SS by class for the run records: by default the failing ones of the tree's database before
 # its repair; CLASS_LAYOUT, CLASS_SPEF and CLASS_SLACK (ps) may name another database, its parasitics and a bound.
 # A placed database (8_place*) is timed with ideal clocks.
