@@ -491,6 +491,13 @@ sram-hold:
 	    $(call layout,scripts/sram_hold.tcl) > $(LOGS)/sram_hold.log 2>&1 || { tail -n 5 $(LOGS)/sram_hold.log; exit 1; }
 	sed -n '/^SRAM_HOLD/,$$p' $(LOGS)/sram_hold.log | grep -v '^$$' | tee $(REPORTS_DIR)/sram_hold.rpt
 
+# Hold buffers in the chains that drive the SRAMs' input pins, by SRAM master, from a DEF (by default the routed one)
+SRAM_HOLD_DEF ?= $(RESULTS_DIR)/final.def
+.PHONY: sram-hold-buffers
+sram-hold-buffers:
+	@mkdir -p $(REPORTS_DIR)
+	scripts/sram_hold_buffers.py $(SRAM_HOLD_DEF) | tee $(REPORTS_DIR)/sram_hold_buffers.rpt
+
 # Setup endpoints at SS by class for the run records: by default the failing ones of the tree's database before
 # its repair; CLASS_LAYOUT, CLASS_SPEF and CLASS_SLACK (ps) may name another database, its parasitics and a bound.
 # A placed database (8_place*) is timed with ideal clocks.
