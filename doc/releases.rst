@@ -21,6 +21,10 @@ dual-hypothesis revision laid out afresh, both with the spare plan
 (Mataura-IMD plan, section "Release 1.5: the window banks in 32-bit
 macros"). The bank change is eco/narrow_banks.patch on top of
 eco/power_gating.patch; rtl/ stays as released. The block has 18 macros.
+Release 1.5 is commit ac74990: the patch, model, configurations, flow,
+scripts and make rules of 11cef6c to d86e821, and the views and record
+rows that ac74990 adds. The commits after it add records, documents and
+the ``make sram-hold`` analysis, which no layout uses.
 doc/layout_routed_narrow.png shows the routed ``narrow`` (run r27).
 
 The first floorplan was kept: 12 um pin channels inside each bank, the
@@ -139,8 +143,15 @@ with the record, 30 checks each, and their own steps passed (r27).
 Open items of release 1.5:
 
 - The hold buffers on SRAM inputs fell from 221 to 140 against release
-  1.2's base although 80 more inputs are timed; the clock arrivals rule out
-  the tree as the cause, and the data paths' part was not isolated (r27).
+  1.2's base although 80 more inputs are timed (r27). ``make sram-hold``
+  put the cause in the tree at the two small stores, not in the window
+  banks or the data paths: in ``narrow`` the source store's clock arrives
+  34.4 ps earlier and its launching registers' 12.4 ps later, so its 78
+  inputs need no buffer where the base put 75, and the vector store's lead
+  falls by 21 ps (r28). A tree-stage trial with the tree builder's own
+  clusters instead of the 120 um ones gives back about half of the source
+  store's fall (62 buffers on it again); the other half comes from the
+  floorplan and placement, not split further (r28).
 - ``dual_narrow``'s skew is 57.0 ps at SS (``narrow``: 33.1 ps), with the
   port registers within 26.5 ps of 45.5 (r27).
 - No metal-only form of the 32-bit-bank derivative is delivered; its base

@@ -260,3 +260,12 @@ is standard-cell area. The commit is the one the run was made from.
      - 11 edges at the stores' pin faces (trial global route at placement), none in a channel
      - 0
      - 13,030 narrow; 13,093 dual_narrow
+   * - r28
+     - aad8cdd; d4c311d (``make sram-hold-buffers``)
+     - ``make signoff`` from a clean checkout (release 1.2's three SIGNOFF OPEN on their listed goals; the command had not finished when recorded); ``make rebuild-released``, eleven layouts bit for bit; CI from a clean clone, 27 steps, 47.4 minutes on an overloaded machine; SRAM inputs' hold by memory, release 1.2's base against ``narrow``, and a tree-stage trial of the leaf clusters
+     - as r17 and r27
+     - 0.00
+     - as r17 and r27
+     - as r17 and r27
+     - 0
+     - as r17 and r27

@@ -69,9 +69,10 @@ Closed:
   abstracts equal release 1.0's (r20).
 - `make signoff` from a clean checkout of cc2a502 built and signed off every
   revision as one command, exit 0, 112 own steps passed (r25).
-  `make rebuild-released` rebuilt all nine released layouts bit for bit (r25).
+  `make rebuild-released` rebuilt all eleven released layouts, release
+  1.4's two among them, bit for bit (r28).
 - CI passed from a clean clone in 23 steps, none failed, in 19.1 minutes
-  (r25).
+  (r25), and in 27 steps with release 1.5's base, none failed (r28).
 
 Open:
 
@@ -86,8 +87,18 @@ Open:
   the 1.25 GHz grade, 23% of u_cand's and 42% of u_seq's register inputs are
   closed within 20 to 85 ps, where a metal fix cannot insert a gate (r19).
 - Release 1.5: the SRAM inputs took fewer hold buffers than release 1.2's
-  base for a cause not isolated, and `dual_narrow`'s skew is 57.0 ps (r27);
-  there is no metal-only form of the 32-bit-bank derivative.
+  base (140 against 221, r27): the tree clocks the source store earlier
+  against its launching registers, about half of it from the 120 um leaf
+  clusters and half from the floorplan and placement, so its inputs need no
+  buffer (r28). `dual_narrow`'s skew is 57.0 ps (r27). There is no
+  metal-only form of the 32-bit-bank derivative.
+
+- CI's time with release 1.5's four steps is not measured on an idle
+  machine: 47.4 minutes with a clean `make signoff` and other layouts
+  beside it (r28), against the 25 minutes asked.
+- `make signoff` of HEAD with release 1.5's two revisions has not yet
+  completed as one command from a clean checkout; r28 recorded release
+  1.2's three verdicts before it ended.
 
 doc/releases.rst holds each release's figures, runs and open items.
 
@@ -115,7 +126,8 @@ Each revision builds in its own folder (build/dual/, build/dual_metal/,
 build/fast/, build/contrib/ and so on). Other targets give the records'
 figures and checks: `placement-figures`, `pin-table`, `endpoint-classes`,
 `register-slack`, `power-census`, `power-estimate`, `spare-census`,
-`gds-diff`, `scan-census`, `check-views` and `equivalence-routed`.
+`gds-diff`, `scan-census`, `check-views`, `equivalence-routed` and
+`sram-hold` (hold at the SRAMs' inputs by pin kind, memory and unit).
 
 .ci/run installs pytest and NumPy and runs
 `make ci THREADS=8 SIGNOFF_CORES=8`. `make ci` lays out release 1.2's base
