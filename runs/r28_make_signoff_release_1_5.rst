@@ -19,12 +19,11 @@ this machine:
 make signoff
 ------------
 
-The one command started at 14:16 and was still running when this record
-was written (17:00), on the grade's base after release 1.0's base and
-release 1.2's three revisions; its run takes longer than r25's because it
-signs off two more revisions, and because CI, ``make rebuild-released``
-and trial layouts shared the machine with it. So far, with no own step
-failed:
+The one command started at 14:16 on a machine that CI, ``make
+rebuild-released`` and trial layouts shared with it; each whole sign-off
+took 46 minutes there (r25's took about 12). At 17:07, with the grade's
+base in layout and six revisions to go, it could not have finished within
+the session, and it was stopped. Up to then, with no own step failed:
 
 .. code-block:: text
 
@@ -41,13 +40,42 @@ failed:
     (13 own steps ok)
 
 Release 1.2's three are open on their listed goals, as in r17, r20, r22
-and r25. The layouts of ``narrow``, ``dual_narrow``, ``contrib``,
-``dual_contrib`` and ``dual_fast`` were built ahead in the clone's build
-folder by ``make layout views REVISION=...`` (5 or 6 threads) so that the
-command, reaching them, finds them up to date; the command itself runs
-their sign-off and own steps. The tree's database of ``narrow`` in the
-clone equals the working tree's byte for byte (``9_cts.def``).
+and r25. Release 1.5's two were then signed off in the same clone and build
+folder by the command's own per-revision step, ``make signoff-revision
+REVISION=narrow`` and ``REVISION=dual_narrow`` with
+``SIGNOFF_RELEASE_REVISIONS`` as above (14 sign-off cores, one sign-off at
+a time), followed by the command's ``check-lef-pair`` against release
+1.0's base. Their layouts had been built ahead in that folder by ``make
+layout views`` (6 threads) from the clean checkout. The tree's database of
+``narrow`` there equals the working tree's byte for byte (``9_cts.def``).
 
+``narrow`` with the release bars, 31 checks, all own steps ``ok``:
+
+.. code-block:: text
+
+    PASS  rebuilt      8 of 8 items passed, 6 s
+    PASS  lock         3 of 3 items passed, 6 s
+    PASS  frozen       3 of 3 items passed, 482 s
+    PASS  slack        42 of 42 items passed, 473 s
+    PASS  power        4 of 4 items passed, 1107 s
+    PASS  ir           2 of 2 items passed, 1333 s
+    PASS  drc          3 of 3 items passed, 1403 s
+    PASS  rtl          7 of 7 items passed, 1506 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mataura_imd_narrow: 31 passed; not applicable: antenna, levels, faults
+    ok    check-floorplan, check-floorplan-bad, scan-sim, scan-sim-bad, scan-census, scan-census-bad,
+          sim-xcheck, clock-report, check-views, cell-kinds, spare-census, spare-census-bad,
+          endpoint-classes, register-slack, register-slack-bad, equivalence-routed, power-census,
+          power-census-bad, vt-share
+
+The rebuilt views equal views/narrow, and the 18 recorded figures equal
+r27's (the record check), so ``narrow``'s figures from a clean checkout
+are r27's: setup at SS +19.4 ps, hold at FF +8.4 ps, cells' power
+29.565 mW of 30.02.
+
+``dual_narrow``'s sign-off with the release bars was running when this
+record was written (18:00).
 make rebuild-released
 ---------------------
 
@@ -239,10 +267,12 @@ and floorplan was not measured.
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` had not finished when this record was written: the
-  verdicts of the grade's, the 2:1 derivative's and release 1.5's
-  revisions from a clean checkout, their own steps and the abstracts'
-  comparisons are not in this record. Release 1.5's stand as r27's.
+- ``make signoff`` as one command did not finish: it was stopped after
+  release 1.2's three revisions. The grade's and the 2:1 derivative's four
+  were not signed off in r28 (they stand as r25's, whose clean-checkout
+  run passed them with the release bars), and the abstracts of release
+  1.2's and the grade's revisions were not compared. That the whole command
+  passes on HEAD with release 1.5's two is not shown.
 - CI's time on an idle machine was not measured; on this overloaded
   machine it took 47.4 minutes, over the 25 minutes asked for release 1.5.
   Measured on a shared machine, r25's 23 steps took 19.1 minutes; whether

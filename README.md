@@ -42,7 +42,7 @@ and the run's commit as runs/README.rst gives it.
 | `dual_fast` (1.3) | SIGNOFF PASS, 31 checks with the release bars (r21, r25) | +15.4 ps | +10.1 ps | 31.49 against 32.6 mW | 2.00% | r20, 2d308ff |
 | `contrib` (1.4) | SIGNOFF PASS, 30 checks with the release bars (r24, r25) | +16.7 ps | +6.0 ps | 29.33 against 30.02 mW | 1.69% | r24, de1a712 |
 | `dual_contrib` (1.4) | SIGNOFF PASS, 31 checks with the release bars (r25) | +22.4 ps | +9.9 ps | 26.60 against 27.52 mW | 1.67% | r24, de1a712 |
-| `narrow` (1.5) | SIGNOFF PASS, 30 checks with the record (r27) | +19.4 ps | +8.4 ps | 29.57 against 30.02 mW | 1.75% | r27, d86e821 |
+| `narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28), 30 with the record (r27) | +19.4 ps | +8.4 ps | 29.57 against 30.02 mW | 1.75% | r27, d86e821 |
 | `dual_narrow` (1.5) | SIGNOFF PASS, 30 checks with the record (r27) | +21.7 ps | +9.2 ps | 27.09 against 27.52 mW | 1.75% | r27, d86e821 |
 
 Release 1.2's three revisions are SIGNOFF OPEN on their cells' power goals,
@@ -96,9 +96,10 @@ Open:
 - CI's time with release 1.5's four steps is not measured on an idle
   machine: 47.4 minutes with a clean `make signoff` and other layouts
   beside it (r28), against the 25 minutes asked.
-- `make signoff` of HEAD with release 1.5's two revisions has not yet
-  completed as one command from a clean checkout; r28 recorded release
-  1.2's three verdicts before it ended.
+- `make signoff` of HEAD with release 1.5's two revisions has not been
+  completed as one command from a clean checkout: r28 stopped it after
+  release 1.2's three revisions (all as before) and signed off release
+  1.5's by the command's per-revision step.
 
 doc/releases.rst holds each release's figures, runs and open items.
 
