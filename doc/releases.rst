@@ -136,11 +136,19 @@ with the record, 30 checks each, and their own steps passed (r27).
      - met
    * - Sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 30 checks with the record (r27)
-     - SIGNOFF PASS, 30 checks with the record (r27)
+     - SIGNOFF PASS, 30 checks with the record (r27); 31 with the release
+       bars from a clean checkout (r28)
+     - the same (r27, r28)
      - met
 
 Open items of release 1.5:
+
+- CI with ``narrow``'s placement, floorplan check and early run takes 46.7
+  minutes on this machine beside one sign-off (r28), against 25; the
+  routed layouts have not left CI.
+- ``make signoff`` of HEAD has not run to its end as one command; r28
+  stopped it after release 1.2's three revisions and signed off release
+  1.5's two by its per-revision step.
 
 - The hold buffers on SRAM inputs fell from 221 to 140 against release
   1.2's base although 80 more inputs are timed (r27). ``make sram-hold``

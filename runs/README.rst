@@ -262,7 +262,7 @@ is standard-cell area. The commit is the one the run was made from.
      - 13,030 narrow; 13,093 dual_narrow
    * - r28
      - aad8cdd; d4c311d (``make sram-hold-buffers``)
-     - ``make signoff`` from a clean checkout (release 1.2's three SIGNOFF OPEN on their listed goals; the command had not finished when recorded); ``make rebuild-released``, eleven layouts bit for bit; CI from a clean clone, 27 steps, 47.4 minutes on an overloaded machine; SRAM inputs' hold by memory, release 1.2's base against ``narrow``, and a tree-stage trial of the leaf clusters
+     - ``make signoff`` from a clean checkout (stopped after release 1.2's three, SIGNOFF OPEN on their listed goals), then ``narrow`` and ``dual_narrow`` with the release bars SIGNOFF PASS, 31 checks each, and both abstracts equal release 1.0's; ``make rebuild-released``, eleven layouts bit for bit; CI from a clean clone, 27 steps, 47.4 and 46.7 minutes on a shared machine; SRAM inputs' hold by memory, release 1.2's base against ``narrow``, and a tree-stage trial of the leaf clusters
      - as r17 and r27
      - 0.00
      - as r17 and r27

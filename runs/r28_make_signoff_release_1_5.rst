@@ -74,8 +74,19 @@ r27's (the record check), so ``narrow``'s figures from a clean checkout
 are r27's: setup at SS +19.4 ps, hold at FF +8.4 ps, cells' power
 29.565 mW of 30.02.
 
-``dual_narrow``'s sign-off with the release bars was running when this
-record was written (18:00).
+``dual_narrow`` with the release bars, 31 checks (rebuilt 8 of 8, frozen
+3 of 3, goals 8 of 8, record 18 of 18), all 17 own steps ``ok``
+(check-floorplan, scan-sim, scan-sim-bad, scan-census, sim-xcheck,
+dual-sim-lanes, sim-dual, dual-unit, clock-report, check-views,
+cell-kinds, spare-census, endpoint-classes, register-slack,
+equivalence-routed, power-census, vt-share), so its figures are r27's:
++21.7 ps, +9.2 ps, 27.093 mW of 27.52. Then:
+
+.. code-block:: text
+
+    SIGNOFF PASS mataura_imd_dual_narrow: 31 passed; not applicable: antenna, levels, faults
+    ok    check-lef-pair narrow base_1.0
+    ok    check-lef-pair dual_narrow base_1.0
 make rebuild-released
 ---------------------
 
@@ -143,6 +154,18 @@ which ran beside one ``make signoff`` only; ``narrow``'s four steps took
 347 s. The time of this run is that of an overloaded machine (up to 20
 threads on 15 cores) and does not show whether CI stays under the 25
 minutes asked for release 1.5: that is not measured (see below).
+
+A second CI run, on e4b393d in a fresh clone with an empty HOME, beside
+one sign-off run only (``dual_narrow``'s, 14 cores, mostly one or two busy),
+also passed, 27 steps, none failed, in 2,803 s (46.7 minutes): function
+335 s, function-dual 354 s, dual-metal-checks 738 s, early 259 s,
+early-fast 280 s, early-contrib 256 s, place-narrow 56 s,
+check-floorplan-narrow 5 s, check-floorplan-bad-narrow 4 s, early-narrow
+230 s. CI with release 1.5's steps does not stay under 25 minutes on this
+machine. The routed metal-only layouts (dual-metal-checks, 738 s) are the
+step that the issue's rule moves to ``make signoff``; even without them
+the run would take about 34 minutes, so the early runs would have to
+shorten as well. Neither change was made in r28.
 
 SRAM inputs' hold, release 1.2's base against ``narrow``
 --------------------------------------------------------
@@ -273,10 +296,9 @@ What failed or went unchecked
   run passed them with the release bars), and the abstracts of release
   1.2's and the grade's revisions were not compared. That the whole command
   passes on HEAD with release 1.5's two is not shown.
-- CI's time on an idle machine was not measured; on this overloaded
-  machine it took 47.4 minutes, over the 25 minutes asked for release 1.5.
-  Measured on a shared machine, r25's 23 steps took 19.1 minutes; whether
-  the four steps of ``narrow`` keep CI under 25 minutes alone is open.
+- CI took 47.4 and 46.7 minutes, over the 25 minutes asked for release
+  1.5, both on a shared machine (the second beside one sign-off only). The
+  routed layouts were not moved out of CI; this target is open.
 - ``make rebuild-released-bad`` was not run.
 - The trial of the leaf clusters was a tree-stage trial only (no routing
   or sign-off) in a scratch folder; the split of the remaining fall in the

@@ -43,7 +43,7 @@ and the run's commit as runs/README.rst gives it.
 | `contrib` (1.4) | SIGNOFF PASS, 30 checks with the release bars (r24, r25) | +16.7 ps | +6.0 ps | 29.33 against 30.02 mW | 1.69% | r24, de1a712 |
 | `dual_contrib` (1.4) | SIGNOFF PASS, 31 checks with the release bars (r25) | +22.4 ps | +9.9 ps | 26.60 against 27.52 mW | 1.67% | r24, de1a712 |
 | `narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28), 30 with the record (r27) | +19.4 ps | +8.4 ps | 29.57 against 30.02 mW | 1.75% | r27, d86e821 |
-| `dual_narrow` (1.5) | SIGNOFF PASS, 30 checks with the record (r27) | +21.7 ps | +9.2 ps | 27.09 against 27.52 mW | 1.75% | r27, d86e821 |
+| `dual_narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28), 30 with the record (r27) | +21.7 ps | +9.2 ps | 27.09 against 27.52 mW | 1.75% | r27, d86e821 |
 
 Release 1.2's three revisions are SIGNOFF OPEN on their cells' power goals,
 which signoff/pending lists, so release 1.2 is not signed off. They gave the
@@ -56,10 +56,11 @@ bit, so their figures stand as r20's and r24's.
 
 Closed:
 
-- Release 1.5 (flow d86e821, views and record rows ac74990). `narrow` and
-  `dual_narrow` gave SIGNOFF PASS with the record, 30 checks each, frozen
-  against release 1.0's pins and outline, with their own steps passing;
-  both abstracts equal release 1.0's; routed netlists EQUIVALENT (r27).
+- Release 1.5 (commit ac74990). `narrow` and `dual_narrow` gave SIGNOFF
+  PASS with the record, 30 checks each (r27), and with the release bars
+  from a clean checkout, 31 checks each, views rebuilt equal (r28); frozen
+  against release 1.0's pins and outline, own steps passing, both abstracts
+  equal release 1.0's, routed netlists EQUIVALENT (r27, r28).
 - Release 1.4 (commit 37fdfc9). `contrib` and `dual_contrib` gave SIGNOFF
   PASS with the record (r24) and with the release bars from a clean
   checkout (r25). Their routed netlists are EQUIVALENT to the RTL, and the
@@ -93,9 +94,9 @@ Open:
   buffer (r28). `dual_narrow`'s skew is 57.0 ps (r27). There is no
   metal-only form of the 32-bit-bank derivative.
 
-- CI's time with release 1.5's four steps is not measured on an idle
-  machine: 47.4 minutes with a clean `make signoff` and other layouts
-  beside it (r28), against the 25 minutes asked.
+- CI with release 1.5's four steps takes 46.7 minutes beside one sign-off
+  run (r28), against the 25 minutes asked; the routed layouts have not yet
+  left CI for `make signoff`.
 - `make signoff` of HEAD with release 1.5's two revisions has not been
   completed as one command from a clean checkout: r28 stopped it after
   release 1.2's three revisions (all as before) and signed off release
