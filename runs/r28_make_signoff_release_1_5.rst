@@ -163,7 +163,7 @@ early-fast 280 s, early-contrib 256 s, place-narrow 56 s,
 check-floorplan-narrow 5 s, check-floorplan-bad-narrow 4 s, early-narrow
 230 s. CI with release 1.5's steps does not stay under 25 minutes on this
 machine. The routed metal-only layouts (dual-metal-checks, 738 s) are the
-step that the issue's rule moves to ``make signoff``; even without them
+step that release 1.5's CI rule moves to ``make signoff``; even without them
 the run would take about 34 minutes, so the early runs would have to
 shorten as well. Neither change was made in r28.
 
