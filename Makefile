@@ -144,16 +144,16 @@ all: place
 # the sums of its input files and words, and is rewritten only when these change.
 $(STAMPS)/%.sha: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*); echo '$(WORDS_$*)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(INPUTS_$*); echo '$(WORDS_$*)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Patched copy of the base's sources; the patch must apply without fuzz.
 ifneq ($(BASE_PATCH),)
 BASE_RTL_STAMP := $(SOURCE_ROOT)/stamps/base_rtl.sha
 $(BASE_RTL_STAMP): $(BASE_PATCH) $(RTL_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(BASE_PATCH) $(RTL_SOURCES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(BASE_PATCH) $(RTL_SOURCES) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 $(BASE_RTL) &: $(BASE_RTL_STAMP)
 	rm -rf $(BASE_RTL_DIR)
 	mkdir -p $(BASE_RTL_DIR)
@@ -313,25 +313,68 @@ check-placed-bad: $(PLACED)
 	    && ! $(call sdc_unmatched,$(LOGS)/check_placed_bad.log); then echo "the check passed a spoiled SDC"; exit 1; fi
 	echo "check-placed fails on the spoiled SDC, as it must"
 
-# What CI runs: the function checks, the flow through global placement with its checks, equivalence, the early
-# sign-off run and the own scripts. Each step prints one line, and the last line counts them.
+# What CI runs: the model tests, the function checks of the base and dual RTL, and each family's base placed with
+# its floorplan check, spoiled cases and early sign-off run; every routed layout is left to make signoff. The steps
+# run in lanes side by side, each lane in build folders of its own and at its own pinned thread count: the RTL
+# checks (build/signoff/function-*, build/dual), release 1.2's base (build/), the 1.25 GHz grade (build/fast), the
+# 2:1 derivative (build/contrib) and the 32-bit-bank derivative (build/narrow, build/narrow_src). The sources that
+# several lanes read are patched first, before the lanes start. Each step prints one line with its time, each lane
+# its time, and the last line counts the steps.
 SIGNOFF_CORES ?= 8
-CI_STEPS := model-test function function-dual dual-unit dual-unit-bad place check-placed check-placed-bad check-floorplan \
-            check-floorplan-bad equivalence early scan-sim scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes \
-            dual-metal-checks early-fast place-contrib check-floorplan-contrib early-contrib place-narrow \
-            check-floorplan-narrow check-floorplan-bad-narrow early-narrow
+CI_LANES := rtl base fast contrib narrow
+CI_LANE_rtl := model-test function function-dual dual-unit dual-unit-bad
+CI_LANE_base := place check-placed check-placed-bad check-floorplan check-floorplan-bad equivalence early scan-sim \
+    scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes
+CI_LANE_fast := place-fast check-floorplan-fast check-floorplan-bad-fast early-fast
+CI_LANE_contrib := place-contrib check-floorplan-contrib check-floorplan-bad-contrib early-contrib
+CI_LANE_narrow := place-narrow check-floorplan-narrow check-floorplan-bad-narrow early-narrow
+CI_THREADS_rtl := 3
+CI_THREADS_base := 3
+CI_THREADS_fast := 3
+CI_THREADS_contrib := 3
+CI_THREADS_narrow := 3
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_LOGS := build/logs/ci
+ci_comma := ,
+ci_space := $(subst ,, )
+# lane:threads:step,step,...
+CI_SPECS := $(foreach lane,$(CI_LANES),$(lane):$(CI_THREADS_$(lane)):$(subst $(ci_space),$(ci_comma),$(strip $(CI_LANE_$(lane)))))
 
-.PHONY: ci model-test function function-dual early $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci ci-sources model-test function function-dual early
+# Patched sources that more than one lane reads
+ci-sources:
+	$(MAKE) --no-print-directory base-rtl
+	$(MAKE) --no-print-directory dual-rtl
+	$(MAKE) --no-print-directory base-rtl REVISION=narrow
+
 ci:
-	@mkdir -p $(LOGS); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(LOGS)/ci_$$step.log 2>&1; then \
-	        echo "ok    $$step"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL  $$step (build/logs/ci_$$step.log)"; tail -n 15 $(LOGS)/ci_$$step.log | sed 's/^/      /'; failed=$$((failed + 1)); \
-	    fi; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); start=$$(date +%s); \
+	if $(MAKE) --no-print-directory ci-sources > $(CI_LOGS)/sources.log 2>&1; then \
+	    echo "ok    sources ($$(( $$(date +%s) - start )) s)"; \
+	else echo "FAIL  sources ($(CI_LOGS)/sources.log)"; tail -n 15 $(CI_LOGS)/sources.log | sed 's/^/      /'; exit 1; fi; \
+	for spec in $(CI_SPECS); do \
+	    IFS=: read -r lane threads steps <<< "$$spec"; steps=$${steps//,/ }; \
+	    ( lane_start=$$(date +%s); \
+	      for step in $$steps; do \
+	          step_start=$$(date +%s); \
+	          if $(MAKE) --no-print-directory $$step THREADS=$$threads SIGNOFF_CORES=$$threads > $(CI_LOGS)/$$step.log 2>&1; \
+	          then result=ok; else result=FAIL; fi; \
+	          echo "$$result $$step $$(( $$(date +%s) - step_start ))" >> $(CI_LOGS)/lane_$$lane.txt; \
+	      done; \
+	      echo "lane $$lane $$(( $$(date +%s) - lane_start ))" >> $(CI_LOGS)/lane_$$lane.txt ) & \
 	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	wait; passed=0; failed=0; \
+	for lane in $(CI_LANES); do \
+	    while read -r result step seconds; do \
+	        if [ "$$result" = lane ]; then printf '      lane %-8s %5d s\n' $$step $$seconds; continue; fi; \
+	        if [ "$$result" = ok ]; then printf 'ok    %-28s %5d s\n' $$step $$seconds; passed=$$((passed + 1)); \
+	        else printf 'FAIL  %-28s %5d s (%s)\n' $$step $$seconds $(CI_LOGS)/$$step.log; \
+	            tail -n 15 $(CI_LOGS)/$$step.log | sed 's/^/      /'; failed=$$((failed + 1)); fi; \
+	    done < $(CI_LOGS)/lane_$$lane.txt; \
+	done; \
+	missing=$$(( $(words $(CI_STEPS)) - passed - failed )); \
+	echo "$$passed passed, $$failed failed, $$missing not run, $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 -a $$missing -eq 0
 
 model-test:
 	python3 -m pytest -q model
@@ -346,17 +389,25 @@ function-dual: dual-rtl
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/8_place.def --out build/signoff/early-$(REVISION) -j $(SIGNOFF_CORES)
 
-# The early run on the 1.25 GHz grade's placed base
-.PHONY: early-fast
+# The 1.25 GHz grade's base placed, its floorplan checked with its spoiled case, and its early run
+.PHONY: place-fast check-floorplan-fast check-floorplan-bad-fast early-fast
+place-fast:
+	$(MAKE) --no-print-directory place REVISION=fast
+check-floorplan-fast:
+	$(MAKE) --no-print-directory check-floorplan REVISION=fast
+check-floorplan-bad-fast:
+	$(MAKE) --no-print-directory check-floorplan-bad REVISION=fast
 early-fast:
 	$(MAKE) --no-print-directory early REVISION=fast
 
 # The derivative's base placed, its floorplan checked against the derivative's edges, and its early run
-.PHONY: place-contrib check-floorplan-contrib early-contrib
+.PHONY: place-contrib check-floorplan-contrib check-floorplan-bad-contrib early-contrib
 place-contrib:
 	$(MAKE) --no-print-directory place REVISION=contrib
 check-floorplan-contrib:
 	$(MAKE) --no-print-directory check-floorplan REVISION=contrib
+check-floorplan-bad-contrib:
+	$(MAKE) --no-print-directory check-floorplan-bad REVISION=contrib
 early-contrib:
 	$(MAKE) --no-print-directory early REVISION=contrib
 
@@ -589,7 +640,7 @@ SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-cen
     clock-report check-views cell-kinds hold-limit-bad spare-census spare-census-bad
 SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
     dual-unit-bad clock-report check-views cell-kinds
-SIGNOFF_STEPS_dual_metal := scan-sim scan-census sim-xcheck gds-diff gds-diff-bad check-views cell-kinds spare-census
+SIGNOFF_STEPS_dual_metal := eco-patch-bad scan-sim scan-census sim-xcheck gds-diff gds-diff-bad check-views cell-kinds spare-census
 # The 1.25 GHz grade: the same checks as the base and the relaid dual revision, the spares of both, the endpoint
 # classes of the tree before its repair, the register inputs' slack (design review R28) and the routed netlist's
 # equivalence with the RTL
