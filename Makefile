@@ -39,7 +39,24 @@ export SLOT
 # release 1.0's outline and pins, as two more revisions: narrow (the base) and dual_narrow (the dual revision laid
 # out afresh), built in build/narrow and build/dual_narrow with RELEASE at 1.2. MEMORY names the memory set: empty
 # for the 64-bit window macros, narrow for the 32-bit ones.
-MEMORY := $(if $(filter narrow dual_narrow,$(REVISION)),narrow)
+# Metal-only revisions: each is a dual-hypothesis drop in metal and via layers on a routed base, keyed by that base,
+# the dual revision whose function and design file it takes, the memory set, and the release run whose layout the
+# base must rebuild bit for bit before any mapping onto it (runs/released.sha256, by release). Release 1.2's
+# dual_metal changes the base of release 1.1 or 1.2; release 1.6's dual_narrow_metal changes release 1.5's narrow.
+METAL_REVISIONS := dual_metal dual_narrow_metal
+METAL_BASE_dual_metal := base
+METAL_DUAL_dual_metal := dual
+METAL_MEMORY_dual_metal :=
+METAL_BASE_RUN_dual_metal := $(if $(filter 1.1,$(RELEASE)),r12,r17)
+METAL_BASE_dual_narrow_metal := narrow
+METAL_DUAL_dual_narrow_metal := dual_narrow
+METAL_MEMORY_dual_narrow_metal := narrow
+METAL_BASE_RUN_dual_narrow_metal := r27
+METAL := $(filter $(REVISION),$(METAL_REVISIONS))
+METAL_BASE := $(METAL_BASE_$(METAL))
+METAL_DUAL := $(METAL_DUAL_$(METAL))
+METAL_BASE_RUN := $(METAL_BASE_RUN_$(METAL))
+MEMORY := $(if $(METAL),$(METAL_MEMORY_$(METAL)),$(if $(filter narrow dual_narrow,$(REVISION)),narrow))
 ifneq ($(MEMORY),)
 ifneq ($(RELEASE),1.2)
 $(error the 32-bit-bank derivative builds on release 1.2's sources only)
@@ -61,7 +78,7 @@ else ifeq ($(RELEASE),1.1)
 RELEASE_ROOT := build/release_1.1
 else ifeq ($(RELEASE),1.0)
 RELEASE_ROOT := build/release_1.0
-ifeq ($(REVISION),dual_metal)
+ifneq ($(METAL),)
 $(error release 1.0 has no metal-only revision)
 endif
 else
@@ -75,16 +92,18 @@ ifeq ($(REVISION),base)
 BUILD := $(BASE_BUILD)
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/mataura_imd.toml
-else ifeq ($(REVISION),dual_metal)
-BUILD := $(RELEASE_ROOT)/dual_metal
-DESIGN := design_dual.json
-SIGNOFF_CONFIG := signoff/mataura_imd_dual_metal.toml
+else ifneq ($(METAL),)
+BUILD := $(RELEASE_ROOT)/$(REVISION)
+DESIGN := design_$(METAL_DUAL).json
+SIGNOFF_CONFIG := signoff/mataura_imd_$(REVISION).toml
 else
 BUILD := $(RELEASE_ROOT)/$(REVISION)
 DESIGN := design_$(REVISION).json
 SIGNOFF_CONFIG := signoff/mataura_imd_$(REVISION).toml
 endif
 export RELEASE
+# The build folder of a metal-only revision's base
+METAL_BASE_BUILD := $(if $(METAL),$(if $(filter base,$(METAL_BASE)),$(BASE_BUILD),$(RELEASE_ROOT)/$(METAL_BASE)))
 
 # Sources of the base: rtl/ as frozen, and from release 1.2 a copy of it with the release's own RTL patch. The
 # dual change applies on top of the base's sources of its release. The 32-bit-bank derivative's copy, with its bank
@@ -167,7 +186,7 @@ endif
 INPUTS_synth := tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 WORDS_synth := $(TOP) $(RTL_INCLUDES) $(RTL_FILES)
 synth: $(NETLIST)
-ifneq ($(REVISION),dual_metal)
+ifeq ($(METAL),)
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
 	rm -rf $(SYNTH_DIR)/stages
@@ -194,7 +213,7 @@ $(RESULTS_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).sha
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
 	SPARES=$(SPARES) $$(call layout,flow/$(2).tcl) > $(LOGS)/$(1)_$(2).log 2>&1
 endef
-ifneq ($(REVISION),dual_metal)
+ifeq ($(METAL),)
 $(eval $(call stage,2,floorplan,$(NETLIST) $(FUNC_SDC)))
 $(eval $(call stage,3,scan,$(RESULTS_DIR)/2_floorplan.odb))
 $(eval $(call stage,4,macros,$(RESULTS_DIR)/3_scan.odb))
@@ -250,7 +269,7 @@ SCAN_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7
     $(addprefix models/,$(addsuffix .v,$(MACRO_MASTERS))) scripts/scan_shift_tb.sv
 SCAN_CHAINS := +chains=$(REPORTS_DIR)/scan_chains.rpt
 
-SCAN_NETLIST := $(if $(filter dual_metal,$(REVISION)),$(RESULTS_DIR)/final.v,$(PLACED_NETLIST))
+SCAN_NETLIST := $(if $(METAL),$(RESULTS_DIR)/final.v,$(PLACED_NETLIST))
 $(SCAN_SIM)/netlist.v: $(SCAN_NETLIST)
 	@mkdir -p $(@D)
 	sed -E 's/(_ASAP7_75t_)S?L /\1R /' $< > $@
@@ -477,7 +496,7 @@ pin-table-bad:
 .PHONY: cts route finish gds layout clock-report
 CORNERS_SETUP := flow/corners.tcl flow/config.tcl flow/hooks.tcl tools/layout_hooks.tcl
 FINAL := $(RESULTS_DIR)/final.odb
-ifneq ($(REVISION),dual_metal)
+ifeq ($(METAL),)
 $(eval $(call stage,9,cts,$(CORNERS_SETUP) $(PLACED) $(FUNC_SDC) flow/scan_order.tcl))
 $(eval $(call stage,10,route,$(CORNERS_SETUP) $(RESULTS_DIR)/9_cts.odb $(FUNC_SDC)))
 cts: $(RESULTS_DIR)/9_cts.odb
@@ -635,7 +654,7 @@ SIGNOFF_FLAGS ?=
 # Revisions that take the release bars (--release) besides SIGNOFF_FLAGS, so that one run can hold the revisions
 # with no listed goal to them while release 1.2's three keep their listed goals
 SIGNOFF_RELEASE_REVISIONS ?=
-REVISIONS := base dual_metal dual fast dual_fast contrib dual_contrib narrow dual_narrow
+REVISIONS := base dual_metal dual fast dual_fast contrib dual_contrib narrow dual_narrow_metal dual_narrow
 SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
     clock-report check-views cell-kinds hold-limit-bad spare-census spare-census-bad
 SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
@@ -663,16 +682,21 @@ SIGNOFF_STEPS_narrow := check-floorplan check-floorplan-bad scan-sim scan-sim-ba
     equivalence-routed power-census power-census-bad
 SIGNOFF_STEPS_dual_narrow := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
     clock-report check-views cell-kinds spare-census endpoint-classes register-slack equivalence-routed power-census
+# The 32-bit-bank derivative's metal-only revision of release 1.6: the metal-only checks with the refusal of a
+# spoiled base, the clock report with the port registers' skew, and the routed netlist's equivalence
+SIGNOFF_STEPS_dual_narrow_metal := metal-base metal-base-bad eco-patch-bad scan-sim scan-census sim-xcheck gds-diff \
+    gds-diff-bad check-views cell-kinds spare-census clock-report equivalence-routed
 SIGNOFF_ARGS_dual := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_metal := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_fast := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_contrib := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_narrow := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
+SIGNOFF_ARGS_dual_narrow_metal := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2 CLOCK_LAYOUT=$(RESULTS_DIR)/final.odb
 PAIRS := base_1.0 dual dual_metal fast dual_fast
 # The derivative's two abstracts are compared with each other, not with the 4:1 block's.
 CONTRIB_PAIRS := dual_contrib
 # The 32-bit-bank derivative's two abstracts are compared with release 1.0's, whose slot they take.
-NARROW_PAIRS := narrow dual_narrow
+NARROW_PAIRS := narrow dual_narrow dual_narrow_metal
 
 signoff:
 	@mkdir -p $(LOGS); status=0; \
@@ -725,10 +749,11 @@ include census.mk
 # Released layouts rebuilt from this checkout through RELEASE, and compared with their release runs
 # (runs/released.sha256): release 1.0's base (r08) and relaid dual revision (r07), release 1.1's base (r12) and
 # metal-only revision (r13), release 1.2's base, metal-only and relaid dual revisions (r17), release 1.3's two
-# revisions of the 1.25 GHz grade (r20) and release 1.4's two revisions of the derivative in the 2:1 outline (r24).
+# revisions of the 1.25 GHz grade (r20), release 1.4's two revisions of the derivative in the 2:1 outline (r24) and
+# release 1.5's two revisions of the 32-bit-bank derivative (r27, recorded from a build of the release commit).
 # Release 1.2 and its revisions build in build/ itself, so these are laid out again there.
 RELEASED := r08:1.0:base r07:1.0:dual r12:1.1:base r13:1.1:dual_metal r17:1.2:base r17:1.2:dual_metal r17:1.2:dual \
-    r20:1.2:fast r20:1.2:dual_fast r24:1.2:contrib r24:1.2:dual_contrib
+    r20:1.2:fast r20:1.2:dual_fast r24:1.2:contrib r24:1.2:dual_contrib r27:1.2:narrow r27:1.2:dual_narrow
 .PHONY: rebuild-released rebuild-released-bad build-folder
 build-folder:
 	@echo $(BUILD)
@@ -759,6 +784,8 @@ rebuild-released-bad:
 where:
 	@echo "release $(RELEASE) revision $(REVISION) spares $(SPARES)"
 	@echo "build   $(BUILD) (base in $(BASE_BUILD))"
+	@echo "metal   $(if $(METAL),change of $(METAL_BASE) in $(METAL_BASE_BUILD) (run $(METAL_BASE_RUN)) to $(METAL_DUAL)'s function,none)"
+	@echo "memory  $(if $(MEMORY),$(MEMORY),64-bit window macros): $(MACRO_MASTERS); limits $(LIMITS)"
 	@echo "design  $(DESIGN) sign-off $(SIGNOFF_CONFIG)"
 	@echo "sources $(RTL_FILES)"
 

@@ -4,7 +4,7 @@
 .PHONY: gds-diff gds-diff-bad cell-kinds cell-kinds-bad
 
 # GDS layers that differ from the base's, which must be metal and via layers only
-GDS_DIFF_BASE ?= $(BASE_BUILD)/layout/final.gds
+GDS_DIFF_BASE ?= $(if $(METAL),$(METAL_BASE_BUILD),$(BASE_BUILD))/layout/final.gds
 GDS_DIFF_CHANGED ?= $(RESULTS_DIR)/final.gds
 gds-diff:
 	@mkdir -p $(REPORTS_DIR)
@@ -59,7 +59,7 @@ cell-kinds-bad:
 # used spares keep their masters)
 .PHONY: spare-census spare-census-bad
 # The metal-only revision has the base's spares; the others place their own.
-SPARE_REPORT := $(if $(filter dual_metal,$(REVISION)),$(BASE_BUILD),$(BUILD))/reports/spares.rpt
+SPARE_REPORT := $(if $(METAL),$(METAL_BASE_BUILD),$(BUILD))/reports/spares.rpt
 spare-census:
 	scripts/spare_census.py $(DEF) $(SPARE_REPORT) flow/config.tcl > $(REPORTS_DIR)/spare_census.rpt \
 	    || { grep FAIL $(REPORTS_DIR)/spare_census.rpt; exit 1; }
@@ -78,7 +78,7 @@ spare-census-bad:
 # Picture of the routed layout: where it goes, and the report that the metal-only change writes of the spares
 # it uses. The picture must find exactly these spares in use.
 PICTURE_OUT ?= doc/layout_routed.png
-PICTURE_SPARE_USE ?= $(if $(filter dual_metal,$(REVISION)),$(REPORTS_DIR)/spare_use.rpt)
+PICTURE_SPARE_USE ?= $(if $(METAL),$(REPORTS_DIR)/spare_use.rpt)
 
 # The picture must fail on a buffer renamed to no known kind and a spare renamed out of the clusters' names, and
 # on a spare report that leaves out a used spare or, in a revision without a change, names an unused one.

@@ -1,0 +1,93 @@
+# Sign-off of mataura_imd, the dual-hypothesis revision of the derivative of release 1.5 with its window banks in
+# 32-bit macros, as a metal-only change of that derivative's routed base (release 1.6)
+include = "signoff/mataura_imd_narrow.limits.toml"
+design = "design_dual_narrow.json"
+patience = 3
+
+[files]
+synth = "build/dual_narrow_metal/synth/mataura_imd.v"
+def = "build/dual_narrow_metal/layout/final.def"
+gds = "build/dual_narrow_metal/layout/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan is stitched at layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after the floorplan"
+
+# Ports that the register map leaves fixed
+[[allow]]
+what = "constant_output"
+names = ["hrdata[24]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]", "hresp"]
+reason = "no register has bits 31:25 (the ID's revision byte is 2 in this revision), and the slave always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are handled alike, and no writable register has bits 31:24"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the chains run with the core reset released, and the synchronizer is outside the chains"
+
+# Commit handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "commit request from the AHB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "commit acknowledge from the core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_lambda", "u_regs.held_dist", "u_regs.held_enable"]
+reason = "the held set is stable while the request is high, and the core copies it only after the synchronized request"
+
+# The cells' power on the dual workload at TT is held by the derivative's limits (30.02 mW); the record gives it
+# against the relaid dual revision's.
+[power]
+workload = "+test=workload +case=dual_workload"
+
+# Metal and via layers only: the derivative's base as released, with its cells, fill and taps in place, and its
+# outline, pins and pin order
+[frozen]
+start = "build/narrow/layout/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+# Hand-off views kept in the repository
+[[rebuilt]]
+committed = "views/dual_narrow_metal/*"
+built = "build/dual_narrow_metal/views/handoff/*"
