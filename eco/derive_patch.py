@@ -13,7 +13,7 @@ import sys
 
 import numpy as np
 
-from netlist import Netlist, Simulation, cell_type, load_functions
+from netlist import SEQUENTIAL, Netlist, Simulation, cell_type, load_functions
 
 WORDS = 256
 
@@ -146,6 +146,10 @@ def fit_to_spares(patch):
         elif kind == "OA331":
             gate["type"] = "OA332x1"
             gate["inputs"] = dict(pins, C2=LOW)
+        elif kind == "OA21":
+            gate["type"] = "OA332x1"
+            gate["inputs"] = {"A1": pins["A1"], "A2": pins["A2"], "A3": LOW, "B1": pins["B"], "B2": LOW, "B3": LOW,
+                              "C1": pins["B"], "C2": LOW}
         elif kind == "OAI21":
             gate["type"] = "OAI22x1"
             gate["inputs"] = {"A1": pins["A1"], "A2": pins["A2"], "B1": pins["B"], "B2": LOW}
@@ -237,6 +241,28 @@ def simulate(netlist, functions, new_registers):
     return Simulation(netlist, functions, words=WORDS).run(sources)
 
 
+def simulate_routed(netlist, functions):
+    """Values of the routed base's nets from the same random sources as simulate(). Outputs of other sequential
+    cells (clock gates, lockup latches, spare flops) get random values of their own, so that the clock tree and
+    scan paths behind them compute."""
+    sources = {}
+    for register, instance in netlist.registers().items():
+        sources[netlist.instances[instance][1]["QN"]] = "reg:" + register
+    for port in netlist.inputs:
+        sources[port] = "port:" + port
+    for instance, (master, pins) in netlist.instances.items():
+        if master.startswith(("fakeram", "fakeregfile")):
+            for pin, nets in pins.items():
+                if pin.endswith("_out"):
+                    for bit, net in enumerate(reversed(nets)):
+                        sources[net] = f"macro:{instance}:{pin}:{bit}"
+        elif SEQUENTIAL.match(cell_type(master)):
+            for pin, net in pins.items():
+                if netlist.is_output(master, pin) and not isinstance(net, list) and net not in sources:
+                    sources[net] = "seq:" + net
+    return Simulation(netlist, functions, words=WORDS).run(sources)
+
+
 def observation_points(netlist):
     """Key -> net for every register D pin, clock gate enable, macro input and output port."""
     points = {}
@@ -290,6 +316,8 @@ def main():
     parser.add_argument("dual")
     parser.add_argument("patch")
     parser.add_argument("--layout", help="routed base DEF: nets whose driver it lacks are not reused")
+    parser.add_argument("--layout-netlist", help="routed base netlist: nets whose driver computes another function "
+                        "there are not reused")
     parser.add_argument("--taps", help="write the base pins that the change reads (drivers) and the base loads that it "
                         "moves, for the base's threshold recovery, which leaves their cones as they are")
     parser.add_argument("--spoil", action="store_true", help="take the select from step bit 0, which the check must find")
@@ -308,6 +336,8 @@ def main():
         sys.exit(f"registers of the base missing in the dual netlist: {gone[:5]}")
 
     # Hand-written part, then both netlists simulated from the same register, input and macro values
+    # The routed base is compared with the synthesized base before any change
+    plain_values = simulate(base, functions, []) if arguments.layout_netlist else None
     fast_registers = factor_select(patch, base)
     hand_written = len(patch.gates)
     apply_in_memory(base, patch)
@@ -325,12 +355,29 @@ def main():
                     break
                 if line.startswith("    - "):
                     placed.add(line.split()[1].replace("\\", ""))
+    # With the routed base's netlist given, a net is reused only where its driver computes the same function
+    # there: repair may restructure logic around a cell that keeps its name, such as an inverter whose input
+    # became the complement of the synthesized one.
+    routed_values = routed_driver = None
+    if arguments.layout_netlist:
+        routed = Netlist(arguments.layout_netlist)
+        routed_values = simulate_routed(routed, functions)
+        routed_driver = {key: net for net, key in routed.driver.items()}
+    differing = set()
     by_signature = {}
     for net, value in base_values.items():
         driver = base.driver.get(net)
         if placed is not None and driver and not driver[0].startswith("eco.") and driver[0] not in placed:
             continue
+        if routed_values is not None and driver and not driver[0].startswith("eco."):
+            routed_net = routed_driver.get(driver)
+            if routed_net is None or not np.array_equal(routed_values.get(routed_net), plain_values.get(net)):
+                differing.add(driver)
+                continue
         by_signature.setdefault(value.tobytes(), net)
+    if routed_values is not None:
+        print(f"routed base: {len(differing)} synthesized drivers compute another function there or are gone, "
+              f"and are not reused")
 
     def as_source(net):
         if net.startswith("eco.net."):

@@ -22,6 +22,7 @@ endef
 $(eval $(call from_revision,$(ECO_DIR)/base_synth.v,$(METAL_BASE),synth,$(METAL_BASE_BUILD)/synth/$(TOP).v))
 $(eval $(call from_revision,$(ECO_DIR)/dual_synth.v,$(METAL_DUAL),synth,$(RELEASE_ROOT)/$(METAL_DUAL)/synth/$(TOP).v))
 $(eval $(call from_revision,$(ECO_DIR)/base_final.def,$(METAL_BASE),layout,$(METAL_BASE_BUILD)/layout/final.def))
+$(eval $(call from_revision,$(ECO_DIR)/base_final.v,$(METAL_BASE),layout,$(METAL_BASE_BUILD)/layout/final.v))
 
 # The base as released: its synthesized netlist and routed DEF, GDS and netlist must equal the digests of its
 # release run (runs/released.sha256), or no change is mapped onto it. RELEASED_DIGESTS may name another list.
@@ -42,19 +43,64 @@ metal-base-bad: $(ECO_DIR)/base_final.def
 	    > $(ECO_DIR)/spoiled/metal_base.log 2>&1; then echo "the metal-only rules took a base with a wrong digest"; exit 1; fi
 	grep -E '^FAIL' $(ECO_DIR)/spoiled/metal_base.log
 
-# Gate-level change
-INPUTS_eco_patch := eco/derive_patch.py eco/netlist.py $(ECO_DIR)/base_synth.v $(ECO_DIR)/dual_synth.v $(ECO_DIR)/base_final.def
+# Gate-level change: base nets are reused only where the routed base has their driver, computing the same function
+ECO_LAYOUT_FLAGS := --layout $(ECO_DIR)/base_final.def --layout-netlist $(ECO_DIR)/base_final.v
+INPUTS_eco_patch := eco/derive_patch.py eco/netlist.py $(ECO_DIR)/base_synth.v $(ECO_DIR)/dual_synth.v $(ECO_DIR)/base_final.def \
+    $(ECO_DIR)/base_final.v
 $(ECO_DIR)/patch.json: $(STAMPS)/eco_patch.sha
 	@mkdir -p $(LOGS)
-	python3 eco/derive_patch.py $(ECO_DIR)/base_synth.v $(ECO_DIR)/dual_synth.v $@ --layout $(ECO_DIR)/base_final.def | tee $(LOGS)/eco_patch.log
+	python3 eco/derive_patch.py $(ECO_DIR)/base_synth.v $(ECO_DIR)/dual_synth.v $@ $(ECO_LAYOUT_FLAGS) | tee $(LOGS)/eco_patch.log
 
 # The same derivation with the factor select taken from the wrong step bit must fail its own check.
 .PHONY: eco-patch-bad
 eco-patch-bad: $(ECO_DIR)/patch.json
 	if python3 eco/derive_patch.py $(ECO_DIR)/base_synth.v $(ECO_DIR)/dual_synth.v $(ECO_DIR)/spoiled.json \
-	    --layout $(ECO_DIR)/base_final.def --spoil > $(LOGS)/eco_patch_bad.log 2>&1; then \
+	    $(ECO_LAYOUT_FLAGS) --spoil > $(LOGS)/eco_patch_bad.log 2>&1; then \
 	    echo "the derivation passed a spoiled select"; exit 1; fi
 	tail -n 1 $(LOGS)/eco_patch_bad.log
+
+# Base pins on the change's paths (the drivers that its cells read and the loads that it moves), on the routed base
+INPUTS_eco_taps := $(INPUTS_eco_patch)
+$(ECO_DIR)/taps.txt: $(STAMPS)/eco_taps.sha
+	@mkdir -p $(LOGS)
+	python3 eco/derive_patch.py $(ECO_DIR)/base_synth.v $(ECO_DIR)/dual_synth.v $(ECO_DIR)/taps_patch.json \
+	    $(ECO_LAYOUT_FLAGS) --taps $@ > $(LOGS)/eco_taps.log 2>&1 || { tail -n 5 $(LOGS)/eco_taps.log; exit 1; }
+	tail -n 1 $(LOGS)/eco_taps.log
+
+# Timing of the taps, the factor registers' inputs and launched paths, the select's start points and, on the
+# changed layout, the change's own registers' inputs: setup at SS and hold at FF, each corner in a session of its
+# own, with the pins' distances to the spare clusters (eco/tap_table.py). TAP_OF is base (the routed base) or
+# change (this revision's layout).
+TAP_OF ?= change
+TAP_DIR := $(ECO_DIR)/taps_$(TAP_OF)
+TAP_LAYOUT_base := $(ECO_BASE)
+TAP_LAYOUT_change := $(FINAL)
+.PHONY: tap-table tap-table-bad
+$(TAP_DIR)/pins.txt: $(ECO_DIR)/taps.txt eco/tap_table.py $(if $(filter change,$(TAP_OF)),$(ECO_DIR)/patch.json $(ECO_DIR)/changes.tcl)
+	@mkdir -p $(@D)
+	python3 eco/tap_table.py pins $(ECO_DIR)/taps.txt $(ECO_DIR)/base_final.def $@ \
+	    $(if $(filter change,$(TAP_OF)),--registers $(ECO_DIR)/patch.json $(ECO_DIR)/changes.tcl)
+tap-table: $(TAP_DIR)/pins.txt
+	test -f $(TAP_LAYOUT_$(TAP_OF)) || { echo "tap-table: $(TAP_LAYOUT_$(TAP_OF)) is missing"; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	for corner in slow fast; do \
+	    TAP_LAYOUT=$(TAP_LAYOUT_$(TAP_OF)) TAP_SPEF=$(basename $(TAP_LAYOUT_$(TAP_OF))).spef TAP_CORNER=$$corner \
+	        TAP_PINS=$(TAP_DIR)/pins.txt TAP_OUT=$(TAP_DIR)/$$corner.tsv $(call layout,scripts/tap_timing.tcl) \
+	        > $(TAP_DIR)/$$corner.log 2>&1 || { grep -E 'Error|error' $(TAP_DIR)/$$corner.log | tail -n 5; exit 1; }; \
+	    grep '^TAP TIMING' $(TAP_DIR)/$$corner.log; \
+	done
+	python3 eco/tap_table.py table $(ECO_DIR)/base_final.def $(TAP_DIR)/slow.tsv $(TAP_DIR)/fast.tsv \
+	    $(if $(filter change,$(TAP_OF)),--used $(ECO_DIR)/changes.tcl) --title "$(REVISION) taps on the $(TAP_OF) layout" \
+	    | tee $(REPORTS_DIR)/tap_table_$(TAP_OF).rpt
+
+# The timing must fail on a pin list that names a pin the layout does not have.
+tap-table-bad: $(TAP_DIR)/pins.txt
+	sed '0,/^tap_driver/s/^tap_driver through \(.*\) \([A-Z0-9]*\)$$/tap_driver through \1 NOPIN/' $(TAP_DIR)/pins.txt > $(TAP_DIR)/spoiled_pins.txt
+	! cmp -s $(TAP_DIR)/pins.txt $(TAP_DIR)/spoiled_pins.txt
+	if TAP_LAYOUT=$(TAP_LAYOUT_$(TAP_OF)) TAP_SPEF=$(basename $(TAP_LAYOUT_$(TAP_OF))).spef TAP_CORNER=slow \
+	    TAP_PINS=$(TAP_DIR)/spoiled_pins.txt TAP_OUT=$(TAP_DIR)/spoiled.tsv $(call layout,scripts/tap_timing.tcl) \
+	    > $(TAP_DIR)/spoiled.log 2>&1; then echo "the timing passed a pin that is not in the layout"; exit 1; fi
+	grep -m 1 'is not in' $(TAP_DIR)/spoiled.log
 
 # Spares for the change, and the change on the base's synthesized netlist
 INPUTS_eco_map := eco/map_patch.py eco/netlist.py $(ECO_DIR)/patch.json $(ECO_DIR)/base_final.def $(ECO_DIR)/base_synth.v

@@ -23,7 +23,7 @@ proc eco_inst {name} {
 proc eco_port_net {name} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
     return $net
