@@ -20,15 +20,15 @@ gate_simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) --time
 # Equivalence of a layout's netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real build
 # folder with its inputs one level down. Scan is held off, and the scan outputs leave both designs.
-# By default the placed layout is proved against the revision's RTL, with its own synthesis stages as hints.
+# By default the placed layout is proved against the revision's RTL, with its own synthesis stages as hints; a
+# metal-only revision, which has no synthesis of its own, takes its base's and its dual revision's stages.
 # Another layout, RTL list, hint folders or result folder can be given, such as the routed dual revisions:
 #   make equivalence REVISION=dual EQUIVALENCE_LAYOUT=build/dual/layout/final.odb
-#   make equivalence REVISION=dual_metal EQUIVALENCE_LAYOUT=build/dual_metal/layout/final.odb \
-#       EQUIVALENCE_HINTS=build/synth/stages
+#   make equivalence-routed REVISION=dual_narrow_metal
 EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
 EQUIVALENCE_LAYOUT ?= $(PLACED)
 EQUIVALENCE_RTL ?= $(RTL_INCLUDES) $(RTL_FILES)
-EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/stages
+EQUIVALENCE_HINTS ?= $(if $(METAL),$(METAL_BASE_BUILD)/synth/stages $(RELEASE_ROOT)/$(METAL_DUAL)/synth/stages,$(SYNTH_DIR)/stages)
 EQUIVALENCE_BUDGET_S ?= 1800
 EQUIVALENCE_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*)) \
     $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
