@@ -643,21 +643,31 @@ power-estimate:
 	    || { tail -n 5 $(LOGS)/power_estimate.log; exit 1; }
 	cat $(REPORTS_DIR)/power_estimate.rpt
 
-# Sign-off of release 1.2's three revisions, the 1.25 GHz grade's two, the 2:1 derivative's two and the 32-bit-bank
-# derivative's two from this checkout: for each, the layout to GDS, the hand-off views, the sign-off command and the
-# own scripts, then the abstracts against the base's (the 2:1 derivative's against each other, the 32-bit-bank
-# derivative's against release 1.0's). Release 1.0's base is built first, because the frozen
-# outline and pins are compared with it; the base goes before the two dual revisions, whose frozen checks start
-# from its routed layout, and the metal-only one goes next because it also starts from the base's database. The
-# grade's two start from their own synthesis; the derivative's base goes before its dual revision, which freezes
-# against it. Every step runs even when one before it fails, and the target fails if any did. SIGNOFF_FLAGS may
-# add --release or --record.
+# Sign-off of every revision from this checkout: release 1.2's three, the 1.25 GHz grade's two, the 2:1
+# derivative's two and the 32-bit-bank derivative's three. For each, the layout to GDS, the hand-off views, the
+# sign-off command and the own scripts, then the abstracts against the base's (the 2:1 derivative's against each
+# other, the 32-bit-bank derivative's against release 1.0's). Release 1.0's base is built first, because the
+# frozen outline and pins of most revisions are compared with it, and the patched sources of every revision are
+# made before any lane starts. The families then run side by side, one lane each in build folders of its own, at
+# SIGNOFF_THREADS each: within a lane the base goes first, because the other revisions' frozen checks start from
+# its routed layout, and a metal-only revision next, since it also starts from the base's database. The sign-off
+# command itself runs one revision at a time across the lanes (a lock), on SIGNOFF_CORES. Every step runs even
+# when one before it fails, and the target fails if any did. SIGNOFF_FLAGS may add --release or --record.
 .PHONY: signoff signoff-revision
 SIGNOFF_FLAGS ?=
 # Revisions that take the release bars (--release) besides SIGNOFF_FLAGS, so that one run can hold the revisions
 # with no listed goal to them while release 1.2's three keep their listed goals
 SIGNOFF_RELEASE_REVISIONS ?=
-REVISIONS := base dual_metal dual fast dual_fast contrib dual_contrib narrow dual_narrow_metal dual_narrow
+SIGNOFF_LANES := release_1_2 grade contrib narrow
+SIGNOFF_LANE_release_1_2 := base dual_metal dual
+SIGNOFF_LANE_grade := fast dual_fast
+SIGNOFF_LANE_contrib := contrib dual_contrib
+SIGNOFF_LANE_narrow := narrow dual_narrow_metal dual_narrow
+REVISIONS := $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
+# lane:revision,revision,...
+SIGNOFF_SPECS = $(foreach lane,$(SIGNOFF_LANES),$(lane):$(subst $(ci_space),$(ci_comma),$(SIGNOFF_LANE_$(lane))))
+SIGNOFF_THREADS ?= 2
+SIGNOFF_LOCK := build/signoff.lock
 SIGNOFF_STEPS_base := check-floorplan scan-sim scan-sim-bad scan-census scan-census-bad sim-xcheck sim-lanes sim-lanes-runs \
     clock-report check-views cell-kinds hold-limit-bad spare-census spare-census-bad
 SIGNOFF_STEPS_dual := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
@@ -701,14 +711,40 @@ CONTRIB_PAIRS := dual_contrib
 # The 32-bit-bank derivative's two abstracts are compared with release 1.0's, whose slot they take.
 NARROW_PAIRS := narrow dual_narrow dual_narrow_metal
 
+.PHONY: signoff-sources
+signoff-sources:
+	for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory base-rtl dual-rtl REVISION=$$revision || exit 1; \
+	done
+
 signoff:
-	@mkdir -p $(LOGS); status=0; \
+	@mkdir -p $(LOGS); status=0; start=$$(date +%s); \
 	echo "== base, release 1.0"; \
 	$(MAKE) --no-print-directory layout views REVISION=base RELEASE=1.0 > $(LOGS)/signoff_base_1.0.log 2>&1 \
 	    && echo "ok    layout views" || { echo "FAIL  layout views ($(LOGS)/signoff_base_1.0.log)"; status=1; }; \
-	for revision in $(REVISIONS); do \
-	    echo "== $$revision"; \
-	    $(MAKE) --no-print-directory signoff-revision REVISION=$$revision || status=1; \
+	$(MAKE) --no-print-directory signoff-sources > $(LOGS)/signoff_sources.log 2>&1 \
+	    && echo "ok    sources" || { echo "FAIL  sources ($(LOGS)/signoff_sources.log)"; status=1; }; \
+	echo "   $$(( $$(date +%s) - start )) s"; \
+	rm -f $(LOGS)/signoff_lane_*; \
+	for spec in $(SIGNOFF_SPECS); do \
+	    IFS=: read -r lane revisions <<< "$$spec"; \
+	    ( lane_start=$$(date +%s); lane_status=0; \
+	      for revision in $${revisions//,/ }; do \
+	          revision_start=$$(date +%s); \
+	          { echo "== $$revision"; \
+	            $(MAKE) --no-print-directory signoff-revision REVISION=$$revision THREADS=$(SIGNOFF_THREADS) 2>&1 || lane_status=1; \
+	            echo "   $$revision $$(( $$(date +%s) - revision_start )) s"; } > $(LOGS)/signoff_lane_$$lane.$$revision.txt; \
+	      done; \
+	      echo "   lane $$lane $$(( $$(date +%s) - lane_start )) s" > $(LOGS)/signoff_lane_$$lane.end; \
+	      exit $$lane_status ) & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for spec in $(SIGNOFF_SPECS); do \
+	    IFS=: read -r lane revisions <<< "$$spec"; \
+	    for revision in $${revisions//,/ }; do \
+	        cat $(LOGS)/signoff_lane_$$lane.$$revision.txt || { echo "FAIL  $$revision did not run"; status=1; }; \
+	    done; \
+	    cat $(LOGS)/signoff_lane_$$lane.end || { echo "FAIL  lane $$lane did not end"; status=1; }; \
 	done; \
 	echo "== abstracts"; \
 	for pair in $(PAIRS); do \
@@ -726,11 +762,12 @@ signoff:
 	        && echo "ok    check-lef-pair $$revision base_1.0" \
 	        || { echo "FAIL  check-lef-pair $$revision base_1.0 ($(LOGS)/signoff_check-lef-pair_$${revision}_base_1.0.log)"; status=1; }; \
 	done; \
+	echo "   make signoff $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 signoff-revision: layout views
 	@mkdir -p $(LOGS); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	    $(if $(filter $(REVISION),$(SIGNOFF_RELEASE_REVISIONS)),--release) > $(LOGS)/signoff_run.log 2>&1 || status=1; \
 	grep -E '^(FAIL|ERROR|SIGNOFF)' $(LOGS)/signoff_run.log || tail -n 5 $(LOGS)/signoff_run.log; \
 	for step in $(SIGNOFF_STEPS_$(REVISION)); do \

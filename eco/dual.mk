@@ -49,7 +49,7 @@ dual-lint: $(DUAL_RTL)
 	@echo "dual RTL lints clean in Verilator and the simulator"
 
 # Base testbench on the dual RTL
-DUAL_SIM := SIM_RTL="$(DUAL_SIM_RTL)" SIM_BUILD=$(DUAL_DIR)/bench
+DUAL_SIM := SIM_RTL="$(DUAL_SIM_RTL)" SIM_BUILD=$(BUILD)/dual_bench
 DUAL_CASE_RUNS := test=workload,case=dual_workload test=pictures,case=dual_pictures test=edges,case=dual_edges
 
 dual-sim-base: $(DUAL_RTL)
@@ -62,7 +62,7 @@ dual-sim-lanes: $(DUAL_RTL)
 	$(MAKE) --no-print-directory sim-lanes $(DUAL_SIM)
 
 # Unit bench of the candidate generator's dual steps
-DUAL_UNIT_DIR := $(DUAL_DIR)/unit
+DUAL_UNIT_DIR := $(BUILD)/dual_unit
 DUAL_UNIT_RTL := imd_pkg.sv imd_icg.sv imd_scale.sv imd_cand.sv
 DUAL_UNIT_BENCH := eco/imd_cand_dual_tb.sv
 
