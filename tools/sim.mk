@@ -8,7 +8,7 @@ SIM_BENCH   := tb/imd_tb_pkg.sv tb/imd_tb_stream.sv tb/imd_tb_monitor.sv tb/imd_
 SIM_TOP     := mataura_imd_tb
 SIM_PERIOD  ?= 0.909
 SIM_THREADS ?= 4
-SIM_BUILD   ?= build/bench
+SIM_BUILD   ?= $(BUILD)/bench
 # A run is named by its plusargs, joined with commas
 SIM_RUNS    ?= test=workload test=stalls test=stalls,seed=2 test=pictures test=core_reset test=ahb_reset test=regs \
                test=edges test=mixed,seed=1 test=mixed,seed=2 test=mixed,seed=3 test=release
@@ -129,10 +129,10 @@ sim-lanes-runs: $(foreach lanes,6 7 8,$(SIM_BUILD)/verilator_lanes$(lanes)/V$(SI
 	done; \
 	exit $$status
 
-# Dual-hypothesis revision in Verilator, on the patched copy of the RTL: the
-# runs of design_dual.json, then every base run not among them with the ID of
+# Dual-hypothesis revision in Verilator, on the patched copy of the revision's RTL (the 32-bit-bank derivative's in
+# its own source folder): the runs of design_dual.json, then every base run not among them with the ID of
 # revision 2, since that revision must decide base cases as the base does.
-SIM_DUAL_RTL = build/dual/rtl/imd_pkg.sv $(filter-out build/dual/rtl/imd_pkg.sv,$(sort $(wildcard build/dual/rtl/*.sv)))
+SIM_DUAL_RTL = $(DUAL_DIR)/rtl/imd_pkg.sv $(filter-out $(DUAL_DIR)/rtl/imd_pkg.sv,$(sort $(wildcard $(DUAL_DIR)/rtl/*.sv)))
 SIM_DUAL_RUNS = $(shell python3 -c 'import json; \
   name = lambda args: ",".join(word.lstrip("+") for word in args.split()); \
   runs = [name(args) for args in json.load(open("design_dual.json"))["bench"]["plusargs"]]; \
@@ -143,7 +143,7 @@ SIM_DUAL_RUNS = $(shell python3 -c 'import json; \
 
 sim-dual: dual-rtl
 	@[ -n "$(SIM_DUAL_RUNS)" ] || { echo "no runs read from design_dual.json"; exit 1; }
-	@$(MAKE) --no-print-directory sim-verilator SIM_BUILD=build/dual/bench SIM_RTL="$(SIM_DUAL_RTL)" \
+	@$(MAKE) --no-print-directory sim-verilator SIM_BUILD=$(BUILD)/dual_bench SIM_RTL="$(SIM_DUAL_RTL)" \
 	  SIM_RUNS="$(SIM_DUAL_RUNS)"
 
 .DEFAULT_GOAL := $(SIM_SAVED_GOAL)
