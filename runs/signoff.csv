@@ -111,6 +111,22 @@ mataura_imd_dual_narrow,setup_slack_ns,0.021664
 mataura_imd_dual_narrow,synth_cells,70665
 mataura_imd_dual_narrow,timed_endpoints,67710
 mataura_imd_dual_narrow,wire_length_um,518624
+mataura_imd_dual_narrow_metal,bench_cycles,26083
+mataura_imd_dual_narrow_metal,bench_cycles_per_cu,512
+mataura_imd_dual_narrow_metal,cell_area_um2,13029.8
+mataura_imd_dual_narrow_metal,cell_power_mw,26.9613
+mataura_imd_dual_narrow_metal,core_area_um2,36852.4
+mataura_imd_dual_narrow_metal,die_area_um2,37371.5
+mataura_imd_dual_narrow_metal,excepted_endpoints,212
+mataura_imd_dual_narrow_metal,exceptions,14
+mataura_imd_dual_narrow_metal,hold_slack_ns,0.009946
+mataura_imd_dual_narrow_metal,max_delays_ns,0.909
+mataura_imd_dual_narrow_metal,period_ns,0.909
+mataura_imd_dual_narrow_metal,power_mw,121.802
+mataura_imd_dual_narrow_metal,setup_slack_ns,0.018854
+mataura_imd_dual_narrow_metal,synth_cells,71619
+mataura_imd_dual_narrow_metal,timed_endpoints,67612
+mataura_imd_dual_narrow_metal,wire_length_um,519366
 mataura_imd_fast,bench_cycles,26088
 mataura_imd_fast,bench_cycles_per_cu,512
 mataura_imd_fast,cell_area_um2,13412.1
