@@ -116,6 +116,66 @@ The comparison is ``make gds-diff REVISION=dual_metal``, an XOR of every
 layer in KLayout, and ``make gds-diff-bad`` shows it failing on a copy of the
 base with one cell moved by a site.
 
+Metal-only path on the 32-bit-bank derivative
+---------------------------------------------
+
+Release 1.6 puts the same change onto release 1.5's ``narrow`` in metal and
+via layers only (``make REVISION=dual_narrow_metal layout``, plan, section
+"Release 1.6: the dual drop on the 32-bit-bank derivative, in metal only").
+The revision's function is ``dual_narrow``'s, which stays the SoC's
+fallback. Before any mapping, the rules check that ``narrow`` as built
+equals the layout of its release run r27, digest for digest, and refuse it
+otherwise (``make metal-base``).
+
+The change is derived from ``narrow``'s and ``dual_narrow``'s synthesized
+netlists. A base net is reused only where its driver computes the same
+function in ``narrow``'s routed netlist: repair had complemented the input
+of 84 of ``narrow``'s inverters, and the first mapping, which read one of
+them by its synthesized function, failed the sign-off's equivalence on two
+u_regs registers (run r29). The change takes 265 of ``narrow``'s 1,257
+spare cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Cluster kind
+     - Used
+     - Masters (used of present)
+   * - fast (1)
+     - 46 of 75
+     - 13 of 20 SDFHx1 (dual, dist_fwd2[7:0] and four u_regs registers
+       whose readers lie near), 8 AO22x1 (the
+       factor operand select), 17 INVx1, both INVx2, 2 AND2x2, 1 NAND2x1, all
+       3 BUFx4
+   * - control (8 of 10)
+     - 127 of 420
+     - 19 SDFHx1, 18 AO32x1, 16 OA332x1, 4 AO332x1, 13 BUFx2, 8 BUFx4, 34
+       inverters and 20 other gates
+   * - fabric clock (4 of 4)
+     - 24 of 48
+     - 9 SDFHx1 on hclk, 4 AO32x1, all 4 BUFx2, 7 INVx1
+   * - general (16 of 42)
+     - 68 of 714
+     - 6 SDFHx1, 22 buffers, 26 inverters, 14 other gates
+
+No hold cell was used; 82 remain. The masks that change are those of release
+1.2's metal-only revision: M2 to M7 and V1 to V6 (``make gds-diff
+REVISION=dual_narrow_metal``: 12 of 38 layers differ, the 201,796 placed
+instances equal). M1, V0 and every base layer, the pins, the abstract and
+the integration constraints are ``narrow``'s.
+
+Timing classes that the change touched, at SS on ``narrow`` and on the
+mapping (flow's extraction, ``make tap-table``): the select's start
+param_step[1] from +27.9 to +10.9 ps, the factor registers' inputs from
++48.4 to +10.9 ps, dist_bwd from +58.4 to +35.4 ps at worst, the 36 new
+u_regs registers' inputs +155.9 ps and u_cand's 11 +243.6 ps. Hold at FF
+stays at +15.2 ps or more on every tap. The sign-off measured +18.9 ps of
+setup at SS and +9.9 ps of hold at FF for the whole block. The mapping by
+release 1.2's rule closed at its first whole sign-off, so no register was
+copied and no clock pin moved. The cells' power on the dual workload is
+26.961 mW, 0.13 mW below ``dual_narrow`` laid out afresh.
+
 Effect on the figures
 ---------------------
 

@@ -656,3 +656,100 @@ that covers it.
      - The record's slack of the fetch-to-interpolator path at placement
        and after the tree, with its wire share, beside release 1.2's base
        (r26).
+
+Release 1.6: the dual drop on the 32-bit-bank derivative in metal only
+----------------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 28 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R37
+     - high
+     - Every metal-only rule and per-revision setting was keyed on the
+       names ``dual_metal``, ``base`` and ``dual``: ``make
+       REVISION=dual_narrow_metal layout`` would have found no memory set,
+       spares or design file, synthesized and laid out afresh, and taken
+       release 1.2's base and dual netlists; editing those rules touches
+       what r13's and r17's metal-only layouts are built from.
+     - The metal-only rules are a table keyed by base, dual revision,
+       memory set and the base's release run (Makefile, ``METAL_*``);
+       memory set, spares, design file, skipped stages, scan netlist, GDS
+       comparison's base, spare report and equivalence hints read it.
+       Found on the way: the derivation reused base nets by their
+       synthesized function, while the routed base had 84 inverters whose
+       input repair had complemented; the first mapping read one of them
+       and failed the sign-off's equivalence on two registers (r29). The
+       derivation now also simulates the routed base's netlist and reuses a
+       net only where its driver computes the same function there.
+     - ``make rebuild-released`` with r13's and r17's ``dual_metal`` bit
+       for bit after the change (r29); release 1.2's and 1.1's patches
+       byte for byte equal with the routed-function filter (r29); ``make
+       REVISION=dual_narrow_metal layout`` from a clean checkout, whose log
+       names ``narrow``'s build, ``dual_narrow``'s netlist and the narrow
+       limits (r29, r30).
+   * - R38
+     - high
+     - ``narrow``'s threshold recovery did not keep the change's own cones,
+       and it kept no factor reserve; a plan that measured only the factor
+       paths would have missed a u_regs path (-13.0 ps in r16 under the
+       same setting).
+     - ``make tap-table`` times every tap pin, the factor registers'
+       inputs and launched paths, the select's start points, and on the
+       mapped layout the 47 new registers' inputs, at SS and FF, each corner
+       in its own session, with the distance to each spare cluster kind and
+       the free hold cells within reach. Measured: on ``narrow`` the select's
+       worst start point is param_step[1] (+27.9 ps at SS through it) and
+       the factor inputs +48.4 ps; on the mapping, the factor inputs +10.9
+       ps (our extraction) and +18.9 ps in the sign-off, the u_regs
+       registers' inputs +155.9 ps, hold at least +15.2 ps. The hand-off
+       note says that ``narrow`` keeps neither reserve nor cones.
+     - The tables in the first record, on the base and on the mapping
+       (r29), and ``make tap-table-bad``, which fails on a pin the layout
+       lacks.
+   * - R39
+     - high
+     - The planned launch and capture moves rested on a false premise and on
+       scripts that cannot make them; with +8.4 ps of hold at FF in
+       ``narrow`` an earlier launch or later capture breaks hold, and a
+       reach buffer had measured -33.6 ps (r16).
+     - Mapping by release 1.2's rule (no reach buffer ahead of the fast
+       group's gates). The mapping met every check of the sign-off at its
+       first whole run (setup +18.9 ps at SS, hold +9.9 ps at FF), so no
+       early copy and no clock move was made, and the patch carries no clock
+       reconnection.
+     - Hold at FF in both modes in the revision's sign-off (r29, r30); no
+       pin was moved, so there are no moved loads or scan hops to report.
+   * - R40
+     - medium
+     - Nothing tied the ECO to the masks that were made: a fix to a shared
+       rule that shifts ``narrow``'s layout would still pass base_layers.
+     - r27's digests of ``narrow`` and ``dual_narrow`` (synthesized
+       netlist, routed DEF, GDS and netlist) were recorded from a build of
+       ac74990, whose hand-off views equal views/narrow and
+       views/dual_narrow, and joined ``make rebuild-released``; the
+       metal-only rules run ``metal-base`` before any mapping and refuse a
+       base that differs.
+     - ``make rebuild-released`` with release 1.5's two bit for bit (r29);
+       ``make metal-base-bad``, which sees the refusal on a spoiled digest
+       (r29, and in ``make signoff``'s own steps).
+   * - R41
+     - medium
+     - CI took 46.7 minutes beside a sign-off (r28); running steps or
+       revisions side by side in shared build folders races.
+     - CI keeps the model tests, the function checks and each family's base
+       placement with its floorplan check, spoiled case and early run, in
+       six lanes with their own build folders and pinned threads, after one
+       serial step that patches the shared sources; the metal-only layouts
+       moved to ``make signoff``, whose four family lanes run side by side
+       with each metal-only revision after its base, the sign-off command
+       one revision at a time, and the simulations in each revision's own
+       folder.
+     - CI's step and lane times on an idle machine from a clean clone (r29:
+       872 s in five lanes); the one-command ``make signoff`` recorded with
+       its duration (r30).

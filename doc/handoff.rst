@@ -791,6 +791,60 @@ buffers 0.34 (0.22); registers 12.60 (12.52); combinational logic 8.59
 (0.23). The dual revision: tree 5.22, registers 11.40, logic 7.76, repair
 buffers 2.35, hold buffers 0.14, spares 0.24.
 
+The dual drop on the 32-bit-bank derivative in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 adds ``dual_narrow_metal``: ``dual_narrow``'s function on
+``narrow``'s masks, with new masks for M2 to M7 and V1 to V6 only (change
+note, section "Metal-only path on the 32-bit-bank derivative"). ``make
+REVISION=dual_narrow_metal layout views`` builds it in
+build/dual_narrow_metal from ``narrow``'s routed database, after checking
+that ``narrow`` is r27's layout digest for digest; its views are kept in
+views/dual_narrow_metal. For an integrator it is ``narrow`` with the ID's
+revision byte at 2: the same outline, pins, pin order, abstract (equal to
+release 1.0's and to ``narrow``'s), integration constraints, clocks, scan
+chains (the drop's 47 registers sit on the chains in the spare flops'
+places) and supply plan. Its Liberty models at SS, TT and FF, in both modes,
+are its own. It uses 265 of ``narrow``'s spares; 992 remain, 82 of them
+hold cells, but the fast group beside u_cand's factor operand mux has 29 of
+75 left and none of its buffers.
+
+Which bases carry the margins a metal-only drop needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Base
+     - Factor registers' setup reserve
+     - Change's cones kept out of the threshold recovery
+     - Result of the metal-only drop
+   * - release 1.1's base
+     - 50 ps
+     - no recovery
+     - +30.4 ps on the select (r11), SIGNOFF PASS (r13)
+   * - release 1.2's base
+     - 50 ps
+     - yes (57 drivers, 18 moved loads)
+     - +8.6 ps, sign-off open on its listed power goal only (r17)
+   * - ``narrow`` (release 1.5)
+     - none
+     - no
+     - +18.9 ps at SS, +9.9 ps hold at FF, every check passed at the first
+       whole run (r29)
+   * - the 1.25 GHz grade and the 2:1 derivative
+     - none
+     - no
+     - not planned: their dual revisions are laid out afresh
+
+``narrow`` kept neither the reserve nor the cones, and the drop still
+closed there because the factor inputs had 48.4 ps on the routed base and
+the select's gates sit beside them in the fast group with no reach buffer.
+A later derivative that is to take a metal-only change must keep both, or
+measure the taps (``make tap-table TAP_OF=base``) on its routed base before
+its masks are made: after a drop, the fast group has no buffer left and
+u_cand's factor inputs keep 10.9 ps on the flow's extraction.
+
 Figures of release 1.2
 ----------------------
 

@@ -17,8 +17,10 @@ adds the 1.25 GHz grade of both (`fast`, `dual_fast`) in the same outline and
 pins, and release 1.4 the derivative in a 2:1 outline of 273.51 x 136.62 um
 (`contrib`, `dual_contrib`). Release 1.5 builds each window bank from two
 fakeram7_256x32, 18 macros in all, in release 1.0's outline of
-384.48 x 97.2 um and its pins (`narrow`, `dual_narrow`). Release 1.0's base
-is built as the frozen reference for the outline and pins.
+384.48 x 97.2 um and its pins (`narrow`, `dual_narrow`). Release 1.6 puts
+the dual drop onto `narrow`'s masks in metal and via layers only
+(`dual_narrow_metal`). Release 1.0's base is built as the frozen reference
+for the outline and pins.
 
 ![Routed base of release 1.2: units by colour, cells outside the units by kind, spares in black with their cluster centres ringed](doc/layout_routed.png)
 
@@ -44,6 +46,7 @@ and the run's commit as runs/README.rst gives it.
 | `dual_contrib` (1.4) | SIGNOFF PASS, 31 checks with the release bars (r25) | +22.4 ps | +9.9 ps | 26.60 against 27.52 mW | 1.67% | r24, de1a712 |
 | `narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28), 30 with the record (r27) | +19.4 ps | +8.4 ps | 29.57 against 30.02 mW | 1.75% | r27, d86e821 |
 | `dual_narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28), 30 with the record (r27) | +21.7 ps | +9.2 ps | 27.09 against 27.52 mW | 1.75% | r27, d86e821 |
+| `dual_narrow_metal` (1.6) | SIGNOFF PASS, 30 checks with the record (r29) | +18.9 ps | +9.9 ps | 26.96 against 30.02 mW | 1.75% | r29, fa1a7f0 (flow), fe2a8d0 (row) |
 
 Release 1.2's three revisions are SIGNOFF OPEN on their cells' power goals,
 which signoff/pending lists, so release 1.2 is not signed off. They gave the
@@ -56,51 +59,40 @@ bit, so their figures stand as r20's and r24's.
 
 Closed:
 
-- Release 1.5 (commit ac74990). `narrow` and `dual_narrow` gave SIGNOFF
-  PASS with the record, 30 checks each (r27), and with the release bars
-  from a clean checkout, 31 checks each, views rebuilt equal (r28); frozen
-  against release 1.0's pins and outline, own steps passing, both abstracts
-  equal release 1.0's, routed netlists EQUIVALENT (r27, r28).
-- Release 1.4 (commit 37fdfc9). `contrib` and `dual_contrib` gave SIGNOFF
-  PASS with the record (r24) and with the release bars from a clean
-  checkout (r25). Their routed netlists are EQUIVALENT to the RTL, and the
-  two abstracts are equal (r24).
-- Release 1.3 (commit 2d308ff). `fast` and `dual_fast` gave SIGNOFF PASS
-  with the release bars, 31 checks each (r21, again in r25). Their
-  abstracts equal release 1.0's (r20).
-- `make signoff` from a clean checkout of cc2a502 built and signed off every
-  revision as one command, exit 0, 112 own steps passed (r25).
-  `make rebuild-released` rebuilt all eleven released layouts, release
-  1.4's two among them, bit for bit (r28).
-- CI passed from a clean clone in 23 steps, none failed, in 19.1 minutes
-  (r25), and in 27 steps with release 1.5's base, none failed (r28).
+- Release 1.6's revision: `dual_narrow_metal` gave SIGNOFF PASS with the
+  record, 30 checks, frozen against `narrow`'s base layers, pins, pin order
+  and outline, at the first mapping once the derivation reused only nets
+  with the same function in the routed base (r29). Its own steps pass, its
+  abstract equals `narrow`'s, and it changes M2 to M7 and V1 to V6 only.
+- `narrow`'s and `dual_narrow`'s layouts are pinned by their digests from
+  the release commit, and `make rebuild-released` rebuilt all thirteen
+  released layouts bit for bit, r13's and r17's metal-only ones after the
+  rules became a table (r29).
+- CI passed from a clean clone on an idle machine in 872 s, 30 steps in
+  five lanes (r29).
+- Release 1.5 (commit ac74990), release 1.4 (37fdfc9) and release 1.3
+  (2d308ff): SIGNOFF PASS with the release bars for all six revisions
+  (r21, r25, r28).
 
 Open:
 
+- Release 1.6 is not yet declared: `dual_narrow_metal` has not yet been
+  signed off with the release bars, and `make signoff` in lanes has not yet
+  run as one command on HEAD.
+- The project's own equivalence of both metal-only netlists against the dual
+  RTL is undecided (r18, r29); the sign-off's rtl and equiv checks pass, the
+  rtl check with 167 compare points decided on random cycles, as it notes.
 - Release 1.2's cells' power goals of 15% below release 1.1: 30.01 mW
   against 27.9 (`base`), 27.28 against 24.40 (`dual`) and 27.38 against
   25.57 (`dual_metal`), missed after three attempts (r16, r17). They stand
   in signoff/pending.
-- Equivalence of the metal-only netlist of release 1.2 is inconclusive, with
-  no point decided (r18). The sign-off's rtl and equiv checks pass on it
-  (r17).
 - Margins. The derivative's base holds hold at FF with +6.0 ps (r24). In
   the 1.25 GHz grade, 23% of u_cand's and 42% of u_seq's register inputs are
-  closed within 20 to 85 ps, where a metal fix cannot insert a gate (r19).
-- Release 1.5: the SRAM inputs took fewer hold buffers than release 1.2's
-  base (140 against 221, r27): the tree clocks the source store earlier
-  against its launching registers, about half of it from the 120 um leaf
-  clusters and half from the floorplan and placement, so its inputs need no
-  buffer (r28). `dual_narrow`'s skew is 57.0 ps (r27). There is no
-  metal-only form of the 32-bit-bank derivative.
-
-- CI with release 1.5's four steps takes 46.7 minutes beside one sign-off
-  run (r28), against the 25 minutes asked; the routed layouts have not yet
-  left CI for `make signoff`.
-- `make signoff` of HEAD with release 1.5's two revisions has not been
-  completed as one command from a clean checkout: r28 stopped it after
-  release 1.2's three revisions (all as before) and signed off release
-  1.5's by the command's per-revision step.
+  closed within 20 to 85 ps (r19). After the drop, `narrow`'s fast spare
+  group has no buffer left and u_cand's factor inputs keep 10.9 ps on the
+  flow's extraction (r29).
+- Release 1.5: `dual_narrow`'s skew is 57.0 ps (r27); the SRAM inputs'
+  fewer hold buffers are half explained (r28).
 
 doc/releases.rst holds each release's figures, runs and open items.
 
@@ -110,37 +102,43 @@ doc/releases.rst holds each release's figures, runs and open items.
     make layout                 # clock trees, routing, fill and GDS
     make views                  # netlists, DEF, SPEF, LEF abstract, Liberty, integration SDC
     make signoff                # every revision to GDS with views, sign-off and own scripts
-    make REVISION=dual layout   # also dual_metal, fast, dual_fast, contrib, dual_contrib, narrow, dual_narrow
+    make REVISION=dual layout   # also dual_metal, fast, dual_fast, contrib, dual_contrib, narrow, dual_narrow,
+                                # dual_narrow_metal
     make RELEASE=1.0 layout     # release 1.0's base without spares, in build/base_1.0/
-    make rebuild-released       # the layouts of r08, r07, r12, r13, r17, r20 and r24 against their digests
+    make rebuild-released       # the layouts of r08, r07, r12, r13, r17, r20, r24 and r27 against their digests
     make equivalence            # placed netlist against the RTL
     make check-floorplan        # utilization, keep-outs, pins, macro orientation, chains
     make scan-sim               # shift a pattern through all 16 chains
     bash .ci/run                # what CI runs
 
-`make signoff` builds release 1.0's base, then `base`, `dual_metal`,
-`dual`, `fast`, `dual_fast`, `contrib`, `dual_contrib`, `narrow` and
-`dual_narrow`. It runs the sign-off command and the own scripts on each, and
-compares the abstracts with the base's (the 2:1 derivative's with each other,
-the 32-bit-bank derivative's with release 1.0's).
-`SIGNOFF_RELEASE_REVISIONS` names the revisions held to the release bars.
-Each revision builds in its own folder (build/dual/, build/dual_metal/,
-build/fast/, build/contrib/ and so on). Other targets give the records'
-figures and checks: `placement-figures`, `pin-table`, `endpoint-classes`,
-`register-slack`, `power-census`, `power-estimate`, `spare-census`,
-`gds-diff`, `scan-census`, `check-views`, `equivalence-routed` and
-`sram-hold` (hold at the SRAMs' inputs by pin kind, memory and unit).
+`make signoff` builds release 1.0's base and every revision's patched
+sources, then runs four lanes side by side, each in its own build folders
+at `SIGNOFF_THREADS` (2): release 1.2's `base`, `dual_metal`, `dual`; the
+grade's `fast`, `dual_fast`; the 2:1 derivative's `contrib`,
+`dual_contrib`; and the 32-bit-bank derivative's `narrow`,
+`dual_narrow_metal`, `dual_narrow`. Each metal-only revision follows its
+base in its lane. The sign-off command runs one revision at a time across
+the lanes, on `SIGNOFF_CORES`. Each revision gets its layout, views,
+sign-off and own scripts; then the abstracts are compared with the base's
+(the 2:1 derivative's with each other, the 32-bit-bank derivative's with
+release 1.0's). `SIGNOFF_RELEASE_REVISIONS` names the revisions held to the
+release bars. Other targets give the records' figures and checks:
+`placement-figures`, `pin-table`, `endpoint-classes`, `register-slack`,
+`power-census`, `power-estimate`, `spare-census`, `gds-diff`,
+`scan-census`, `check-views`, `equivalence-routed`, `sram-hold` and, for a
+metal-only revision, `tap-table` (the change's taps, factor paths, select
+start points and new registers at SS and FF) and `metal-base` (the base
+against its release run's digests).
 
-.ci/run installs pytest and NumPy and runs
-`make ci THREADS=8 SIGNOFF_CORES=8`. `make ci` lays out release 1.2's base
-and its metal-only revision to GDS with their checks, and places the
-1.25 GHz grade's base, the 2:1 derivative's base and the 32-bit-bank
-derivative's base (`narrow`). It runs the floorplan check on release 1.2's
-and both derivatives' placed bases (with its spoiled case on release 1.2's
-and on `narrow`), the early sign-off on all four placed bases, and the
-function checks of the base and dual RTL. The relaid dual revisions, the
-grade's and the derivatives' routed layouts, their views and every whole
-sign-off run are built only by `make signoff`.
+.ci/run installs pytest and NumPy and runs `make ci`, which patches the
+shared sources and then runs six lanes side by side at pinned thread counts
+(15 in all): the base RTL's function checks with the model tests, the dual
+RTL's function checks and unit bench, and the placed bases of release 1.2
+(with equivalence, scan and threshold checks), of the 1.25 GHz grade, of
+the 2:1 derivative and of `narrow`, each with its floorplan check, spoiled
+case and early sign-off. CI places these four bases only; every routed
+layout, the metal-only ones included, every view and every whole sign-off
+run are built by `make signoff`.
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its inputs changes. `RELEASE` (1.0, 1.1 or 1.2, the default) selects a
@@ -152,10 +150,11 @@ floorplan settings (flow/config.tcl); the 32-bit-bank derivative's with its
 limits and memory settings, from rtl/ with eco/power_gating.patch and
 eco/narrow_banks.patch in build/narrow_src. From release 1.2 the base's RTL
 is rtl/ with eco/power_gating.patch, in build/rtl, and the dual revision's
-RTL (`make dual-rtl`) adds eco/dual_hypothesis.patch. The metal-only change is
-derived by eco/derive_patch.py from the two synthesized netlists, put onto
-spares by eco/map_patch.py, and applied to the routed base by
-flow/eco_metal.tcl.
+RTL (`make dual-rtl`) adds eco/dual_hypothesis.patch. A metal-only
+revision is keyed in the Makefile's table by its base, dual revision, memory
+set and base release run; its change is derived by eco/derive_patch.py from
+the two synthesized netlists and the routed base, put onto spares by
+eco/map_patch.py, and applied to the routed base by flow/eco_metal.tcl.
 
 ## Tools
 
