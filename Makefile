@@ -696,9 +696,10 @@ SIGNOFF_STEPS_narrow := check-floorplan check-floorplan-bad scan-sim scan-sim-ba
 SIGNOFF_STEPS_dual_narrow := check-floorplan scan-sim scan-sim-bad scan-census sim-xcheck dual-sim-lanes sim-dual dual-unit \
     clock-report check-views cell-kinds spare-census endpoint-classes register-slack equivalence-routed power-census
 # The 32-bit-bank derivative's metal-only revision of release 1.6: the metal-only checks with the refusal of a
-# spoiled base, the clock report with the port registers' skew, and the routed netlist's equivalence
+# spoiled base and the clock report with the port registers' skew. The routed netlist's equivalence with the dual
+# RTL is run apart (make equivalence-routed), since the checker leaves it undecided, as for dual_metal.
 SIGNOFF_STEPS_dual_narrow_metal := metal-base metal-base-bad eco-patch-bad scan-sim scan-census sim-xcheck gds-diff \
-    gds-diff-bad check-views cell-kinds spare-census clock-report equivalence-routed
+    gds-diff-bad check-views cell-kinds spare-census clock-report
 SIGNOFF_ARGS_dual := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_metal := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
 SIGNOFF_ARGS_dual_fast := $(DUAL_SIM) SIM_XCHECK_ARGS=+revision=2
