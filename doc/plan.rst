@@ -1373,3 +1373,75 @@ netlist (``make scan-census``), list the GDS layers that the metal-only change
 alters (``make gds-diff``), and simulate the derived change against the dual
 netlist before it is mapped (``make eco-patch``). Each has a twin on a spoiled
 input that must fail.
+
+Release 1.6: the dual drop on the 32-bit-bank derivative, in metal only
+-----------------------------------------------------------------------
+
+The second broadcast SoC approved the low-delay profile after ``narrow``'s
+masks were made, so the dual-hypothesis drop goes onto ``narrow`` in metal
+and via layers only, as it went onto release 1.1's base. ``narrow``'s cells,
+fill, taps, outline and pins stay as released (run r27, flow d86e821, views
+at ac74990); the function is ``dual_narrow``'s, which stays the SoC's
+fallback.
+
+Names. ``dual_narrow_metal``, built in build/dual_narrow_metal by ``make
+REVISION=dual_narrow_metal``, signed off by
+signoff/mataura_imd_dual_narrow_metal.toml, which includes the derivative's
+limits and freezes base layers, pins, pin order and outline against
+``narrow``'s routed DEF. Its abstract must equal release 1.0's, and its views
+go to views/dual_narrow_metal.
+
+The base pinned first. The digests of ``narrow``'s and ``dual_narrow``'s
+synthesized netlists and routed DEF, GDS and netlist, from a build at the
+release commit, join runs/released.sha256 and ``make rebuild-released``; the
+metal-only rules refuse to map onto a ``narrow`` whose files differ (design
+review R40).
+
+Make rules. The metal-only rules and every per-revision setting that named
+``dual_metal``, ``base`` or ``dual`` become one table, keyed by the base,
+the dual revision, the memory set and the base's release run, and release
+1.2's ``dual_metal`` must still rebuild bit for bit (R37).
+
+The change. Release 1.1's: 47 registers (36 in u_regs, 27 on the core clock
+and 9 on the fabric clock; 11 in u_cand), the select on u_cand's factor
+operand, the ID's revision byte, and d_fwd2 wired to u_cand. It is derived
+by eco/derive_patch.py from the two synthesized netlists, put onto
+``narrow``'s spares (1,257 cells and their ties in 57 clusters: 42 general,
+10 control, 4 fabric-clock, 1 fast group beside the factor operand mux) by
+eco/map_patch.py with release 1.2's rule (no reach buffer ahead of the fast
+group's gates), and applied by flow/eco_metal.tcl.
+
+Hazards and how they are measured. ``narrow`` kept no setup reserve at the
+factor registers and did not keep the change's cones out of its threshold
+recovery. The first measurement therefore times, on ``narrow``'s routed
+database at SS and FF, every tap pin, the factor registers' inputs and the
+paths they launch, the new registers' inputs once mapped, and the select's
+start points (param_step[1], dist_bwd, cur_tag), with each pin's distance to
+the spare clusters and the hold cells within reach (``make tap-table``,
+R38). The first mapping is laid out and signed off once, however it fails.
+
+Closure in metal, if needed. Each attempt acts on the worst start point
+found and is judged at SS and FF on extracted parasitics before the next: the
+mapping itself (nearest spares, the select's fan-out split, free layers); an
+early copy of a late-launching register on a fast-group flop, its
+equivalence argued and accepted by the sign-off's rtl check; and a clock pin
+moved from one leaf net to another only within the measured hold slack of
+every load in both modes, scan hops included, routed on the changed branch
+only (R39). If the change still misses after these, the miss is listed and
+``dual_narrow`` is the SoC's path.
+
+Targets. SIGNOFF PASS in both modes against the derivative's limits with the
+release bars: frozen, setup at SS, hold at FF, shift, port budgets and
+port-register skew, IR drop, DRC, 512 cycles a CU on the dual workload,
+coverage and mutants on the dual RTL, and the cells' power at most 30.02 mW
+on the dual workload at TT. The own steps are release 1.2's metal-only
+revision's and the clock report; the project's own equivalence of the
+routed netlist is run and an undecided result listed.
+
+Build and CI. CI keeps the model tests, the function checks of the base and
+dual RTL, and each family's base placement with its floorplan check,
+spoiled case and early run, in lanes with their own build folders and
+pinned threads, and aims at 20 minutes on an idle machine. Every routed
+layout moves to ``make signoff``, whose families run side by side in their
+own build folders, each metal-only revision after its base in its lane, and
+the sign-off command one revision at a time (R41).

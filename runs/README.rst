@@ -269,3 +269,12 @@ is standard-cell area. The commit is the one the run was made from.
      - as r17 and r27
      - 0
      - as r17 and r27
+   * - r29
+     - b757232 (CI), e0cc472 (rebuilt releases), fa1a7f0 (flow), 1557501 (views), fe2a8d0 (row)
+     - CI in five lanes on an idle machine (872 s); r27's layouts pinned by digests from ac74990 and all thirteen released layouts rebuilt bit for bit; the taps on ``narrow``; the first metal-only mapping (SIGNOFF FAIL: two registers, from base nets whose function repair had changed) and, with the derivation fixed, ``dual_narrow_metal`` SIGNOFF PASS with the record, 30 checks, and its own steps
+     - +18.9 dual_narrow_metal
+     - 0.00
+     - +9.9
+     - none (ECO routes 373 nets)
+     - 0
+     - 13,030 dual_narrow_metal
