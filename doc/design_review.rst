@@ -688,11 +688,11 @@ Release 1.6: the dual drop on the 32-bit-bank derivative in metal only
        derivation now also simulates the routed base's netlist and reuses a
        net only where its driver computes the same function there.
      - ``make rebuild-released`` with r13's and r17's ``dual_metal`` bit
-       for bit after the change (r29); release 1.2's and 1.1's patches
+       for bit after the change (r29, r30); release 1.2's and 1.1's patches
        byte for byte equal with the routed-function filter (r29); ``make
        REVISION=dual_narrow_metal layout`` from a clean checkout, whose log
        names ``narrow``'s build, ``dual_narrow``'s netlist and the narrow
-       limits (r29, r30).
+       limits (r30).
    * - R38
      - high
      - ``narrow``'s threshold recovery did not keep the change's own cones,
@@ -720,7 +720,8 @@ Release 1.6: the dual drop on the 32-bit-bank derivative in metal only
        reach buffer had measured -33.6 ps (r16).
      - Mapping by release 1.2's rule (no reach buffer ahead of the fast
        group's gates). The mapping met every check of the sign-off at its
-       first whole run (setup +18.9 ps at SS, hold +9.9 ps at FF), so no
+       first whole run (setup +18.9 ps at SS, hold +9.9 ps at FF, in both
+       modes), so no
        early copy and no clock move was made, and the patch carries no clock
        reconnection.
      - Hold at FF in both modes in the revision's sign-off (r29, r30); no
@@ -751,5 +752,6 @@ Release 1.6: the dual drop on the 32-bit-bank derivative in metal only
        one revision at a time, and the simulations in each revision's own
        folder.
      - CI's step and lane times on an idle machine from a clean clone (r29:
-       872 s in five lanes); the one-command ``make signoff`` recorded with
-       its duration (r30).
+       872 s in five lanes; r30: 452 s in six); the one-command ``make
+       signoff`` recorded with its duration (r30: exit 0, 9,537 s, the ten
+       sign-off runs back to back through the lock setting its length).

@@ -8,6 +8,143 @@ targets against the measured results and its open items. The README holds
 only the current summary. Every figure names the run in runs/ that measured
 it, and runs/README.rst holds the table of runs.
 
+Release 1.6
+-----------
+
+Release 1.6 puts the dual-hypothesis drop onto release 1.5's ``narrow``
+after its masks were made, in metal and via layers only, for the second
+broadcast SoC's low-delay profile: ``dual_narrow_metal``, with
+``dual_narrow``'s function on ``narrow``'s cells, fill, taps, outline and
+pins (Mataura-IMD plan, section "Release 1.6: the dual drop on the
+32-bit-bank derivative, in metal only"). ``dual_narrow`` stays the SoC's
+fallback. The release also moves every routed layout out of CI into ``make
+signoff`` and runs both in lanes. Release 1.6 is commit 03592cd, on which
+the one-command ``make signoff`` ran (r30): the rules, scripts, configuration,
+views and record row of b757232 to 03592cd. The commits after it add records
+and documents only.
+doc/layout_routed_dual_narrow_metal.png shows the routed revision with the
+spares it uses (run r29).
+
+What was done, in order (runs r29 and r30):
+
+- CI runs in lanes with their own build folders and pinned threads; on an
+  idle machine it took 872 s in five lanes (r29) and 452 s in six (r30,
+  e46545d), against the 20 minutes aimed at.
+- ``make signoff`` runs the four families in lanes side by side, each
+  metal-only revision after its base, the sign-off command one revision at a
+  time; from a clean clone it built and signed off all ten revisions as one
+  command, exit 0, in 9,537 s, with ``dual_narrow_metal``, release 1.5's two
+  and the grade's and 2:1 derivative's four giving SIGNOFF PASS with the
+  release bars (r30).
+- ``narrow``'s and ``dual_narrow``'s layouts were rebuilt at the release
+  commit ac74990 and their digests recorded; ``make rebuild-released``
+  rebuilt all thirteen released layouts bit for bit (r29), and the
+  metal-only rules refuse a base that differs (``metal-base``,
+  ``metal-base-bad``).
+- The metal-only rules became a table of base, dual revision, memory set
+  and base release run; r13's and r17's ``dual_metal`` came out bit for
+  bit (r29).
+- The taps on ``narrow``: the select's start param_step[1] at +27.9 ps and
+  the factor inputs at +48.4 ps at SS, hold at least +14.2 ps at FF (r29).
+- The first mapping failed the sign-off's equivalence on two u_regs
+  registers: the derivation read a base net by its synthesized function,
+  which repair had changed in the routed base. With the derivation reusing
+  only nets whose driver computes the same function in the routed netlist,
+  the mapping met every sign-off check at its first whole run: SIGNOFF PASS
+  with the record, 30 checks (r29). No early copy and no clock move was
+  needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - dual_narrow_metal
+     - Status
+   * - Core clock, setup at SS with 5% OCV
+     - 909 ps, slack >= 0
+     - +18.9 ps (r29)
+     - met
+   * - Hold at FF, 8 ps uncertainty
+     - slack >= 0
+     - +9.9 ps (r29)
+     - met
+   * - Scan shift, 10 ns
+     - slack >= 0
+     - setup +300.8 ps at SS, hold +9.9 ps at FF (r29)
+     - met
+   * - Port budgets and port-register skew
+     - the specification's budgets; registers within 5% of the period
+     - sdc, constrained and clocks checks pass; 12.8 ps of 45.5 (r29)
+     - met
+   * - Cells' power on the dual workload, TT
+     - at most 30.02 mW (the derivative's limits)
+     - 26.961 mW (r29; ``dual_narrow``: 27.093)
+     - met
+   * - Sustained throughput
+     - at most 563 cycles a CU
+     - 512 on the dual workload (r29)
+     - met
+   * - Base layers, outline, pins and pin order
+     - ``narrow``'s, frozen; abstract equal to release 1.0's
+     - frozen check passes against ``narrow``'s routed DEF; GDS differs on
+       M2 to M7 and V1 to V6 only; abstract equal to ``narrow``'s (r29)
+     - met
+   * - Static IR drop
+     - at most 3% a rail
+     - 1.75% (r29, estimate)
+     - met
+   * - Signal layers, DRC
+     - M1 to M7, no DRC
+     - 0 DRC, 0 antenna in the ECO's routing; drc check passes (r29)
+     - met
+   * - Coverage, mutants
+     - 90% of lines and branches; 26 of 30 and 14 of 20
+     - 99.7%, 95.4%; 26 of 30, 18 of 20 (r29)
+     - met
+   * - Scan
+     - full scan, the drop's flops on the chains
+     - 16,520 scan flops, all on the 16 chains; chains shift (r29)
+     - met
+   * - Equivalence with the RTL
+     - proved
+     - the sign-off's rtl and equiv checks pass (rtl with 167 points on
+       random cycles, as it notes); the project's own check INCONCLUSIVE
+       (r29)
+     - open (listed)
+   * - Hand-off views
+     - GDS, netlists, DEF, SPEF, SDC, LEF, Liberty at SS, TT and FF in
+       both modes
+     - built by make, kept in views/dual_narrow_metal, view checks pass
+       (r29)
+     - met
+   * - Sign-off
+     - SIGNOFF PASS with the release bars
+     - SIGNOFF PASS, 30 checks with the record (r29); 31 with the release
+       bars from a clean checkout in ``make signoff`` (r30)
+     - met
+   * - CI
+     - under 25 minutes on an idle machine, 20 aimed at
+     - 452 s (r30, e46545d)
+     - met
+   * - ``make signoff`` as one command
+     - every revision of HEAD from a clean checkout
+     - exit 0 in 9,537 s from a clean clone of 03592cd, four lanes, 166
+       own steps and checks ``ok`` (r30)
+     - met
+
+Open items of release 1.6:
+
+- The project's own equivalence of ``dual_narrow_metal``'s routed netlist
+  against the dual RTL is undecided (r29), as for release 1.2's metal-only
+  revision (r18).
+- After the drop, ``narrow``'s fast spare group has 29 of its 75 cells
+  left and no buffer, and u_cand's factor inputs keep 10.9 ps of setup on
+  the flow's extraction (r29): a second metal-only change through the
+  factor operand would have little room.
+- Release 1.2's three revisions stay SIGNOFF OPEN on their listed cells'
+  power goals (r30, as since r17).
+
 Release 1.5
 -----------
 

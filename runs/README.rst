@@ -278,3 +278,12 @@ is standard-cell area. The commit is the one the run was made from.
      - none (ECO routes 373 nets)
      - 0
      - 13,030 dual_narrow_metal
+   * - r30
+     - e46545d (CI), 03592cd (``make signoff``, ``make rebuild-released``)
+     - CI in six lanes on an idle machine, 30 steps, 452 s; ``make signoff`` from a clean clone as one command in four lanes, exit 0, 9,537 s: ``dual_narrow_metal``, release 1.5's two and the grade's and 2:1 derivative's four SIGNOFF PASS with the release bars, release 1.2's three SIGNOFF OPEN on their listed goals, every own step and abstract comparison ``ok``; ``make rebuild-released`` at 03592cd
+     - as r17, r20, r24, r27 and r29
+     - 0.00
+     - as r17, r20, r24, r27 and r29
+     - as before
+     - 0
+     - as before

@@ -40,18 +40,18 @@ and the run's commit as runs/README.rst gives it.
 | `base` (1.2) | SIGNOFF OPEN, 29 checks passed, cells' power open | +19.8 ps | +8.4 ps | 30.01 against 27.9 mW | 1.75% | r17, ec43245 |
 | `dual_metal` (1.2) | SIGNOFF OPEN, 29 checks passed, cells' power open | +8.6 ps | +8.4 ps | 27.38 against 25.57 mW | 1.75% | r17, 9a89494 |
 | `dual` (1.2) | SIGNOFF OPEN, 29 checks passed, cells' power open | +20.9 ps | +10.1 ps | 27.28 against 24.40 mW | 1.76% | r17, 9a89494 |
-| `fast` (1.3) | SIGNOFF PASS, 31 checks with the release bars (r21, r25) | +17.7 ps | +9.3 ps | 35.04 against 37.3 mW | 1.99% | r20, 2d308ff |
-| `dual_fast` (1.3) | SIGNOFF PASS, 31 checks with the release bars (r21, r25) | +15.4 ps | +10.1 ps | 31.49 against 32.6 mW | 2.00% | r20, 2d308ff |
-| `contrib` (1.4) | SIGNOFF PASS, 30 checks with the release bars (r24, r25) | +16.7 ps | +6.0 ps | 29.33 against 30.02 mW | 1.69% | r24, de1a712 |
-| `dual_contrib` (1.4) | SIGNOFF PASS, 31 checks with the release bars (r25) | +22.4 ps | +9.9 ps | 26.60 against 27.52 mW | 1.67% | r24, de1a712 |
-| `narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28), 30 with the record (r27) | +19.4 ps | +8.4 ps | 29.57 against 30.02 mW | 1.75% | r27, d86e821 |
-| `dual_narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28), 30 with the record (r27) | +21.7 ps | +9.2 ps | 27.09 against 27.52 mW | 1.75% | r27, d86e821 |
-| `dual_narrow_metal` (1.6) | SIGNOFF PASS, 30 checks with the record (r29) | +18.9 ps | +9.9 ps | 26.96 against 30.02 mW | 1.75% | r29, fa1a7f0 (flow), fe2a8d0 (row) |
+| `fast` (1.3) | SIGNOFF PASS, 31 checks with the release bars (r21, r25, r30) | +17.7 ps | +9.3 ps | 35.04 against 37.3 mW | 1.99% | r20, 2d308ff |
+| `dual_fast` (1.3) | SIGNOFF PASS, 31 checks with the release bars (r21, r25, r30) | +15.4 ps | +10.1 ps | 31.49 against 32.6 mW | 2.00% | r20, 2d308ff |
+| `contrib` (1.4) | SIGNOFF PASS, 30 checks with the release bars (r24, r25, r30) | +16.7 ps | +6.0 ps | 29.33 against 30.02 mW | 1.69% | r24, de1a712 |
+| `dual_contrib` (1.4) | SIGNOFF PASS, 31 checks with the release bars (r25, r30) | +22.4 ps | +9.9 ps | 26.60 against 27.52 mW | 1.67% | r24, de1a712 |
+| `narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28, r30), 30 with the record (r27) | +19.4 ps | +8.4 ps | 29.57 against 30.02 mW | 1.75% | r27, d86e821 |
+| `dual_narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28, r30), 30 with the record (r27) | +21.7 ps | +9.2 ps | 27.09 against 27.52 mW | 1.75% | r27, d86e821 |
+| `dual_narrow_metal` (1.6) | SIGNOFF PASS, 31 checks with the release bars (r30), 30 with the record (r29) | +18.9 ps | +9.9 ps | 26.96 against 30.02 mW | 1.75% | r29, fa1a7f0 (flow), fe2a8d0 (row) |
 
 Release 1.2's three revisions are SIGNOFF OPEN on their cells' power goals,
 which signoff/pending lists, so release 1.2 is not signed off. They gave the
-same verdicts and figures in the one-command runs r20, r22 and r25 (r25
-counts 30 checks passed, with the lock check applied). The clean-checkout
+same verdicts and figures in the one-command runs r20, r22, r25 and r30 (30
+checks passed, with the lock check applied). The clean-checkout
 run r25 (cc2a502) rebuilt the grade's and the derivative's layouts bit for
 bit, so their figures stand as r20's and r24's.
 
@@ -59,26 +59,28 @@ bit, so their figures stand as r20's and r24's.
 
 Closed:
 
-- Release 1.6's revision: `dual_narrow_metal` gave SIGNOFF PASS with the
-  record, 30 checks, frozen against `narrow`'s base layers, pins, pin order
-  and outline, at the first mapping once the derivation reused only nets
-  with the same function in the routed base (r29). Its own steps pass, its
-  abstract equals `narrow`'s, and it changes M2 to M7 and V1 to V6 only.
+- Release 1.6 (commit 03592cd). `dual_narrow_metal` gave SIGNOFF PASS with
+  the record, 30 checks (r29), and with the release bars from a clean
+  checkout, 31 checks (r30), frozen against `narrow`'s base layers, pins,
+  pin order and outline, at the first mapping once the derivation reused
+  only nets with the same function in the routed base. Its own steps pass,
+  its abstract equals release 1.0's, and it changes M2 to M7 and V1 to V6
+  only.
+- `make signoff` from a clean clone of 03592cd built and signed off all ten
+  revisions as one command in four lanes, exit 0, 9,537 s (r30): SIGNOFF
+  PASS with the release bars for `fast`, `dual_fast`, `contrib`,
+  `dual_contrib`, `narrow`, `dual_narrow` and `dual_narrow_metal`; release
+  1.2's three as before (Open).
 - `narrow`'s and `dual_narrow`'s layouts are pinned by their digests from
   the release commit, and `make rebuild-released` rebuilt all thirteen
   released layouts bit for bit, r13's and r17's metal-only ones after the
-  rules became a table (r29).
-- CI passed from a clean clone on an idle machine in 872 s, 30 steps in
-  five lanes (r29).
-- Release 1.5 (commit ac74990), release 1.4 (37fdfc9) and release 1.3
-  (2d308ff): SIGNOFF PASS with the release bars for all six revisions
-  (r21, r25, r28).
+  rules became a table (r29, r30).
+- CI passed from a clean clone on an idle machine in 452 s, 30 steps in six
+  lanes (r30).
+- Releases 1.5 (ac74990), 1.4 (37fdfc9) and 1.3 (2d308ff).
 
 Open:
 
-- Release 1.6 is not yet declared: `dual_narrow_metal` has not yet been
-  signed off with the release bars, and `make signoff` in lanes has not yet
-  run as one command on HEAD.
 - The project's own equivalence of both metal-only netlists against the dual
   RTL is undecided (r18, r29); the sign-off's rtl and equiv checks pass, the
   rtl check with 167 compare points decided on random cycles, as it notes.
