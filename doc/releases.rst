@@ -109,7 +109,7 @@ What was done, in order (runs r29 and r30):
    * - Equivalence with the RTL
      - proved
      - the sign-off's rtl and equiv checks pass (rtl with 167 points on
-       random cycles, as it notes); the project's own check INCONCLUSIVE
+       random cycles, as it notes); the project's own check undecided
        (r29)
      - open (listed)
    * - Hand-off views

@@ -241,15 +241,13 @@ lie within 11.1 ps of the mean (limit 45.45 ps); hclk skew 3.3 ps.
 
 The project's own equivalence of the routed netlist against the dual RTL
 (``make equivalence-routed``, with ``narrow``'s and ``dual_narrow``'s
-synthesis stages as hints) ended INCONCLUSIVE (exit 2): 345 registers have
-no partner (the spare flops, 47 of them the drop's registers under spare
-names), and the checker asked for the reset to be named. A trial job by
-hand with ``rst_n`` and ``hresetn`` named as the reset for two cycles
-(``reset``, ``reset_cycles: 2``, mode replace) ran out of its 1,800 s
-budget, also INCONCLUSIVE: no relation between the registers was found in
-1,328 s, and the checker suggests letting unset registers be chosen after
-the reset, which would claim less. The result stays listed as undecided, as
-for release 1.2's metal-only revision (r18).
+synthesis stages as hints) ended with no answer: 345 registers of the
+netlist found no partner in the RTL (the unused spare flops, and the drop's
+47 registers under the spares' names), and no relation between the
+registers was found. A trial job by hand that named rst_n and hresetn as the
+reset, held for two cycles, also ended with no answer, when its 1,800 s
+budget ran out. The result stays listed as undecided, as for release 1.2's
+metal-only revision (r18).
 
 Hand-off views were built with ``make views`` and kept in
 views/dual_narrow_metal (1557501); the abstract and both integration SDC
