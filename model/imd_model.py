@@ -207,21 +207,37 @@ def distance(value):
 def recip(value):
     if not 1 <= value <= 255:
         raise ValueError(f"reciprocal table covers distances 1 to 255, not {value}")
-    return (16384 + value // 2) // value
+    return 16384 // value
 
 
 def scale(value, numerator, denominator):
-    magnitude = (abs(value) * numerator * recip(denominator) + 8192) >> 14
-    return clip16(magnitude if value >= 0 else -magnitude)
+    # the shift floors the signed product, so halves round towards plus infinity
+    return (value * numerator * recip(denominator) + 8192) >> 14
+
+
+def scale_direct(value, numerator, denominator):
+    magnitude = (recip(denominator) * (1 + abs(value) * numerator) - 1) >> 14
+    return magnitude if value >= 0 else -magnitude
 
 
 def scale_vector(vector, numerator, denominator):
-    return (scale(vector[0], numerator, denominator), scale(vector[1], numerator, denominator))
+    return (clip16(scale(vector[0], numerator, denominator)),
+            clip16(scale(vector[1], numerator, denominator)))
 
 
 def mirror_vector(vector, numerator, denominator):
     return (clip16(-scale(vector[0], numerator, denominator)),
             clip16(-scale(vector[1], numerator, denominator)))
+
+
+def direct_vectors(colocated, colocated_distance, parameters):
+    """Forward and backward vectors of DIRECT from the co-located vector and the record's distance field."""
+    denominator = distance(colocated_distance)
+    forward = tuple(clip16(scale_direct(component, parameters.distance_forward, denominator))
+                    for component in colocated)
+    backward = tuple(clip16(-scale_direct(component, parameters.distance_backward, denominator))
+                     for component in colocated)
+    return forward, backward
 
 
 def median3(first, second, third):
@@ -470,10 +486,7 @@ def independent_candidates(record, parameters, left, stripe_start):
     skip_enabled = parameters.enabled(ENABLE_SKIP)
     left_available = left is not None and not stripe_start
 
-    # direct
-    colocated_distance = distance(record.colocated_distance)
-    direct_forward = scale_vector(record.colocated, parameters.distance_forward, colocated_distance)
-    direct_backward = mirror_vector(record.colocated, parameters.distance_backward, colocated_distance)
+    direct_forward, direct_backward = direct_vectors(record.colocated, record.colocated_distance, parameters)
 
     # median of left, top and top-right per direction
     median = {}

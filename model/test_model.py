@@ -118,7 +118,7 @@ def test_rate():
     assert model.rate(65535, 134) == 548856
 
 
-@pytest.mark.parametrize("value, expected", [(1, 16384), (2, 8192), (3, 5461), (7, 2341), (255, 64)])
+@pytest.mark.parametrize("value, expected", [(1, 16384), (2, 8192), (3, 5461), (6, 2730), (7, 2340), (255, 64)])
 def test_recip(value, expected):
     assert model.recip(value) == expected
 
@@ -126,12 +126,58 @@ def test_recip(value, expected):
 def test_scale():
     assert model.scale(100, 1, 2) == 50
     assert model.scale(7, 1, 2) == 4
-    assert model.scale(-7, 1, 2) == -4
+    assert model.scale(-7, 1, 2) == -3
     assert model.scale(0, 255, 1) == 0
+    assert model.scale(0, 1, 255) == 0
     assert model.scale(100, 3, 3) == 100
-    assert model.scale(32767, 255, 1) == 32767
-    assert model.scale(-32768, 255, 1) == -32768
-    assert model.mirror_vector((-7, 7), 1, 2) == (4, -4)
+    assert model.scale(-5, 1, 1) == -5
+    assert model.scale(-32768, 255, 1) == -8355840
+    assert model.mirror_vector((-7, 7), 1, 2) == (3, -4)
+
+
+def test_scale_at_distance_255():
+    # recip(255) is 64, so -128 / 255 scales to exactly -0.5 and rounds up to 0
+    assert model.scale(128, 1, 255) == 1
+    assert model.scale(-128, 1, 255) == 0
+    assert model.scale(-129, 1, 255) == -1
+    assert model.scale(255, 255, 255) == 254
+
+
+def test_scale_direct():
+    assert model.scale_direct(5, 1, 2) == 2
+    assert model.scale_direct(-5, 1, 2) == -2
+    assert model.scale_direct(6, 1, 4) == 1
+    assert model.scale_direct(-6, 1, 4) == -1
+    assert model.scale_direct(0, 255, 3) == 0
+    assert model.scale_direct(7, 255, 1) == 1785
+    assert model.scale_direct(-32768, 1, 1) == -32768
+
+
+def test_scale_direct_at_distance_255():
+    # recip(255) is 64, so 255 / 255 falls just short of 1
+    assert model.scale_direct(255, 1, 255) == 0
+    assert model.scale_direct(256, 1, 255) == 1
+    assert model.scale_direct(-256, 1, 255) == -1
+
+
+def test_direct_vectors():
+    parameters = model.Parameters.from_registers(0, 0x000302, 0xFF)
+    assert model.direct_vectors((0, 0), 5, parameters) == ((0, 0), (0, 0))
+    # 7 x 2 / 3 is 4.67, which the direct derivation takes down to 4
+    assert model.direct_vectors((7, -7), 3, parameters) == ((4, -4), (-7, 7))
+    assert model.direct_vectors((-26, 13), 0, parameters) == model.direct_vectors((-26, 13), 1, parameters)
+    assert model.direct_vectors((-26, 13), 1, parameters) == ((-52, 26), (78, -39))
+
+
+def test_clip_after_negation():
+    # the exact value is negated before the clip, so -(2 x 32767) gives -32768
+    assert model.mirror_vector((32767, -32768), 2, 1) == (-32768, 32767)
+    assert model.mirror_vector((32767, -32768), 1, 1) == (-32767, 32767)
+    assert model.scale_vector((32767, -32768), 255, 1) == (32767, -32768)
+    parameters = model.Parameters.from_registers(0, 0x000201, 0xFF)
+    assert model.direct_vectors((-32768, 32767), 1, parameters) == ((-32768, 32767), (32767, -32768))
+    parameters = model.Parameters.from_registers(0, 0x000101, 0xFF)
+    assert model.direct_vectors((-32768, 32767), 1, parameters) == ((-32768, 32767), (32767, -32767))
 
 
 def test_distance_zero_reads_as_one():
@@ -299,14 +345,14 @@ def test_forward_only_bit():
 
 
 def test_dual_keeps_sign_where_symmetric_negates():
-    # d_fwd 2, d_bwd and d_fwd2 3: 7 x 3 / 2 = 10.5 rounds away from zero to 11 either way
+    # d_fwd 2, d_bwd and d_fwd2 3: -7 x 3 / 2 = -10.5 rounds up to -10, and the mirror negates that
     parameters = dual_parameters(0x030302)
     record = model.Record(predictor_forward=(5, -5))
     dual = model.dual_candidate((5, -7), 5, record, parameters)
     symmetric = model.symmetric_candidate((5, -7), 5, record, parameters)
     assert dual.forward == symmetric.forward == (6, -7)
-    assert dual.backward == (9, -11)
-    assert symmetric.backward == (-9, 11)
+    assert dual.backward == (9, -10)
+    assert symmetric.backward == (-9, 10)
     assert (dual.mode, dual.use_forward, dual.use_backward) == (model.DUAL, True, True)
     assert dual.bits == symmetric.bits == 2 + 3 + 5
 
@@ -378,6 +424,50 @@ def test_dual_decision_beat_and_left_neighbor():
     decision = model.Decision(0, [(unit, 790)], True)
     assert decision.beats() == [0x0316FFF8FFE8FFFCFFF407A0, 0x38]
     assert decision.left_neighbor() == model.Neighbor(True, True, (-12, -4), (-24, -8))
+
+
+# scaled vectors in decisions: on flat pictures at lambda 0 every cost is 0, so the first valid candidate wins
+
+SCALED_DECISIONS = [
+    # distance register, enable, record word 0, forward, co-located, revision, mode, forward, second vector
+    (0x010302, 0x008, 0x0003, (-4, -7), (0, 0), 1, model.SYMMETRIC, (-4, -7), (6, 10)),
+    (0x010302, 0x008, 0x0003, (6, -7), (0, 0), 1, model.SYMMETRIC, (6, -7), (-9, 10)),
+    (0x010106, 0x008, 0x0003, (126, 63), (0, 0), 1, model.SYMMETRIC, (126, 63), (-21, -10)),
+    (0x010101, 0x020, 0x0243, (0, 0), (5, -5), 1, model.DIRECT, (2, -2), (-2, 2)),
+    (0x010202, 0x020, 0x0643, (0, 0), (13, -5), 1, model.DIRECT, (4, -1), (-4, 1)),
+    (0x030102, 0x108, 0x0083, (6, -7), (0, 0), 2, model.DUAL, (6, -7), (9, -10)),
+    (0x030102, 0x108, 0x0083, (-29, -11), (0, 0), 2, model.DUAL, (-29, -11), (-43, -16)),
+]
+SCALED_DECISION_IDS = ["mirror_negative", "mirror_mixed", "mirror_distance6", "direct_distance2", "direct_distance6",
+                       "dual_mixed", "dual_negative"]
+
+
+@pytest.mark.parametrize("distance_register, enable, flags, forward, colocated, revision, mode, first, second",
+                         SCALED_DECISIONS, ids=SCALED_DECISION_IDS)
+def test_scaled_vectors(distance_register, enable, flags, forward, colocated, revision, mode, first, second):
+    parameters = model.Parameters.from_registers(0, distance_register, enable)
+    if mode == model.SYMMETRIC:
+        assert model.mirror_vector(forward, parameters.distance_backward, parameters.distance_forward) == second
+    elif mode == model.DIRECT:
+        assert model.direct_vectors(colocated, flags >> 8, parameters) == (first, second)
+    else:
+        assert model.scale_vector(forward, parameters.distance_forward2, parameters.distance_forward) == second
+
+
+@pytest.mark.parametrize("distance_register, enable, flags, forward, colocated, revision, mode, first, second",
+                         SCALED_DECISIONS, ids=SCALED_DECISION_IDS)
+def test_scaled_decision(distance_register, enable, flags, forward, colocated, revision, mode, first, second):
+    engine = model.Engine(revision=revision)
+    engine.commit(0, distance_register, enable)
+    record = [flags, model.pack_vector(forward), 0, 0, 0, model.pack_vector(colocated), 0, 0]
+    fill = model.pack_fill((window_of(0x80), window_of(0x80)), whole=True)
+    source = model.pack_source(np.full((16, 16), 0x80))
+    beat = engine.run_cu(record, source, fill).beats()[0]
+    assert beat >> 6 & 7 == mode
+    assert beat >> 9 & 3 == 3
+    assert model.unpack_vector(beat >> 16 & 0xFFFFFFFF) == first
+    assert model.unpack_vector(beat >> 48 & 0xFFFFFFFF) == second
+    assert beat >> 80 == 0
 
 
 # case files
