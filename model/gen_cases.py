@@ -233,17 +233,17 @@ def skip_above(context, top_right=False):
 
 def direct_motion(context):
     rng = context.rng
-    parameters = context.parameters
     for _ in range(20):
         colocated = context.jitter(context.scene.motion, 40)
         colocated_distance = int(rng.integers(0, 5))
-        denominator = model.distance(colocated_distance)
-        forward = model.scale_vector(colocated, parameters.distance_forward, denominator)
-        backward = model.mirror_vector(colocated, parameters.distance_backward, denominator)
-        if inside_both(forward, backward):
-            break
-    else:
-        return forward_motion(context)
+        if inside_both(*model.direct_vectors(colocated, colocated_distance, context.parameters)):
+            return direct_at(context, colocated, colocated_distance)
+    return forward_motion(context)
+
+
+def direct_at(context, colocated, colocated_distance):
+    """DIRECT from the given co-located vector, with the source at its two vectors."""
+    forward, backward = model.direct_vectors(colocated, colocated_distance, context.parameters)
     record = context.base_record(forward, backward)
     record.colocated_present = True
     record.colocated_distance = colocated_distance
@@ -778,7 +778,20 @@ def edges_case():
         builder.picture(textured_scene(rng, 192, 96, lam=16, enable=enable, motion=(-8, 4)))
         builder.stripe(64, 32)
         builder.add(scenario)
+
+    # Scaled vectors on halves, which round up, and DIRECT's own rounding at d_fwd 2 and d_bwd 3. The last
+    # co-located vector puts DIRECT's backward x on -180, where rounding away from zero would give -181.
+    builder.picture(textured_scene(rng, 256, 96, lam=16, distance_register=0x010302, motion=(-8, -8)))
+    builder.stripe(64, 32)
+    for point in SCALING_HALVES:
+        builder.add(symmetric_at, point=point)
+    for colocated, colocated_distance in SCALING_DIRECT:
+        builder.add(direct_at, colocated=colocated, colocated_distance=colocated_distance)
     return builder
+
+
+SCALING_HALVES = ((-4, -7), (6, -7), (-29, -11))
+SCALING_DIRECT = (((5, -5), 2), ((13, -5), 6), ((241, -5), 4))
 
 
 FAR_KINDS = ("bi", "forward", "bi", "backward") * 4
@@ -871,15 +884,18 @@ def mirror_limit(context):
     return record, context.source(context.prediction(truth, context.mirror(truth)))
 
 
+def symmetric_at(context, point):
+    """The first symmetric step at the motion estimator's vector, with the source at that step."""
+    backward = context.mirror(point)
+    record = context.base_record(point, backward)
+    record.me_forward = point
+    record.me_backward = to_integer(backward)
+    record.predictor_forward = context.jitter(point, 3)
+    return record, context.source(context.prediction(point, backward))
+
+
 def direct_zero_distance(context):
-    colocated = (-26, 13)
-    forward = colocated
-    backward = model.mirror_vector(colocated, 1, 1)
-    record = context.base_record(forward, backward)
-    record.colocated_present = True
-    record.colocated_distance = 0
-    record.colocated = colocated
-    return record, context.source(context.prediction(forward, backward))
+    return direct_at(context, (-26, 13), 0)
 
 
 def extreme_predictors(context):
@@ -920,10 +936,8 @@ def tie_record(context):
 
 
 def skip_direct_tie(context):
-    parameters = context.parameters
     colocated = (18, -9)
-    forward = model.scale_vector(colocated, parameters.distance_forward, 3)
-    backward = model.mirror_vector(colocated, parameters.distance_backward, 3)
+    forward, backward = model.direct_vectors(colocated, 3, context.parameters)
     record = context.base_record(forward, backward)
     record.colocated_present = True
     record.colocated_distance = 3
@@ -1043,11 +1057,15 @@ def dual_pictures_case():
 
 
 def second_component_at(target, numerator, denominator):
-    """The component of least magnitude whose scaled value is exactly target."""
+    """The component of least magnitude whose second-vector component is exactly target.
+
+    Halves round up, so a negative target's component need not be the negation of the positive one's.
+    """
     sign = 1 if target >= 0 else -1
     for magnitude in range(0x8000):
-        if model.scale(sign * magnitude, numerator, denominator) == target:
-            return sign * magnitude
+        component = sign * magnitude
+        if model.scale_vector((component, 0), numerator, denominator)[0] == target:
+            return component
     raise ValueError(f"no component scales to {target} at {numerator}/{denominator}")
 
 
@@ -1111,6 +1129,15 @@ def dual_edges_case():
     builder.stripe(64, 32)
     builder.add("dual")
     builder.add("dual")
+
+    # second components of -180.5 and -84.5, which round up onto the negative edges and stay inside
+    for distance_register, axis, target in ((0x130102, 0, -180), (0x0D0102, 1, -84)):
+        builder.picture(textured_scene(rng, 192, 96, lam=16, distance_register=distance_register, enable=0x1FF,
+                                       motion=(0, 0)), forward_only=True)
+        builder.stripe(64, 32)
+        point = [int(rng.integers(-6, 7)), int(rng.integers(-6, 7))]
+        point[axis] = second_component_at(target, distance_register >> 16, distance_register & 0xFF)
+        builder.add(dual_edge, point=tuple(point))
     return builder
 
 
