@@ -102,31 +102,45 @@ module imd_cand_dual_tb;
 
   // Reference arithmetic
   function automatic longint reciprocal(input int distance);
-    return (16384 + distance / 2) / distance;
+    return 16384 / distance;
   endfunction
 
-  function automatic logic [15:0] scale(input logic [15:0] value, input int numerator, input int denominator,
-                                        input bit negate);
-    longint v;
-    longint magnitude;
+  // The clip takes the exact value, after any negation
+  function automatic logic [15:0] clip(input longint value, input bit negate);
     longint result;
-    v = longint'($signed(value));
-    magnitude = (v < 0) ? -v : v;
-    result = (magnitude * numerator * reciprocal(denominator) + 8192) >>> 14;
-    if (v < 0)
-      result = -result;
+    result = negate ? -value : value;
     if (result > 32767)
       result = 32767;
     if (result < -32768)
       result = -32768;
-    if (negate)
-      result = -result;
     return 16'(result);
+  endfunction
+
+  // Symmetric mirror and dual step: the shift floors the signed product, so halves round up
+  function automatic logic [15:0] scale(input logic [15:0] value, input int numerator, input int denominator,
+                                        input bit negate);
+    return clip((longint'($signed(value)) * numerator * reciprocal(denominator) + 8192) >>> 14, negate);
+  endfunction
+
+  // DIRECT: sign and magnitude, with recip(d_col) - 1 as the rounding term
+  function automatic logic [15:0] scale_direct(input logic [15:0] value, input int numerator, input int denominator,
+                                               input bit negate);
+    longint v;
+    longint magnitude;
+    v = longint'($signed(value));
+    magnitude = (((v < 0) ? -v : v) * numerator * reciprocal(denominator) + reciprocal(denominator) - 1) >>> 14;
+    return clip((v < 0) ? -magnitude : magnitude, negate);
   endfunction
 
   function automatic logic [31:0] scale_vector(input logic [31:0] vector, input int numerator,
                                                input int denominator, input bit negate);
     return {scale(vector[31:16], numerator, denominator, negate), scale(vector[15:0], numerator, denominator, negate)};
+  endfunction
+
+  function automatic logic [31:0] direct_vector(input logic [31:0] vector, input int numerator,
+                                                input int denominator, input bit negate);
+    return {scale_direct(vector[31:16], numerator, denominator, negate),
+            scale_direct(vector[15:0], numerator, denominator, negate)};
   endfunction
 
   function automatic bit inside_window(input logic [31:0] vector);
@@ -259,8 +273,8 @@ module imd_cand_dual_tb;
 
     // DIRECT keeps its own factors, and its backward vector stays negated
     request({3'd6, 1'b0}, 1'b0, 32'd0, waited);
-    direct_fwd = scale_vector(cu.col, cu.d_fwd, cu.d_col, 1'b0);
-    direct_bwd = scale_vector(cu.col, cu.d_bwd, cu.d_col, 1'b1);
+    direct_fwd = direct_vector(cu.col, cu.d_fwd, cu.d_col, 1'b0);
+    direct_bwd = direct_vector(cu.col, cu.d_bwd, cu.d_col, 1'b1);
     valid = cu.enable[EN_DIRECT] && cu.col_present && inside_window(direct_fwd) && inside_window(direct_bwd);
     expect_value("direct mode", desc_mode, MODE_DIRECT);
     expect_value("direct use", {desc_use_fwd, desc_use_bwd}, {valid, valid});
@@ -338,7 +352,48 @@ module imd_cand_dual_tb;
     reset = 1'b0;
     repeat (4) @(negedge clk);
 
-    // Fixed CUs: the four combinations of ENABLE[8] and the record bit, then a scale that clips
+    // Worked values of the reference
+    expect_value("reference mirror", scale_vector({-16'sd7, -16'sd4}, 3, 2, 1'b1), {16'sd10, 16'sd6});
+    expect_value("reference mirror", scale_vector({16'sd63, 16'sd126}, 1, 6, 1'b1), {-16'sd10, -16'sd21});
+    expect_value("reference direct", direct_vector({-16'sd5, 16'sd13}, 2, 6, 1'b0), {-16'sd1, 16'sd4});
+    expect_value("reference direct", direct_vector({-16'sd5, 16'sd5}, 1, 2, 1'b1), {16'sd2, -16'sd2});
+    expect_value("reference dual", scale_vector({-16'sd11, -16'sd29}, 3, 2, 1'b0), {-16'sd16, -16'sd43});
+    expect_value("reference clip", scale_vector({16'h8000, 16'h7FFF}, 2, 1, 1'b1), {16'h7FFF, 16'h8000});
+
+    // Worked cases: mirrors on halves, DIRECT at co-located distances 2 and 6, dual steps on halves
+    cu = '{tag: 1'b0, enable: 9'h0FF, forward_only: 1'b0, col_present: 1'b1, d_fwd: 2, d_bwd: 3, d_fwd2: 1,
+           d_col: 2, lambda: 40, me_fwd: {-16'sd7, -16'sd4}, mvp_fwd: {-16'sd8, -16'sd4}, col: {-16'sd5, 16'sd5}};
+    run_cu(cu);
+    cu.tag = 1'b1;
+    cu.me_fwd = {-16'sd7, 16'sd6};
+    run_cu(cu);
+    cu.tag = 1'b0;
+    cu.d_fwd = 6;
+    cu.d_bwd = 1;
+    cu.me_fwd = {16'sd63, 16'sd126};
+    run_cu(cu);
+    cu.tag = 1'b1;
+    cu.d_fwd = 1;
+    cu.d_bwd = 1;
+    run_cu(cu);
+    cu.tag = 1'b0;
+    cu.d_fwd = 2;
+    cu.d_bwd = 2;
+    cu.d_col = 6;
+    cu.col = {-16'sd5, 16'sd13};
+    run_cu(cu);
+    cu.tag = 1'b1;
+    cu.enable = 9'h1FF;
+    cu.forward_only = 1'b1;
+    cu.d_bwd = 1;
+    cu.d_fwd2 = 3;
+    cu.me_fwd = {-16'sd7, 16'sd6};
+    run_cu(cu);
+    cu.tag = 1'b0;
+    cu.me_fwd = {-16'sd11, -16'sd29};
+    run_cu(cu);
+
+    // Fixed CUs: the four combinations of ENABLE[8] and the record bit, then scales that clip in both modes
     cu = '{tag: 1'b0, enable: 9'h1FF, forward_only: 1'b1, col_present: 1'b1, d_fwd: 3, d_bwd: 5, d_fwd2: 7,
            d_col: 2, lambda: 40, me_fwd: {16'd10, 16'd20}, mvp_fwd: {16'd8, 16'd16}, col: {16'd6, -16'sd12}};
     run_cu(cu);
@@ -358,6 +413,10 @@ module imd_cand_dual_tb;
     cu.d_fwd = 1;
     cu.d_fwd2 = 255;
     cu.me_fwd = {-16'sd170, 16'd175};
+    run_cu(cu);
+    cu.tag = 1'b1;
+    cu.forward_only = 1'b0;
+    cu.d_bwd = 255;
     run_cu(cu);
 
     // Random CUs
