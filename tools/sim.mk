@@ -146,4 +146,32 @@ sim-dual: dual-rtl
 	@$(MAKE) --no-print-directory sim-verilator SIM_BUILD=$(BUILD)/dual_bench SIM_RTL="$(SIM_DUAL_RTL)" \
 	  SIM_RUNS="$(SIM_DUAL_RUNS)"
 
+# Commit handshake bench, one run for each power-up value of the handshake and the acknowledge, so that each
+# starts from time 0. A run is short, so one thread apiece keeps it inside any CI lane's count.
+SIM_COMMIT_BENCH := tb/imd_tb_pkg.sv tb/imd_tb_stream.sv tb/imd_commit_tb.sv
+SIM_COMMIT_RUNS ?= $(foreach handshake,0 1 2 3,$(foreach acknowledge,0 1,handshake=$(handshake),acknowledge=$(acknowledge)))
+
+# $(call sim_commit,build folder,RTL files)
+define sim_commit
+@mkdir -p $(1); status=0; total_start=$$(date +%s.%N); \
+for run in $(SIM_COMMIT_RUNS); do \
+  log=$(1)/$$run.log; \
+  start=$$(date +%s.%N); \
+  rc=0; poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps --cache $(1)/cache --top imd_commit_tb \
+    $(2) $(SIM_MODELS) $(SIM_COMMIT_BENCH) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1 || rc=$$?; \
+  end=$$(date +%s.%N); \
+  $(sim_judge); \
+done; \
+printf 'all runs %.2f s\n' $$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }"); \
+exit $$status
+endef
+
+.PHONY: sim-commit sim-commit-dual
+
+sim-commit: $(SIM_RTL) $(SIM_COMMIT_BENCH)
+	$(call sim_commit,$(BUILD)/commit,$(SIM_RTL))
+
+sim-commit-dual: dual-rtl $(SIM_COMMIT_BENCH)
+	$(call sim_commit,$(BUILD)/dual_commit,$(SIM_DUAL_RTL))
+
 .DEFAULT_GOAL := $(SIM_SAVED_GOAL)
