@@ -332,18 +332,19 @@ check-placed-bad: $(PLACED)
 	    && ! $(call sdc_unmatched,$(LOGS)/check_placed_bad.log); then echo "the check passed a spoiled SDC"; exit 1; fi
 	echo "check-placed fails on the spoiled SDC, as it must"
 
-# What CI runs: the model tests, the function checks of the base and dual RTL, and each family's base placed with
-# its floorplan check, spoiled cases and early sign-off run; every routed layout is left to make signoff. The steps
-# run in lanes side by side, each lane in build folders of its own and at its own pinned thread count, 15 in all:
-# the base RTL's checks (build/signoff/function-base), the dual RTL's (build/signoff/function-dual, build/dual),
+# What CI runs: the model tests, the function checks and the commit handshake bench of the base and dual RTL, and
+# each family's base placed with its floorplan check, spoiled cases and early sign-off run; every routed layout is
+# left to make signoff. The steps run in lanes side by side, each lane in build folders of its own and at its own
+# pinned thread count, 15 in all: the base RTL's checks (build/signoff/function-base, build/commit), the dual RTL's
+# (build/signoff/function-dual, build/dual, build/dual_commit),
 # release 1.2's base (build/), the 1.25 GHz grade (build/fast), the 2:1 derivative (build/contrib) and the
 # 32-bit-bank derivative (build/narrow, build/narrow_src). The sources that
 # several lanes read are patched first, before the lanes start. Each step prints one line with its time, each lane
 # its time, and the last line counts the steps.
 SIGNOFF_CORES ?= 8
 CI_LANES := rtl rtl_dual base fast contrib narrow
-CI_LANE_rtl := model-test function
-CI_LANE_rtl_dual := function-dual dual-unit dual-unit-bad
+CI_LANE_rtl := model-test function sim-commit
+CI_LANE_rtl_dual := function-dual dual-unit dual-unit-bad sim-commit-dual
 CI_LANE_base := place check-placed check-placed-bad check-floorplan check-floorplan-bad equivalence early scan-sim \
     scan-sim-bad vt-share vt-share-bad sim-xcheck sim-lanes
 CI_LANE_fast := place-fast check-floorplan-fast check-floorplan-bad-fast early-fast
