@@ -10,7 +10,7 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
  
    // Vector store
    input  logic             vec_rec_ready,
-@@ -178,13 +179,15 @@
+@@ -181,13 +182,15 @@
    logic [15:0] lambda;
    logic [7:0]  dist_fwd;
    logic [7:0]  dist_bwd;
@@ -29,7 +29,7 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
    end
  
    // ---------------------------------------------------------------------
-@@ -265,7 +268,7 @@
+@@ -268,7 +271,7 @@
    end
  
    // Spare set, one clock gate per beat
@@ -38,7 +38,7 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
    logic [7:0]  next_dcol;
    logic [31:0] next_me_fwd;
    logic [31:0] next_me_bwd;
-@@ -296,7 +299,7 @@
+@@ -299,7 +302,7 @@
    end
  
    always_ff @(posedge beat_clk[0]) begin
@@ -47,7 +47,7 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
      next_dcol  <= vec_rd_data[15:8];
    end
  
-@@ -340,7 +343,7 @@
+@@ -343,7 +346,7 @@
    end
  
    // Active set
@@ -56,15 +56,15 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
    logic [7:0]  cur_dcol;
    logic [31:0] cur_me_fwd;
    logic [31:0] cur_me_bwd;
-@@ -394,6 +397,7 @@
-   logic [21:0] factor_sym;
+@@ -398,6 +401,7 @@
    logic [21:0] factor_direct_fwd;
    logic [21:0] factor_direct_bwd;
+   logic [13:0] bias_direct;
 +  logic        dual;
  
    always_ff @(posedge clk) begin
      if (reset)
-@@ -407,9 +411,19 @@
+@@ -411,10 +415,20 @@
    end
  
    assign recip_index     = (param_step == 3'd2) ? dist_fwd : cur_dcol;
@@ -73,6 +73,7 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
 +                         : (dual && (param_step == 3'd3)) ? dist_fwd2
 +                         : dist_bwd;
    assign factor_product  = factor_distance * recip_q;
+   assign bias_direct     = 14'(recip_q - 15'd1);
  
 +  // A dual CU scales its refinement by d_fwd2 / d_fwd and keeps the sign.
 +  always_ff @(posedge clk) begin
@@ -85,24 +86,24 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
    always_ff @(posedge clk) begin
      if ((param_step == 3'd2) || (param_step == 3'd3))
        recip_q <= RECIPROCAL[recip_index];
-@@ -472,7 +486,7 @@
+@@ -479,7 +493,7 @@
      launch_step   = 3'd0;
      launch_base   = cur_me_fwd;
      launch_factor = factor_sym;
 -    launch_negate = 1'b1;
 +    launch_negate = !dual;
+     launch_bias   = ROUND_HALF;
+     launch_bias_by_sign = 1'b0;
      if (sym_launch) begin
-       launch_step = done_next[2:0];
-       launch_base = sym_center;
-@@ -485,6 +499,7 @@
+@@ -496,6 +510,7 @@
        launch_dest   = DEST_DIRECT_BWD;
        launch_base   = cur_col;
        launch_factor = factor_direct_bwd;
 +      launch_negate = 1'b1;
+       launch_bias   = bias_direct;
+       launch_bias_by_sign = 1'b1;
      end
-   end
- 
-@@ -935,7 +950,7 @@
+@@ -1025,7 +1040,7 @@
    assign desc_tag        = cur_tag;
    assign desc_slot       = request_slot;
    assign desc_cand_valid = cand_use_fwd || cand_use_bwd;
@@ -126,7 +127,7 @@ diff -ruN a/rtl/imd_regs.sv b/rtl/imd_regs.sv
 diff -ruN a/rtl/mataura_imd.sv b/rtl/mataura_imd.sv
 --- a/rtl/mataura_imd.sv
 +++ b/rtl/mataura_imd.sv
-@@ -330,6 +330,7 @@
+@@ -333,6 +333,7 @@
      .param_enable    (param_enable),
      .param_dist_fwd  (param_dist_fwd),
      .param_dist_bwd  (param_dist_bwd),

@@ -24,7 +24,7 @@ must changes no value; the gates are enable-style, with no combinational isolati
 diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
 --- a/rtl/imd_cand.sv
 +++ b/rtl/imd_cand.sv
-@@ -628,24 +628,39 @@
+@@ -649,24 +649,39 @@
    logic [31:0] hold_mv_fwd;
    logic [31:0] hold_mv_bwd;
    logic [19:0] hold_rate;
@@ -68,7 +68,7 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
      end
    end
  
-@@ -663,10 +678,36 @@
+@@ -684,10 +699,36 @@
      end
    end
  
@@ -108,7 +108,7 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
        direct_bwd <= {scaled_y, scaled_x};
    end
  
-@@ -682,22 +723,33 @@
+@@ -703,22 +744,33 @@
    logic [31:0] left_mv_fwd_q;
    logic [31:0] left_mv_bwd_q;
    logic        left_ready;
@@ -151,7 +151,7 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
      end
    end
  
-@@ -845,8 +897,17 @@
+@@ -866,8 +918,17 @@
    logic        stage_a_enabled;
    logic [7:0]  stage_a_count;
    logic [2:0]  stage_a_mode;
@@ -170,7 +170,7 @@ diff -ruN a/rtl/imd_cand.sv b/rtl/imd_cand.sv
      if (accept && !request_sym) begin
        stage_a_use_fwd <= select_use_fwd;
        stage_a_use_bwd <= select_use_bwd;
-@@ -873,8 +934,16 @@
+@@ -894,8 +955,16 @@
    logic [31:0] ind_mv_bwd;
    logic [2:0]  ind_mode;
    logic [19:0] ind_rate;

@@ -80,12 +80,15 @@ module imd_cand
   localparam logic [1:0] DEST_DIRECT_FWD = 2'd1;
   localparam logic [1:0] DEST_DIRECT_BWD = 2'd2;
 
+  // Rounding term of the symmetric mirror and the dual step
+  localparam logic [13:0] ROUND_HALF = 14'd8192;
+
   // Helpers
   function automatic logic [255:0][14:0] reciprocal_table();
     logic [255:0][14:0] table_value;
     table_value[0] = 15'd16384;
     for (int d = 1; d < 256; d++)
-      table_value[d] = 15'((16384 + d / 2) / d);
+      table_value[d] = 15'(16384 / d);
     return table_value;
   endfunction
 
@@ -394,6 +397,7 @@ module imd_cand
   logic [21:0] factor_sym;
   logic [21:0] factor_direct_fwd;
   logic [21:0] factor_direct_bwd;
+  logic [13:0] bias_direct;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -409,6 +413,7 @@ module imd_cand
   assign recip_index     = (param_step == 3'd2) ? dist_fwd : cur_dcol;
   assign factor_distance = (param_step == 3'd4) ? dist_fwd : dist_bwd;
   assign factor_product  = factor_distance * recip_q;
+  assign bias_direct     = 14'(recip_q - 15'd1);
 
   always_ff @(posedge clk) begin
     if ((param_step == 3'd2) || (param_step == 3'd3))
@@ -462,6 +467,8 @@ module imd_cand
   logic [31:0] launch_base;
   logic [21:0] launch_factor;
   logic        launch_negate;
+  logic [13:0] launch_bias;
+  logic        launch_bias_by_sign;
   logic        param_launch;
 
   assign param_launch = param_step >= 3'd4;
@@ -473,6 +480,8 @@ module imd_cand
     launch_base   = cur_me_fwd;
     launch_factor = factor_sym;
     launch_negate = 1'b1;
+    launch_bias   = ROUND_HALF;
+    launch_bias_by_sign = 1'b0;
     if (sym_launch) begin
       launch_step = done_next[2:0];
       launch_base = sym_center;
@@ -481,10 +490,14 @@ module imd_cand
       launch_base   = cur_col;
       launch_factor = factor_direct_fwd;
       launch_negate = 1'b0;
+      launch_bias   = bias_direct;
+      launch_bias_by_sign = 1'b1;
     end else if (param_step == 3'd6) begin
       launch_dest   = DEST_DIRECT_BWD;
       launch_base   = cur_col;
       launch_factor = factor_direct_bwd;
+      launch_bias   = bias_direct;
+      launch_bias_by_sign = 1'b1;
     end
   end
 
@@ -517,6 +530,8 @@ module imd_cand
   logic [16:0] stage1_diff_y;
   logic [21:0] stage1_factor;
   logic        stage1_negate;
+  logic [13:0] stage1_bias;
+  logic        stage1_bias_by_sign;
   logic        stage1_clk;
 
   imd_icg u_icg_stage1 (
@@ -532,6 +547,8 @@ module imd_cand
     stage1_diff_y <= {launch_diff_y[16] ^ launch_sum_y[16] ^ launch_sum_y[15], launch_diff_y[15:0]};
     stage1_factor <= launch_factor;
     stage1_negate <= launch_negate;
+    stage1_bias   <= launch_bias;
+    stage1_bias_by_sign <= launch_bias_by_sign;
   end
 
   always_ff @(posedge clk) begin
@@ -595,6 +612,8 @@ module imd_cand
     .clk        (stage2_clk),
     .value      (stage1_point[15:0]),
     .factor     (stage1_factor),
+    .bias       (stage1_bias),
+    .bias_by_sign(stage1_bias_by_sign),
     .negate     (stage1_negate),
     .scaled_wide(scaled_wide_x),
     .scaled     (scaled_x)
@@ -604,6 +623,8 @@ module imd_cand
     .clk        (stage2_clk),
     .value      (stage1_point[31:16]),
     .factor     (stage1_factor),
+    .bias       (stage1_bias),
+    .bias_by_sign(stage1_bias_by_sign),
     .negate     (stage1_negate),
     .scaled_wide(scaled_wide_y),
     .scaled     (scaled_y)
