@@ -46,7 +46,7 @@ module imd_regs (
   localparam logic [1:0] IDLE    = 2'd0;
   localparam logic [1:0] REQUEST = 2'd1;
   localparam logic [1:0] CLOSING = 2'd2;
-  localparam logic [1:0] DRAIN   = 2'd3;
+  localparam logic [1:0] WAITING = 2'd3;
 
   // Address phase
   logic        phase_valid;
@@ -141,7 +141,7 @@ module imd_regs (
   logic        commit_busy;
   logic [31:0] read_value;
 
-  assign commit_busy = (handshake == REQUEST) || (handshake == CLOSING);
+  assign commit_busy = handshake != IDLE;
 
   always_comb begin
     read_value = 32'd0;
@@ -174,27 +174,29 @@ module imd_regs (
 
   // Commit handshake, hclk side
   //
-  // hresetn drops the request at once. If a handshake was open, DRAIN then
-  // holds off the next commit for three hclk cycles after release and until the
-  // acknowledge reads low, because the core may still answer the dropped
-  // request: it lowers its acknowledge within about four clk cycles of the
-  // request falling, which needs clk to run faster than hclk.
-  logic       request;
-  logic       ack_sync;
-  logic [1:0] drain_count;
+  // A request is raised only while the acknowledge reads low, so an
+  // acknowledge left high by a request that hresetn dropped, or by a stopped
+  // clk, is never taken as the answer to a new commit. Such a commit waits in
+  // WAITING, with COMMIT_BUSY set, until the core lowers its acknowledge.
+  logic request;
+  logic ack_sync;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      if (handshake == IDLE)
-        handshake <= IDLE;
-      else
-        handshake <= DRAIN;
-      request     <= 1'b0;
-      drain_count <= 2'd0;
+      handshake <= IDLE;
+      request   <= 1'b0;
     end else begin
       case (handshake)
         IDLE: begin
-          if (commit_take) begin
+          if (commit_take && ack_sync) begin
+            handshake <= WAITING;
+          end else if (commit_take) begin
+            handshake <= REQUEST;
+            request   <= 1'b1;
+          end
+        end
+        WAITING: begin
+          if (!ack_sync) begin
             handshake <= REQUEST;
             request   <= 1'b1;
           end
@@ -205,26 +207,25 @@ module imd_regs (
             request   <= 1'b0;
           end
         end
-        CLOSING: begin
-          if (!ack_sync)
-            handshake <= IDLE;
-        end
         default: begin
-          if (drain_count != 2'd3)
-            drain_count <= drain_count + 2'd1;
-          else if (!ack_sync)
+          if (!ack_sync)
             handshake <= IDLE;
         end
       endcase
     end
   end
 
+  // The acknowledge flop clears only at a clk edge, so the core reset, which
+  // is asserted without a clock, masks it on its way to the synchronizer.
   logic acknowledge;
+  logic acknowledge_out;
+
+  assign acknowledge_out = acknowledge && !reset;
 
   imd_sync u_ack_sync (
     .clk     (hclk),
     .reset   (!hresetn),
-    .async_in(acknowledge),
+    .async_in(acknowledge_out),
     .sync_out(ack_sync)
   );
 

@@ -68,7 +68,8 @@ reason = "commit request from the AHB side"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.acknowledge"]
-reason = "commit acknowledge from the core side"
+gated_by = ["u_reset_sync.core_rst_n"]
+reason = "commit acknowledge from the core side, masked by the core reset because its flop clears only at a clk edge"
 
 [[crossing]]
 scheme = "qualified"
