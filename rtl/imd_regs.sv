@@ -177,9 +177,22 @@ module imd_regs (
   // A request is raised only while the acknowledge reads low, so an
   // acknowledge left high by a request that hresetn dropped, or by a stopped
   // clk, is never taken as the answer to a new commit. Such a commit waits in
-  // WAITING, with COMMIT_BUSY set, until the core lowers its acknowledge.
-  logic request;
-  logic ack_sync;
+  // WAITING, with COMMIT_BUSY set, until the core lowers its acknowledge. The
+  // synchronizer restarts with hresetn, so its output counts only from the
+  // third cycle after release.
+  logic       request;
+  logic       ack_sync;
+  logic [1:0] settle_count;
+  logic       ack_low;
+
+  assign ack_low = (settle_count == 2'd3) && !ack_sync;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn)
+      settle_count <= 2'd0;
+    else if (settle_count != 2'd3)
+      settle_count <= settle_count + 2'd1;
+  end
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -188,7 +201,7 @@ module imd_regs (
     end else begin
       case (handshake)
         IDLE: begin
-          if (commit_take && ack_sync) begin
+          if (commit_take && !ack_low) begin
             handshake <= WAITING;
           end else if (commit_take) begin
             handshake <= REQUEST;
@@ -196,7 +209,7 @@ module imd_regs (
           end
         end
         WAITING: begin
-          if (!ack_sync) begin
+          if (ack_low) begin
             handshake <= REQUEST;
             request   <= 1'b1;
           end
