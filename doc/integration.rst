@@ -64,11 +64,14 @@ Software
 
 For every picture, software writes LAMBDA, DIST and ENABLE and then writes 1
 to CTRL.COMMIT. The engine does not start the picture's first CU until that
-commit has arrived, so a commit is needed even when nothing changed. A
-commit while STATUS.COMMIT_BUSY is set stalls the bus until the engine has
-acknowledged the one before, which takes at most a few clk cycles while the
-core is running. During a core reset the stall lasts until the reset ends, so
-software should poll COMMIT_BUSY instead of committing twice.
+commit has arrived, so a commit is needed even when nothing changed.
+Software commits a picture's set only after the previous picture's first CU
+has begun, which the previous picture's first decision beat shows, because
+an earlier commit would replace the previous picture's pending set. A commit
+while STATUS.COMMIT_BUSY is set stalls the bus until the engine has
+acknowledged the one before, within the bound that the interface gives in
+section "Registers". During a core reset COMMIT_BUSY stays set until the
+reset ends, so software should poll COMMIT_BUSY instead of committing twice.
 
 Clocks and resets
 -----------------

@@ -266,10 +266,11 @@ Registers
 ---------
 
 The AHB-Lite slave decodes haddr[11:0]. It never inserts wait states except
-on a CTRL write while a commit is open (below), and hresp is always OKAY. Writes of a byte or halfword
-change only the addressed bytes. Reads of unmapped addresses return zero,
-and writes to them are ignored. hrdata is zero outside the data phase of a
-read.
+on a CTRL write that includes byte 0 while COMMIT_BUSY is set (below), and
+hresp is always OKAY. Writes of a byte or halfword change only the addressed
+bytes. Reads of unmapped addresses return zero, and writes to them are
+ignored. Bits that the table does not list read as zero, and writes to them
+are ignored. hrdata is zero outside the data phase of a read.
 
 .. list-table::
    :header-rows: 1
@@ -319,10 +320,12 @@ writes CTRL.COMMIT. The commit copies them into a held set in the hclk domain
 and passes it to the core by a request and acknowledge through two-flop
 synchronizers. The held set does not change until the core has acknowledged,
 so a write to a shadow register right after a commit, or an AHB reset, never
-reaches the set that the core copies. A write to CTRL while COMMIT_BUSY is
-set is stalled with hreadyout low until the acknowledge has returned, and
-then takes effect (a commit if bit 0 is 1). The stall does not look at the
-write data, so hreadyout has no path from hwdata.
+reaches the set that the core copies. While the core is out of reset and clk
+runs, COMMIT_BUSY clears within 10 hclk cycles of the commit. A CTRL write
+that includes byte 0 while COMMIT_BUSY is set is stalled with hreadyout low
+until COMMIT_BUSY clears, and then takes effect (a commit if bit 0 is 1). A
+write of bytes 1 to 3 alone completes at once and does nothing. The stall
+does not look at the write data, so hreadyout has no path from hwdata.
 
 Picture start and the parameter set
 -----------------------------------
@@ -333,6 +336,10 @@ start set does not begin until a pending set is there. It then makes the
 pending set current and uses it, and the pending set is emptied. Every other
 CU uses the current set. Software must therefore commit once for every
 picture, before that picture's first CU can begin, even if nothing changed.
+A commit that reaches the core before the previous picture's first CU has
+begun replaces that picture's pending set, so software commits a picture's
+set only after the previous picture's first CU has begun, which the previous
+picture's first decision beat shows.
 Each CU keeps the set that it started with until its decision is made, so CUs
 of two pictures can overlap.
 
@@ -356,17 +363,31 @@ register file (the hclk domain) synchronously.
        on all four streams must be restarted too: the first CU after a core
        reset is taken as a picture start and a stripe start, whatever its
        record says, so it needs a commit and a whole-window fill set.
+   * - power-up
+     - with both resets low, the register port and the handshake take their
+       reset values whether clk runs or not. No CTRL write waits after
+       hresetn rises.
    * - hresetn low
      - the registers return to their reset values and COMMIT_BUSY clears. A
-       commit that the core has not yet taken is dropped. The core keeps its
-       current and pending sets, and the streams run on.
+       commit whose CTRL write completed while the core was out of reset and
+       clk ran has been taken, unless it was still waiting after an earlier
+       hresetn (below). Only a commit held by a core reset, a stopped clock
+       or such a wait is dropped, and software then commits again. The core
+       keeps its current and pending sets, and the streams run on. No CTRL
+       write waits after hresetn rises. A commit in the first three hclk
+       cycles after it, or while the core still holds the acknowledge of a
+       request that hresetn cut, is raised once the acknowledge reads low,
+       and its COMMIT_BUSY clears within 12 hclk cycles while the core is
+       out of reset and clk runs.
    * - AHB access while the core is in reset
-     - register reads and writes complete as usual. A commit is taken by the
-       core after its reset ends, and COMMIT_BUSY stays set until then.
+     - register reads and writes complete as usual, with or without a
+       running clk. A commit is taken by the core after its reset ends, and
+       COMMIT_BUSY stays set until then.
    * - first cycle after a reset ends
      - an AHB transfer in the first hclk cycle with hresetn high is taken.
-       On the streams, the first beat can be taken at the third clk edge
-       after rst_n rises.
+       mvin_ready and src_ready are high at the third clk edge after rst_n
+       rises, so a record or source beat offered then is taken; wfill_ready
+       waits for beat 0 of the first record.
 
 Where requests meet
 -------------------
@@ -391,8 +412,9 @@ Where requests meet
    * - commit against a CU in flight
      - the CU keeps the set that it started with (section "Picture start and
        the parameter set").
-   * - CTRL write while COMMIT_BUSY is set
-     - stalled, then taken; the last commit before a picture start wins.
+   * - CTRL write that includes byte 0 while COMMIT_BUSY is set
+     - stalled, then taken; the last commit before a picture start wins. A
+       write of bytes 1 to 3 alone completes at once and does nothing.
    * - AHB access while the core is in reset
      - see "Resets".
    * - dec_ready low
@@ -469,9 +491,11 @@ the motion estimator's forward vector), the same refinement best cost and the
 same strictly-lower compare on C(0) (plan, section "Candidates"). It uses:
 
 - the first vector pt in the forward window,
-- the second vector v2 = scale(pt, d_fwd2, d_fwd) per component in the backward
-  window. The sign is kept, and each component is clipped to -32,768 to 32,767
-  (plan, section "Vector scaling"). A distance of 0 is taken as 1.
+- the second vector v2 in the backward window, per component
+  (pt x d_fwd2 x recip(d_fwd) + 8192) >> 14 with recip(d) = floor(16384 / d)
+  and an arithmetic shift, as AVS2 derives it. The sign is kept, and each
+  component is clipped to -32,768 to 32,767 (plan, section "Vector
+  scaling"). A distance of 0 is taken as 1.
 
 Both directions are interpolated and averaged as for bi. A step is valid when
 ENABLE[3] is set and both pt and v2 are inside the usable window, by the same
@@ -483,7 +507,8 @@ For example, with d_fwd = 4 and d_fwd2 = 5 the point (143, -4) gives
 v2 = (179, -5), whose footprint ends at window column 127, so the step is
 valid. The point (144, -4) gives v2 = (180, -5), whose footprint reaches
 column 128, so that step is invalid. The symmetric mirror of the same point
-with d_bwd = 5 would be (-180, 5).
+with d_bwd = 5 would be (-180, 5). With d_fwd = 2 and d_fwd2 = 3 the point
+(6, -7) gives v2 = (9, -10), because -10.5 goes up to -10.
 
 A PU whose best candidate is a dual step gives mode 6 in its decision beat,
 with both used bits ([9] and [10]) set, pt in [47:16] and v2 in [79:48]. The

@@ -277,19 +277,37 @@ n is at most 68 for one vector and 134 for bi (8 bits), and R is at most
 Vector scaling
 ~~~~~~~~~~~~~~
 
-Distances scale vectors through a reciprocal table, recip(d) =
-floor((16384 + floor(d / 2)) / d) for d in 1 to 255. A distance of 0 is taken
-as 1. Each component v is scaled by::
+The decoder derives the vectors that AVS2 does not code (IEEE 1857.4, the
+symmetric, dual-hypothesis and temporal direct derivations), and the engine
+must cost exactly those vectors. They are formed per component in two's
+complement, with the reciprocal recip(d) = floor(16384 / d) for d in 1 to 255,
+a distance of 0 taken as 1, and >> an arithmetic shift (towards minus
+infinity)::
 
-    scale(v, num, den) = sign(v) * ((|v| * num * recip(den) + 8192) >> 14)
+    mirror(v, num, den) = -((v * num * recip(den) + 8192) >> 14)
+    second(v, num, den) = (v * num * recip(den) + 8192) >> 14
+    direct(c, num, den) = sign(c) * ((recip(den) * (1 + |c| * num) - 1) >> 14)
 
-and then clipped to -32,768 to 32,767. The product needs 38 bits. Where the
-result is negated (the direct backward vector and the symmetric mirror), the
-negation of -32,768 can give 32,767 or -32,768. Such a vector is never inside
-the window, so the choice never shows, and the model and the RTL need not
-agree on it. The second vector of a dual step is not negated, so its clipped
-value is exact. A clipped component lies far outside the window, so a dual
-step whose second vector clips is always invalid.
+The symmetric mirror is mirror(pt, d_bwd, d_fwd), the second vector of a dual
+step is second(pt, d_fwd2, d_fwd), and direct takes forward
+direct(col, d_fwd, d_col) and backward -direct(col, d_bwd, d_col). Each result
+is clipped to -32,768 to 32,767. The product needs 38 bits. A clipped
+component lies far outside the window, so a candidate with one is always
+invalid.
+
+For example, with d_fwd = 2 and d_bwd = 3 the factor is 3 x 8192 = 24,576,
+and the forward vector (-4, -7) mirrors to (6, 10): -7 x 24,576 + 8192 is
+exactly -10 x 16384. With d_fwd = 6 the reciprocal is 2730, not the rounded
+2731. Direct with d_col = 6 and d_fwd = d_bwd = 2 takes the co-located vector
+(13, -5) to forward (4, -1) and backward (-4, 1).
+
+The scaler computes all three as (p + t) >> 14, where p is v x num x
+recip(den), negated for the mirror and for direct's backward vector. The term
+t is 8192 for second and 8191 for mirror, since (-p + 8191) >> 14 equals
+-((p + 8192) >> 14). For direct it is recip(den) - 1, or 16384 - recip(den)
+where the signed product is negative, which keeps direct's sign and
+magnitude form. The factor num x recip(den) and recip(d_col) - 1 are formed
+once per CU, outside the symmetric loop.
 
 Candidates
 ~~~~~~~~~~
@@ -336,8 +354,8 @@ L steps.
    * - 6
      - DIRECT
      - 5
-     - bi, forward scale(col, d_fwd, d_col), backward
-       -scale(col, d_bwd, d_col) per component; ENABLE[5] and co-located
+     - bi, forward direct(col, d_fwd, d_col), backward
+       -direct(col, d_bwd, d_col) per component; ENABLE[5] and co-located
        present
    * - 7
      - SKIP_MED
@@ -354,7 +372,7 @@ direction. A skip candidate with no direction is invalid.
 The symmetric refinement keeps a center, starting at the motion estimator's
 forward vector, and a best cost, starting empty. Step s evaluates the point
 pt = center + offset(s), forward vector pt and backward vector
--scale(pt, d_bwd, d_fwd) per component, as a bi prediction of mode 3.
+mirror(pt, d_bwd, d_fwd) per component, as a bi prediction of mode 3.
 ENABLE[3] must be set. The offsets in quarter-pel are:
 
 .. list-table::
@@ -386,11 +404,11 @@ in 16 bits and wrap.
 
 In a dual CU of the dual-hypothesis revision (ENABLE[8] and the record's bit
 [7] both set), step s evaluates the same point pt with forward vector pt and
-backward vector scale(pt, d_fwd2, d_fwd) per component, not negated, as a bi
-prediction of mode 6. Its enable, center, best cost and compare are those of a
-symmetric step. For example, with d_fwd = 2 and d_fwd2 = 3 the point (6, -7)
-gives the second vector (9, -11), where the symmetric mirror with d_bwd = 3
-gives (-9, 11). Both round half away from zero (10.5 to 11).
+backward vector second(pt, d_fwd2, d_fwd) per component, as a bi prediction
+of mode 6. Its enable, center, best cost and compare are those of a symmetric
+step. For example, with d_fwd = 2 and d_fwd2 = 3 the point (6, -7) gives the
+second vector (9, -10), where the symmetric mirror with d_bwd = 3 gives
+(-9, 10). The half-way value -10.5 goes up to -10 in both.
 
 A candidate is valid when its enable and conditions hold, it uses at least one
 direction, and every direction that it uses is inside. An invalid candidate
@@ -687,7 +705,11 @@ clk (909 ps) runs everything but the AHB slave, which runs on hclk (2.5 ns).
 The two are asynchronous. The only crossings are the commit request and
 acknowledge, each through a two-flop synchronizer, and the held parameter set,
 which is stable while the request is up. Their paths are bounded by one core
-period.
+period. The acknowledge flop resets only at a clk edge, so the core reset
+masks it before its synchronizer, and the hclk side raises a new request only
+while the synchronized acknowledge reads low. A stale acknowledge, from a
+request that hresetn cut or from a stopped clk, is then never taken as the
+answer to a new commit.
 
 rst_n is asserted asynchronously and released through the two flops of
 ``imd_reset_sync``, the only flops with an asynchronous reset and the only
