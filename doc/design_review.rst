@@ -755,3 +755,48 @@ Release 1.6: the dual drop on the 32-bit-bank derivative in metal only
        872 s in five lanes; r30: 452 s in six); the one-command ``make
        signoff`` recorded with its duration (r30: exit 0, 9,537 s, the ten
        sign-off runs back to back through the lock setting its length).
+   * - R42
+     - high
+     - The plan scaled vectors with a rounded reciprocal and rounding half
+       away from zero. AVS2 derives the symmetric mirror, the dual step's
+       second vector and both direct vectors with floor(16384 / d) and an
+       arithmetic shift, so a decision beat could carry a vector that the
+       decoder does not form, for example backward (6, 11) for forward
+       (-4, -7) at d_fwd 2 and d_bwd 3, where AVS2 gives (6, 10).
+     - The plan's section "Vector scaling" gives the three derivations. The
+       scaler takes a registered rounding term with the factor (8192, 8191
+       negated, or recip(d_col) - 1 flipped by sign for direct), and the
+       model, the case writer and the dual unit bench follow the plan.
+     - ``make model-test`` (the table of worked vectors, d = 1 and 255,
+       zero and negative components, clipping); the regenerated cases and
+       ``make dual-unit``, which fail on the earlier RTL (10 of 12 base
+       runs, 16 of 20 dual runs, 477 unit mismatches) and pass now (r31).
+       The unit bench never sends d_col = 0; only the edges case covers it.
+   * - R43
+     - high
+     - The commit handshake had no defined state after reset. hresetn kept
+       it IDLE only if it was IDLE, and the acknowledge cleared only at a
+       clk edge. With clk not yet running, a CTRL write could hold the bus
+       for good, or a commit closed on a stale acknowledge and the first
+       picture never started.
+     - hresetn returns the handshake to IDLE. A request is raised only while
+       the synchronized acknowledge reads low, and a commit made otherwise
+       waits in WAITING with COMMIT_BUSY set and no wait state. The core
+       reset masks the acknowledge before its synchronizer, which counts
+       only from the third hclk cycle after hresetn.
+     - ``make sim-commit`` and ``sim-commit-dual``: eight power-up states
+       of the handshake and acknowledge, a commit before clk starts, CTRL
+       writes in the first cycles after either reset order, and a stale
+       acknowledge through an AHB reset with clk stopped. On the earlier RTL
+       all eight runs fail (84 of 112 sequences); now all pass (r31).
+   * - R44
+     - low
+     - Two parts of the R43 repair are not seen at the ports at the
+       specified clocks: the core reset's mask on the acknowledge and the
+       wait for the acknowledge synchronizer to refill after hresetn. With
+       clk faster than hclk, WAITING alone already keeps the observed
+       behaviour.
+     - None. Both keep the rule that a request closes only on an
+       acknowledge given for it, which a slower clk would need.
+     - Reasoning only. ``make sim-commit`` passes on copies with either part
+       removed, so no test covers them.
