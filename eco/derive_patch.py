@@ -49,7 +49,11 @@ class Patch:
         return self.complements[register]
 
     def gate(self, kind, inputs, note, net=None):
-        name = f"eco_{len(self.gates)}"
+        taken = {gate["id"] for gate in self.gates}
+        number = len(self.gates)
+        while f"eco_{number}" in taken:
+            number += 1
+        name = f"eco_{number}"
         self.gates.append({"id": name, "type": kind, "inputs": inputs, "note": note})
         if net:
             self.gates[-1]["net"] = net
@@ -139,6 +143,12 @@ def fit_to_spares(patch):
     for gate in list(patch.gates):
         kind = re.sub(r"(x\d+(p\d+)?|xp\d+)$", "", gate["type"])
         pins = gate["inputs"]
+        # Synthesis maps three two-input products onto AO332 with a pin repeated in each three-input term. The
+        # spares hold two AO332 a cluster, so such a gate takes the AO222 rule below, on the plentiful AO22 and AO32.
+        if kind == "AO332" and pins["A2"] == pins["A3"] and pins["B2"] == pins["B3"]:
+            kind = "AO222"
+            pins = {"A1": pins["A1"], "A2": pins["A2"], "B1": pins["B1"], "B2": pins["B2"], "C1": pins["C1"],
+                    "C2": pins["C2"]}
         if kind == "OA222":
             gate["type"] = "OA332x1"
             gate["inputs"] = {"A1": pins["A1"], "A2": pins["A2"], "A3": LOW, "B1": pins["B1"], "B2": pins["B2"],

@@ -152,9 +152,9 @@ def main():
 
     place = relax({key: None for key in nodes})
 
-    # A base net or new register whose change cells lie farther than BUFFER_REACH from its driver, summed over
-    # them, gets a spare buffer beside the driver, so that the driver, sized for its own loads or a spare flop of
-    # the weakest drive, sees one more pin and not the wire.
+    # A base net, new register or new gate whose change cells lie farther than BUFFER_REACH from its driver, summed
+    # over them, gets a spare buffer beside the driver, so that the driver, sized for its own loads or a spare cell
+    # of the weakest drive, sees one more pin and not the wire.
     readers = {}
     for key, node in nodes.items():
         for source in node["inputs"]:
@@ -162,6 +162,8 @@ def main():
                 readers.setdefault(("driver",) + tuple(source["driver"]), []).append(key)
             elif "register" in source and not nodes["reg:" + source["register"]].get("fast"):
                 readers.setdefault(("register", source["register"]), []).append(key)
+            elif "new" in source and not nodes["gate:" + source["new"]].get("fast"):
+                readers.setdefault(("gate", source["new"]), []).append(key)
     buffers = 0
     anchored = set()
     for driver, keys in sorted(readers.items()):
@@ -169,9 +171,12 @@ def main():
         if driver[0] == "driver":
             origin = components[driver[1]][1:3]
             source = {"driver": list(driver[1:])}
-        else:
+        elif driver[0] == "register":
             origin = place["reg:" + driver[1]]
             source = {"register": driver[1]}
+        else:
+            origin = place["gate:" + driver[1]]
+            source = {"new": driver[1]}
         if not points or not origin:
             continue
         if sum(abs(origin[0] - p[0]) + abs(origin[1] - p[1]) for p in points) <= BUFFER_REACH:
@@ -196,28 +201,67 @@ def main():
         for register in patch["registers"]:
             if "reg:" + register["name"] in keys and register["d"] == source:
                 register["d"] = {"new": gate_id}
-        if driver[0] == "register":
-            register_key = "reg:" + driver[1]
-            outputs[register_key] = [each for each in outputs[register_key] if each[1] not in keys] + [("node", key)]
+        if driver[0] != "driver":
+            driver_key = ("reg:" if driver[0] == "register" else "gate:") + driver[1]
+            outputs[driver_key] = [each for each in outputs[driver_key] if each[1] not in keys] + [("node", key)]
         place[key] = origin
         anchored.add(key)
     place = relax(place, anchored)
 
-    # Spares, nearest first; the factor select takes the fast group, then registers, then gates
+    # Spares, nearest first; the factor select takes the fast group, then registers. Each other gate is mapped in
+    # turn, the one with most of its neighbours already on spares first, onto the spare nearest to where those
+    # neighbours are: a reach buffer beside its driver, any other gate at their mean. Wanted places from the
+    # relaxation alone would spread one register's cone over clusters wherever each family has a free spare.
     used = {}
     order = sorted(nodes, key=lambda key: (not nodes[key].get("fast", False), not key.startswith("reg:"), key))
-    for key in order:
+
+    def take(key, point):
         node = nodes[key]
         pool = [spare for spare in spares.get(node["family"], []) if spare["name"] not in used.values()]
         if node.get("fast"):
             pool = [spare for spare in pool if spare["master"].endswith("_SL")] or pool
         if not pool:
             sys.exit(f"no spare of family {node['family']} left for {key}")
-        x, y = place[key] or (0.0, 0.0)
+        x, y = point or (0.0, 0.0)
         best = min(pool, key=lambda spare: abs(spare["x"] - x) + abs(spare["y"] - y))
         used[key] = best["name"]
         node["spare"] = best
         node["distance"] = abs(best["x"] - x) + abs(best["y"] - y)
+
+    def mapped_neighbours(key):
+        points = []
+        for source in nodes[key]["inputs"]:
+            other = node_of(source)
+            if other is None:
+                point = anchor(source)
+            elif other in used:
+                point = (nodes[other]["spare"]["x"], nodes[other]["spare"]["y"])
+            else:
+                point = None
+            if point:
+                points.append(point)
+        drivers = len(points)
+        for kind, target in outputs[key]:
+            if kind != "node":
+                points.append(target)
+            elif target in used:
+                points.append((nodes[target]["spare"]["x"], nodes[target]["spare"]["y"]))
+        return points, drivers
+
+    first = [key for key in order if nodes[key].get("fast") or key.startswith("reg:")]
+    for key in first:
+        take(key, place[key])
+    waiting = [key for key in order if key not in used]
+    while waiting:
+        key = max(waiting, key=lambda each: (len(mapped_neighbours(each)[0]), -waiting.index(each)))
+        points, drivers = mapped_neighbours(key)
+        if key in anchored and drivers:
+            points = points[:drivers]
+        point = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) if points \
+            else place[key]
+        take(key, point)
+        place[key] = point
+        waiting.remove(key)
 
     def nearest_tie(point):
         return min(ties, key=lambda tie: abs(ties[tie][0] - point[0]) + abs(ties[tie][1] - point[1]))
