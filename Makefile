@@ -41,17 +41,17 @@ export SLOT
 # for the 64-bit window macros, narrow for the 32-bit ones.
 # Metal-only revisions: each is a dual-hypothesis drop in metal and via layers on a routed base, keyed by that base,
 # the dual revision whose function and design file it takes, the memory set, and the release run whose layout the
-# base must rebuild bit for bit before any mapping onto it (runs/released.sha256, by release). Release 1.2's
-# dual_metal changes the base of release 1.1 or 1.2; release 1.6's dual_narrow_metal changes release 1.5's narrow.
+# base must rebuild bit for bit before any mapping onto it (runs/released.sha256, by release). dual_metal changes the
+# base of release 1.1 (r12) or of release 1.7 (r31), dual_narrow_metal release 1.7's narrow (r31).
 METAL_REVISIONS := dual_metal dual_narrow_metal
 METAL_BASE_dual_metal := base
 METAL_DUAL_dual_metal := dual
 METAL_MEMORY_dual_metal :=
-METAL_BASE_RUN_dual_metal := $(if $(filter 1.1,$(RELEASE)),r12,r17)
+METAL_BASE_RUN_dual_metal := $(if $(filter 1.1,$(RELEASE)),r12,r31)
 METAL_BASE_dual_narrow_metal := narrow
 METAL_DUAL_dual_narrow_metal := dual_narrow
 METAL_MEMORY_dual_narrow_metal := narrow
-METAL_BASE_RUN_dual_narrow_metal := r27
+METAL_BASE_RUN_dual_narrow_metal := r31
 METAL := $(filter $(REVISION),$(METAL_REVISIONS))
 METAL_BASE := $(METAL_BASE_$(METAL))
 METAL_DUAL := $(METAL_DUAL_$(METAL))
@@ -789,13 +789,10 @@ include audit.mk
 include census.mk
 
 # Released layouts rebuilt from this checkout through RELEASE, and compared with their release runs
-# (runs/released.sha256): release 1.0's base (r08) and relaid dual revision (r07), release 1.1's base (r12) and
-# metal-only revision (r13), release 1.2's base, metal-only and relaid dual revisions (r17), release 1.3's two
-# revisions of the 1.25 GHz grade (r20), release 1.4's two revisions of the derivative in the 2:1 outline (r24) and
-# release 1.5's two revisions of the 32-bit-bank derivative (r27, recorded from a build of the release commit).
-# Release 1.2 and its revisions build in build/ itself, so these are laid out again there.
-RELEASED := r08:1.0:base r07:1.0:dual r12:1.1:base r13:1.1:dual_metal r17:1.2:base r17:1.2:dual_metal r17:1.2:dual \
-    r20:1.2:fast r20:1.2:dual_fast r24:1.2:contrib r24:1.2:dual_contrib r27:1.2:narrow r27:1.2:dual_narrow
+# (runs/released.sha256): release 1.7's base and metal-only bases (r31), whose digests the metal-only rules check.
+# The release runs before the repair of the vector scaling and the commit handshake (r07 to r27) were laid out from
+# the earlier RTL, so their layouts rebuild bit for bit at commit f3b955a, with make rebuild-released there.
+RELEASED := r31:1.2:base r31:1.2:narrow
 .PHONY: rebuild-released rebuild-released-bad build-folder
 build-folder:
 	@echo $(BUILD)
@@ -811,14 +808,14 @@ rebuild-released:
 	done; \
 	exit $$status
 
-# The comparison must fail against digests with one of r12's changed.
+# The comparison must fail against digests with one of r31's changed.
 rebuild-released-bad:
 	@mkdir -p $(BUILD)/released
-	sed -E '/^r12 .* layout\/final.def /s/[0-9a-f]{64}$$/$(subst $(eval) ,,$(foreach i,1 2 3 4 5 6 7 8,00000000))/' \
+	sed -E '/^r31 .* base layout\/final.def /s/[0-9a-f]{64}$$/$(subst $(eval) ,,$(foreach i,1 2 3 4 5 6 7 8,00000000))/' \
 	    runs/released.sha256 > $(BUILD)/released/spoiled.sha256
 	! cmp -s runs/released.sha256 $(BUILD)/released/spoiled.sha256
-	if scripts/compare_released.py $(BUILD)/released/spoiled.sha256 r12 \
-	    $$($(MAKE) --no-print-directory -s build-folder RELEASE=1.1 REVISION=base); then \
+	if scripts/compare_released.py $(BUILD)/released/spoiled.sha256 r31 \
+	    $$($(MAKE) --no-print-directory -s build-folder RELEASE=1.2 REVISION=base) base; then \
 	    echo "the comparison passed a wrong digest"; exit 1; fi
 
 # Where this release and revision build, and from which sources
