@@ -72,6 +72,11 @@ gated_by = ["u_reset_sync.core_rst_n"]
 reason = "commit acknowledge from the core side, masked by the core reset because its flop clears only at a clk edge"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.core_rst_n"]
+reason = "the synchronized core reset masks the acknowledge at the synchronizer's input, as the acknowledge flop clears only at a clk edge"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_lambda", "u_regs.held_dist", "u_regs.held_enable"]
 reason = "the held set is stable while the request is high, and the core copies it only after the synchronized request"
