@@ -287,3 +287,12 @@ is standard-cell area. The commit is the one the run was made from.
      - as before
      - 0
      - as before
+   * - r31
+     - 4a17350 (CI), 0a42a1b and 0fef465 (``make signoff``)
+     - release 1.7: AVS2's vector derivations and the repaired commit handshake, with tests failing on the earlier RTL; CI 32 steps in 387 s; every revision laid out again and signed off with the record: six SIGNOFF PASS, release 1.2's three OPEN on their power goals, ``dual_narrow_metal`` FAIL on its metal-only mapping (setup listed)
+     - +8.5 dual_metal; -162.9 dual_narrow_metal
+     - 0.00 (1.43 dual_narrow_metal)
+     - +4.6 dual_fast
+     - none
+     - 0
+     - 13,233 base
