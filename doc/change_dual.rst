@@ -176,6 +176,22 @@ release 1.2's rule closed at its first whole sign-off, so no register was
 copied and no clock pin moved. The cells' power on the dual workload is
 26.961 mW, 0.13 mW below ``dual_narrow`` laid out afresh.
 
+Metal-only paths on release 1.7's bases
+---------------------------------------
+
+Release 1.7 derives the change again on the repaired ``base`` and
+``narrow`` (run r31), whose digests the rules check first. Three rules of the
+mapping are new. A new gate whose change cells lie far from it gets a reach
+buffer, as a base net or register does. An AO332 that synthesis uses for
+three two-input products, with a pin repeated in each three-input term, takes
+the AO222 rule (AO22 then AO32), because the spares hold two AO332 a cluster.
+Gates are mapped one at a time, the one with most neighbours already on
+spares first, at their mean, so that a register's cone stays in its
+clusters. ``dual_metal`` takes 302 spares and 5 ties and meets setup with
++8.5 ps at SS. ``dual_narrow_metal`` takes 294 spares and misses setup by
+162.9 ps on the per-tag d_fwd2 and ENABLE[8] registers, whose select comes
+from the CU start 535 ps after the clock; it is not delivered.
+
 Effect on the figures
 ---------------------
 

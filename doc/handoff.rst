@@ -832,6 +832,15 @@ Which bases carry the margins a metal-only drop needs:
      - no
      - +18.9 ps at SS, +9.9 ps hold at FF, every check passed at the first
        whole run (r29)
+   * - release 1.7's base
+     - the flow's 50 ps, as release 1.2
+     - yes, as release 1.2
+     - +8.5 ps at SS, +10.9 ps hold at FF, open on its listed power goal
+       only (r31)
+   * - ``narrow`` (release 1.7)
+     - none
+     - no
+     - -162.9 ps at SS on the per-tag d_fwd2 registers, not delivered (r31)
    * - the 1.25 GHz grade and the 2:1 derivative
      - none
      - no
@@ -844,6 +853,28 @@ A later derivative that is to take a metal-only change must keep both, or
 measure the taps (``make tap-table TAP_OF=base``) on its routed base before
 its masks are made: after a drop, the fast group has no buffer left and
 u_cand's factor inputs keep 10.9 ps on the flow's extraction.
+
+Release 1.7
+-----------
+
+Release 1.7 lays every revision out again with AVS2's vector derivations
+and the repaired commit handshake, in the same outlines, pins, pin orders,
+abstracts and integration constraints; only the Liberty models change
+(views/). The register port now behaves as the interface states after
+power-up with either clock stopped, and no CTRL write waits after a reset
+(Mataura-IMD interface, sections "Registers" and "Resets"). The figures of
+each revision are in the README's table and in the releases document
+(section "Release 1.7"), from the whole run r31. The sections below hold
+the figures of the layouts before the repair.
+
+The metal-only drop on the repaired ``narrow`` misses setup by 162.9 ps on
+the per-tag d_fwd2 registers, whose select comes from the CU start, so
+``dual_narrow_metal`` is not delivered in release 1.7 and ``dual_narrow`` is
+the SoC's path. On the repaired release 1.2 base the drop closes with
++8.5 ps (``dual_metal``, r31). It uses 302 of the base's spares and
+``dual_narrow_metal``'s mapping 294, including reach buffers after new
+gates and AO222-form gates on AO22 and AO32 spares (eco/map_patch.py,
+eco/derive_patch.py).
 
 Figures of release 1.2
 ----------------------
@@ -994,6 +1025,9 @@ SRAMs) are estimates.
 
 Open items
 ----------
+
+- Release 1.7's ``dual_narrow_metal`` misses setup on its metal-only mapping
+  (r31); ``dual_narrow`` is the path for the second broadcast SoC.
 
 - Release 1.2's goals on the cells' power, 15% below release 1.1's, are
   missed in all three revisions (8.6%, 5.0% and 9.0% below; runs r16, r17).

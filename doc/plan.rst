@@ -1467,3 +1467,25 @@ pinned threads, and aims at 20 minutes on an idle machine. Every routed
 layout moves to ``make signoff``, whose families run side by side in their
 own build folders, each metal-only revision after its base in its lane, and
 the sign-off command one revision at a time (R41).
+
+Release 1.7: the AVS2 derivations and the commit handshake in every revision
+-----------------------------------------------------------------------------
+
+Two faults of the RTL sit in every revision: the scaled vectors were not
+AVS2's (section "Vector scaling", design review R42), and the commit
+handshake had no defined state after reset (section "Clocks, resets and
+modes", R43). Both are mended in rtl/ and in the dual patch, so every
+revision is laid out again from its synthesis in the frozen outline and
+pins: ``base``, ``dual``, ``fast``, ``dual_fast``, ``contrib``,
+``dual_contrib``, ``narrow`` and ``dual_narrow``. The metal-only revisions
+keep their meaning, the dual drop in metal and via layers on the masks of
+their base, so ``dual_metal`` and ``dual_narrow_metal`` are derived again on
+the new ``base`` and ``narrow``. The metal-only rules check these bases
+against release 1.7's run (r31), and the layouts of the earlier release runs
+rebuild from the sources before the repair, at commit f3b955a.
+
+The repair adds no stage to the symmetric loop and no cycle to a CU. The
+scaler's rounding term is registered beside its partial products, and
+recip(d_col) - 1 comes from the reciprocal register that direct already
+reads. The limits stand as they are, and every revision is signed off again
+against them.

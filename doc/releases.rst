@@ -8,6 +8,142 @@ targets against the measured results and its open items. The README holds
 only the current summary. Every figure names the run in runs/ that measured
 it, and runs/README.rst holds the table of runs.
 
+Release 1.7
+-----------
+
+Release 1.7 mends two faults of the RTL in every revision and lays each
+revision out again once, in its frozen outline and pins (Mataura-IMD plan,
+section "Release 1.7: the AVS2 derivations and the commit handshake in every
+revision"). The symmetric mirror, the dual step's second vector and both
+direct vectors are now AVS2's derivations (design review R42), and the
+commit handshake has a defined state after reset, with or without a running
+core clock (R43). The metal-only revisions are derived again onto the new
+``base`` and ``narrow``. Release 1.7 is commit 0fef465, on which ``make
+signoff`` ran (r31); it started at 0a42a1b, which differs only in the
+sign-off configurations' crossing list (below). doc/layout_routed.png and
+the other routed pictures show the r31 layouts.
+
+What was done, in order (run r31):
+
+- The scaler takes a registered rounding term with its factor, and the
+  reciprocal table holds floor(16384 / d); the model, the regenerated cases
+  and the dual unit bench follow the plan, and fail on the earlier RTL (10
+  of 12 base runs, 16 of 20 dual runs, 477 unit mismatches).
+- hresetn returns the handshake to IDLE, a request is raised only while the
+  acknowledge reads low, and the core reset masks the acknowledge. A new
+  testbench (``make sim-commit``, ``sim-commit-dual``) runs every power-up
+  state of the handshake and acknowledge; all eight runs fail on the
+  earlier RTL and pass now.
+- The interface and integration notes state the register port's behaviour
+  after each reset, the 10-cycle bound on COMMIT_BUSY, unlisted bits, the
+  byte-0 rule of the CTRL stall, when a commit belongs to the next picture,
+  and the streams' first ready edge after rst_n.
+- All eight relaid revisions closed at their first layout with the flow
+  unchanged. The metal-only mapping changed three times (reach buffers
+  after new gates, AO332s in AO222 form onto AO22 and AO32, cones mapped
+  beside their registers): ``dual_metal`` closed, ``dual_narrow_metal``
+  did not.
+- The whole run found the core reset's path into the acknowledge
+  synchronizer as an unlisted crossing on ``contrib`` and ``narrow``, the
+  first two sign-offs. It was listed as a reset crossing (0fef465), the
+  clone took that commit while the other lanes were still laying out, and
+  both sign-offs were run again there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off (r31)
+     - Setup at SS
+     - Hold at FF
+     - Cells' power against bound
+     - IR drop
+   * - ``base``
+     - SIGNOFF OPEN, 29 checks, cells' power goal open
+     - +16.3 ps
+     - +10.9 ps
+     - 30.21 against 27.9 mW
+     - 1.75%
+   * - ``dual_metal``
+     - SIGNOFF OPEN, 29 checks, cells' power goal open
+     - +8.5 ps
+     - +10.9 ps
+     - 27.57 against 25.57 mW
+     - 1.75%
+   * - ``dual``
+     - SIGNOFF OPEN, 29 checks, cells' power goal open
+     - +20.1 ps
+     - +10.2 ps
+     - 26.83 against 24.40 mW
+     - 1.75%
+   * - ``fast``
+     - SIGNOFF PASS, 30 checks
+     - +17.2 ps (800 ps)
+     - +9.8 ps
+     - 35.01 against 37.3 mW
+     - 1.99%
+   * - ``dual_fast``
+     - SIGNOFF PASS, 30 checks
+     - +21.3 ps (800 ps)
+     - +4.6 ps
+     - 32.09 against 32.6 mW
+     - 2.00%
+   * - ``contrib``
+     - SIGNOFF PASS, 29 checks (frozen N/A)
+     - +22.9 ps
+     - +10.0 ps
+     - 29.53 against 30.02 mW
+     - 1.68%
+   * - ``dual_contrib``
+     - SIGNOFF PASS, 30 checks
+     - +18.9 ps
+     - +9.7 ps
+     - 26.73 against 27.52 mW
+     - 1.68%
+   * - ``narrow``
+     - SIGNOFF PASS, 30 checks
+     - +22.4 ps
+     - +8.0 ps
+     - 29.87 against 30.02 mW
+     - 1.76%
+   * - ``dual_narrow``
+     - SIGNOFF PASS, 30 checks
+     - +22.0 ps
+     - +8.9 ps
+     - 27.17 against 27.52 mW
+     - 1.75%
+   * - ``dual_narrow_metal``
+     - SIGNOFF FAIL, 28 checks: setup (listed) and slew, listed after
+       the run
+     - -162.9 ps
+     - +8.7 ps
+     - 27.29 against 30.02 mW
+     - 1.76%
+
+Every sign-off ran with ``--record``, so the record check is N/A and the
+figures are runs/signoff.csv's new rows; the release bars were not run.
+Coverage is 99.3% of lines and 94.8 to 94.9% of branches, and 90% of the
+mutants in both sets, in every revision.
+
+Open items of release 1.7:
+
+- ``dual_narrow_metal`` misses setup by 162.9 ps at SS on the per-tag d_fwd2
+  and ENABLE[8] registers, whose select comes from the late CU start, after
+  three mappings and a derivation from the d_bwd siblings (r31); ten spare
+  gate inputs exceed the 320 ps slew limit on the same mapping. Both stand
+  in signoff/pending, and ``dual_narrow`` is the SoC's path.
+- ``dual_fast``'s own Liberty check (``check-lib``) finds hrdata[4]'s hclk
+  arc 15.7 ps later in the model than in the routed block at SS (1 of 925
+  figures outside 5 ps or 2%); the model is pessimistic there, and the
+  sign-off's rebuilt check, which compares the kept Liberty within 1%,
+  passes.
+- Release 1.2's three revisions stay SIGNOFF OPEN on their cells' power
+  goals.
+- The core reset's mask on the acknowledge and the refill wait of its
+  synchronizer are not seen at the ports at the specified clocks (R44).
+- The layouts of the release runs before r31 rebuild only at commit
+  f3b955a; at this commit ``make rebuild-released`` checks r31's bases.
+
 Release 1.6
 -----------
 

@@ -19,12 +19,14 @@ pins, and release 1.4 the derivative in a 2:1 outline of 273.51 x 136.62 um
 fakeram7_256x32, 18 macros in all, in release 1.0's outline of
 384.48 x 97.2 um and its pins (`narrow`, `dual_narrow`). Release 1.6 puts
 the dual drop onto `narrow`'s masks in metal and via layers only
-(`dual_narrow_metal`). Release 1.0's base is built as the frozen reference
+(`dual_narrow_metal`). Release 1.7 gives every revision AVS2's vector
+derivations and a commit handshake with a defined state after reset, and
+lays each one out again. Release 1.0's base is built as the frozen reference
 for the outline and pins.
 
 ![Routed base of release 1.2: units by colour, cells outside the units by kind, spares in black with their cluster centres ringed](doc/layout_routed.png)
 
-Routed base of release 1.2 in the 384.48 x 97.2 um outline (`make picture-routed`, run r17).
+Routed base in the 384.48 x 97.2 um outline (`make picture-routed`, run r31).
 
 ## Targets and results
 
@@ -37,64 +39,63 @@ and the run's commit as runs/README.rst gives it.
 
 | Revision | Sign-off | Setup, SS | Hold, FF | Cells' power against bound | IR drop | Run, commit |
 |---|---|---|---|---|---|---|
-| `base` (1.2) | SIGNOFF OPEN, 29 checks passed, cells' power open | +19.8 ps | +8.4 ps | 30.01 against 27.9 mW | 1.75% | r17, ec43245 |
-| `dual_metal` (1.2) | SIGNOFF OPEN, 29 checks passed, cells' power open | +8.6 ps | +8.4 ps | 27.38 against 25.57 mW | 1.75% | r17, 9a89494 |
-| `dual` (1.2) | SIGNOFF OPEN, 29 checks passed, cells' power open | +20.9 ps | +10.1 ps | 27.28 against 24.40 mW | 1.76% | r17, 9a89494 |
-| `fast` (1.3) | SIGNOFF PASS, 31 checks with the release bars (r21, r25, r30) | +17.7 ps | +9.3 ps | 35.04 against 37.3 mW | 1.99% | r20, 2d308ff |
-| `dual_fast` (1.3) | SIGNOFF PASS, 31 checks with the release bars (r21, r25, r30) | +15.4 ps | +10.1 ps | 31.49 against 32.6 mW | 2.00% | r20, 2d308ff |
-| `contrib` (1.4) | SIGNOFF PASS, 30 checks with the release bars (r24, r25, r30) | +16.7 ps | +6.0 ps | 29.33 against 30.02 mW | 1.69% | r24, de1a712 |
-| `dual_contrib` (1.4) | SIGNOFF PASS, 31 checks with the release bars (r25, r30) | +22.4 ps | +9.9 ps | 26.60 against 27.52 mW | 1.67% | r24, de1a712 |
-| `narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28, r30), 30 with the record (r27) | +19.4 ps | +8.4 ps | 29.57 against 30.02 mW | 1.75% | r27, d86e821 |
-| `dual_narrow` (1.5) | SIGNOFF PASS, 31 checks with the release bars (r28, r30), 30 with the record (r27) | +21.7 ps | +9.2 ps | 27.09 against 27.52 mW | 1.75% | r27, d86e821 |
-| `dual_narrow_metal` (1.6) | SIGNOFF PASS, 31 checks with the release bars (r30), 30 with the record (r29) | +18.9 ps | +9.9 ps | 26.96 against 30.02 mW | 1.75% | r29, fa1a7f0 (flow), fe2a8d0 (row) |
+| `base` (1.2) | SIGNOFF OPEN, 29 checks passed, cells' power open | +16.3 ps | +10.9 ps | 30.21 against 27.9 mW | 1.75% | r31, 0fef465 |
+| `dual_metal` (1.2) | SIGNOFF OPEN, 29 checks passed, cells' power open | +8.5 ps | +10.9 ps | 27.57 against 25.57 mW | 1.75% | r31, 0fef465 |
+| `dual` (1.2) | SIGNOFF OPEN, 29 checks passed, cells' power open | +20.1 ps | +10.2 ps | 26.83 against 24.40 mW | 1.75% | r31, 0fef465 |
+| `fast` (1.3) | SIGNOFF PASS, 30 checks | +17.2 ps | +9.8 ps | 35.01 against 37.3 mW | 1.99% | r31, 0fef465 |
+| `dual_fast` (1.3) | SIGNOFF PASS, 30 checks; own check-lib misses by 15.7 ps | +21.3 ps | +4.6 ps | 32.09 against 32.6 mW | 2.00% | r31, 0fef465 |
+| `contrib` (1.4) | SIGNOFF PASS, 29 checks (frozen N/A) | +22.9 ps | +10.0 ps | 29.53 against 30.02 mW | 1.68% | r31, 0fef465 |
+| `dual_contrib` (1.4) | SIGNOFF PASS, 30 checks | +18.9 ps | +9.7 ps | 26.73 against 27.52 mW | 1.68% | r31, 0fef465 |
+| `narrow` (1.5) | SIGNOFF PASS, 30 checks | +22.4 ps | +8.0 ps | 29.87 against 30.02 mW | 1.76% | r31, 0fef465 |
+| `dual_narrow` (1.5) | SIGNOFF PASS, 30 checks | +22.0 ps | +8.9 ps | 27.17 against 27.52 mW | 1.75% | r31, 0fef465 |
+| `dual_narrow_metal` (1.6) | SIGNOFF FAIL, 28 checks passed: setup open (listed), slew on the same mapping (listed after the run) | -162.9 ps | +8.7 ps | 27.29 against 30.02 mW | 1.76% | r31, 0fef465 |
 
-Release 1.2's three revisions are SIGNOFF OPEN on their cells' power goals,
-which signoff/pending lists, so release 1.2 is not signed off. They gave the
-same verdicts and figures in the one-command runs r20, r22, r25 and r30 (30
-checks passed, with the lock check applied). The clean-checkout
-run r25 (cc2a502) rebuilt the grade's and the derivative's layouts bit for
-bit, so their figures stand as r20's and r24's.
+All figures are from release 1.7's one-command `make signoff` (r31), which
+recorded its figures (`--record`), so the record check is N/A and the
+release bars were not run. `dual_narrow_metal` misses setup on its metal-only
+mapping and is not signed off; `dual_narrow` is the SoC's path. Release
+1.2's three are SIGNOFF OPEN on their cells' power goals, which
+signoff/pending lists.
 
 ## Closed and open
 
 Closed:
 
-- Release 1.6 (commit 03592cd). `dual_narrow_metal` gave SIGNOFF PASS with
-  the record, 30 checks (r29), and with the release bars from a clean
-  checkout, 31 checks (r30), frozen against `narrow`'s base layers, pins,
-  pin order and outline, at the first mapping once the derivation reused
-  only nets with the same function in the routed base. Its own steps pass,
-  its abstract equals release 1.0's, and it changes M2 to M7 and V1 to V6
-  only.
-- `make signoff` from a clean clone of 03592cd built and signed off all ten
-  revisions as one command in four lanes, exit 0, 9,537 s (r30): SIGNOFF
-  PASS with the release bars for `fast`, `dual_fast`, `contrib`,
-  `dual_contrib`, `narrow`, `dual_narrow` and `dual_narrow_metal`; release
-  1.2's three as before (Open).
-- `narrow`'s and `dual_narrow`'s layouts are pinned by their digests from
-  the release commit, and `make rebuild-released` rebuilt all thirteen
-  released layouts bit for bit, r13's and r17's metal-only ones after the
-  rules became a table (r29, r30).
-- CI passed from a clean clone on an idle machine in 452 s, 30 steps in six
-  lanes (r30).
-- Releases 1.5 (ac74990), 1.4 (37fdfc9) and 1.3 (2d308ff).
+- Release 1.7 (commit 0fef465). Every revision's scaled vectors are AVS2's
+  and its commit handshake has a defined state after reset, each with a test
+  that fails on the earlier RTL (model tests and regenerated cases, the dual
+  unit bench, `make sim-commit`). All ten revisions were laid out again and
+  signed off by `make signoff` (r31): SIGNOFF PASS for `fast`, `dual_fast`,
+  `contrib`, `dual_contrib`, `narrow` and `dual_narrow`; `dual_metal`
+  closed timing on its new mapping.
+- CI passed from a clean clone in 387 s, 32 steps in six lanes (r31).
+- Releases 1.6 (03592cd), 1.5 (ac74990), 1.4 (37fdfc9) and 1.3 (2d308ff).
+  Their layouts, and every release run before r31, were made from the RTL
+  before the repair; they rebuild bit for bit with `make rebuild-released`
+  at commit f3b955a (r30).
 
 Open:
 
-- The project's own equivalence of both metal-only netlists against the dual
-  RTL is undecided (r18, r29); the sign-off's rtl and equiv checks pass, the
-  rtl check with 167 compare points decided on random cycles, as it notes.
-- Release 1.2's cells' power goals of 15% below release 1.1: 30.01 mW
-  against 27.9 (`base`), 27.28 against 24.40 (`dual`) and 27.38 against
-  25.57 (`dual_metal`), missed after three attempts (r16, r17). They stand
-  in signoff/pending.
-- Margins. The derivative's base holds hold at FF with +6.0 ps (r24). In
-  the 1.25 GHz grade, 23% of u_cand's and 42% of u_seq's register inputs are
-  closed within 20 to 85 ps (r19). After the drop, `narrow`'s fast spare
-  group has no buffer left and u_cand's factor inputs keep 10.9 ps on the
-  flow's extraction (r29).
-- Release 1.5: `dual_narrow`'s skew is 57.0 ps (r27); the SRAM inputs'
-  fewer hold buffers are half explained (r28).
+- `dual_narrow_metal` misses setup by 162.9 ps at SS on its per-tag d_fwd2
+  and ENABLE[8] registers, whose select comes from the late CU start, after
+  three mappings and a fourth derivation (r31), and ten spare-gate inputs
+  are over the slew limit on that mapping. Both are listed in
+  signoff/pending.
+- `dual_fast`'s own Liberty check finds one arc (hclk to hrdata[4]) 15.7 ps
+  pessimistic in the model at SS (r31).
+- The project's own equivalence of the metal-only netlists against the dual
+  RTL is undecided (r18, r29); the sign-off's rtl and equiv checks pass.
+- Release 1.2's cells' power goals of 15% below release 1.1, missed after
+  three attempts (r16, r17): 30.21 against 27.9 mW (`base`), 26.83 against 24.40
+  (`dual`) and 27.57 against 25.57 (`dual_metal`) in r31. They stand in
+  signoff/pending.
+- Two parts of the handshake repair, the core reset's mask on the
+  acknowledge and the refill wait of its synchronizer, are not seen at the
+  ports at the specified clocks (design review R44).
+- Margins. `dual_fast` holds hold at FF with +4.6 ps (r31). `dual_metal`
+  keeps +8.5 ps of setup.
+- Release 1.5: `dual_narrow`'s skew was 57.0 ps in r27 and is 29.9 ps in
+  r31; the SRAM inputs' fewer hold buffers are half explained (r28).
 
 doc/releases.rst holds each release's figures, runs and open items.
 
@@ -107,7 +108,7 @@ doc/releases.rst holds each release's figures, runs and open items.
     make REVISION=dual layout   # also dual_metal, fast, dual_fast, contrib, dual_contrib, narrow, dual_narrow,
                                 # dual_narrow_metal
     make RELEASE=1.0 layout     # release 1.0's base without spares, in build/base_1.0/
-    make rebuild-released       # the layouts of r08, r07, r12, r13, r17, r20, r24 and r27 against their digests
+    make rebuild-released       # r31's base and narrow against their digests (earlier runs: at f3b955a)
     make equivalence            # placed netlist against the RTL
     make check-floorplan        # utilization, keep-outs, pins, macro orientation, chains
     make scan-sim               # shift a pattern through all 16 chains
@@ -134,8 +135,9 @@ against its release run's digests).
 
 .ci/run installs pytest and NumPy and runs `make ci`, which patches the
 shared sources and then runs six lanes side by side at pinned thread counts
-(15 in all): the base RTL's function checks with the model tests, the dual
-RTL's function checks and unit bench, and the placed bases of release 1.2
+(15 in all): the base RTL's function checks with the model tests and the
+commit handshake bench, the dual RTL's function checks, unit bench and
+handshake bench, and the placed bases of release 1.2
 (with equivalence, scan and threshold checks), of the 1.25 GHz grade, of
 the 2:1 derivative and of `narrow`, each with its floorplan check, spoiled
 case and early sign-off. CI places these four bases only; every routed
