@@ -56,7 +56,8 @@ CI
 ``bash .ci/run`` on 4a17350 in a fresh clone with an empty HOME: 32 steps
 passed, none failed, 387 s, with the two handshake runs in the RTL lanes.
 4a17350 differs from the commit of ``make signoff`` (0a42a1b) only in
-signoff/pending, which CI does not read.
+signoff/pending, which CI does not read. CI ran again on 1e83db8, the release's
+records and documents on top of 0fef465: 32 passed, none failed, 361 s.
 
 .. code-block:: text
 
